@@ -1,0 +1,584 @@
+Interface
+=========
+
+Severn-VSE takes one ingest stream of JSON-like records as tokens, writes
+each record as a variant value against a per-batch field dictionary, and
+shreds the same record into typed columns. This page gives everything that
+is seen at the ports and registers, fully enough to verify the block from
+it. Every number that a testbench needs is stated here once.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``clk``
+     - in
+     - Core clock, 1.0 GHz. Everything but the APB registers.
+   * - ``rst_n``
+     - in
+     - Core reset, active low, asserted asynchronously, released synchronously inside.
+   * - ``pclk``
+     - in
+     - APB clock, 100 MHz, asynchronous to ``clk``.
+   * - ``presetn``
+     - in
+     - APB reset, active low, asserted asynchronously, released synchronously inside.
+
+The minimum length of each reset is 40 ns (four ``pclk`` periods, forty
+``clk`` periods), with both clocks running. The core reset must be seen by
+the APB side, through a two-register synchronizer on ``pclk``, so that an
+APB access that waits on the core ends with an error. The APB reset must
+reach the core side of the register handshake through a two-register
+synchronizer on ``clk`` and clear it. Four ``pclk`` periods cover the
+synchronizer, the reset of the request register and one period of margin.
+
+After ``rst_n`` is released, the core clears its dictionary banks for 260
+cycles. ``tok_tready`` stays low until then.
+
+While ``rst_n`` is low, ``tok_tready``, ``var_tvalid`` and ``col_tvalid``
+are low. While ``presetn`` is low, ``apb_pready`` is low. Each of these
+outputs is gated by its domain's reset combinationally, so a reset that
+asserts in the middle of a transfer ends the handshake before the next
+edge.
+
+A core reset alone:
+
+* loses the dictionary, the batch in progress and every record that has not
+  left the block completely,
+* keeps every APB register value that lives in the ``pclk`` domain, and
+  returns the core registers (high-water marks, schema table, counters) to
+  their reset values,
+* makes the parser discard tokens until the next ``RECORD`` token (a record's
+  first beat), so that the rest of a record that the reset cut is never
+  taken as a record,
+* makes the first transfer on each output a restart marker.
+
+An APB access to a core register that is in progress, or that starts, while
+the core is in reset completes with ``apb_pslverr`` and has no effect.
+
+An APB reset alone ends any APB access without a transfer on the core side
+that has not already been sampled there, and returns the ``pclk`` domain to
+idle. A write whose request the core side had already sampled takes effect.
+Whether a write that meets the reset in the last cycles of the handshake
+takes effect is free. The core keeps running.
+
+Token input
+-----------
+
+AXI4-Stream slave on the west edge. A record is one top-level object, sent
+as one packet. Tokens arrive one per beat. A key or string longer than 16
+bytes goes on over the following beats.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Description
+   * - ``tok_tvalid``
+     - 1
+     - Beat valid.
+   * - ``tok_tready``
+     - 1
+     - Beat accepted when high together with ``tok_tvalid``. Driven from a register, and gated by the core reset.
+   * - ``tok_tdata``
+     - 128
+     - Token payload. Byte *i* is ``tok_tdata[8*i+7:8*i]``.
+   * - ``tok_tkeep``
+     - 16
+     - Valid bytes of a key or string beat, contiguous from byte 0. Ignored for other tokens.
+   * - ``tok_tuser``
+     - 5
+     - Bits 3 to 0: token type. Bit 4: the token goes on in the next beat (keys and strings only).
+   * - ``tok_tlast``
+     - 1
+     - Last beat of a record (its root close), or of a flush packet.
+
+.. list-table:: Token types
+   :header-rows: 1
+
+   * - Code
+     - Name
+     - Payload
+   * - 0
+     - ``RECORD``
+     - Opens a record's root object. Every record begins with exactly one.
+   * - 1
+     - ``OBJECT``
+     - Opens a nested object.
+   * - 2
+     - ``OBJECT_END``
+     - Closes the innermost object. Closing the root carries ``tok_tlast``.
+   * - 3
+     - ``ARRAY``
+     - Opens an array.
+   * - 4
+     - ``ARRAY_END``
+     - Closes the innermost array.
+   * - 5
+     - ``KEY``
+     - Field name bytes, 1 to 16 a beat, with ``tok_tuser[4]`` set on every beat but the last.
+   * - 6
+     - ``STRING``
+     - String bytes, 0 to 16 a beat, continued as for keys. An empty string is one beat with ``tok_tkeep`` zero.
+   * - 7
+     - ``INT``
+     - Signed 64-bit integer in ``tok_tdata[63:0]``.
+   * - 8
+     - ``DOUBLE``
+     - IEEE 754 double in ``tok_tdata[63:0]``.
+   * - 9
+     - ``TRUE``
+     - None.
+   * - 10
+     - ``FALSE``
+     - None.
+   * - 11
+     - ``NULL``
+     - None.
+   * - 12
+     - ``FLUSH``
+     - Ends the batch. Sent alone, as a one-beat packet with ``tok_tlast``, between records.
+   * - 13 to 15
+     - reserved
+     - Token error.
+
+Inside an object, every value is preceded by exactly one key. Inside an
+array, values follow each other with no key. A key beat has 1 to 16 bytes,
+and a name has 1 to 255 bytes in all.
+
+A token error is any of: a reserved code, a ``KEY`` where a value is
+expected or a value where a key is expected, a close that does not match
+the innermost open container, ``tok_tlast`` on any beat other than the
+root close or a ``FLUSH``, a root close without ``tok_tlast``, a
+``RECORD`` or ``FLUSH`` inside a record, a token other than ``RECORD`` or
+``FLUSH`` between records, a key beat with no bytes, ``tok_tuser[4]`` set
+on a token other than a key or string, or ``tok_tkeep`` that is not
+contiguous from byte 0. A token error inside a record drops that record.
+The parser then discards beats up to and including the next ``tok_tlast``.
+A token error between records is counted in ``TOKEN_ERRORS`` and its
+beats are discarded up to the next ``tok_tlast``, with no error frame.
+
+After a core reset, beats are discarded until a ``RECORD`` token arrives.
+Discarded beats are accepted at full rate.
+
+Records, limits and drops
+-------------------------
+
+A record may use at most 32 levels of nesting (the root object is level 1),
+1,024 open container entries (fields and elements of containers that are
+still open), 512 containers (objects and arrays, the root included), and
+names of 255 bytes. Its variant value, as sent, may be at most 8,192
+bytes long. A record that breaks a limit, or that needs a new name that
+the dictionary cannot take, is dropped. The parser, or the unit that finds
+the fault, discards the rest of the record, the variant output sends an
+error frame in its place, the column output ends the record with a cancel
+marker, and ``DROPPED`` counts it.
+
+.. list-table:: Drop reasons (error frame byte 0)
+   :header-rows: 1
+
+   * - Code
+     - Reason
+   * - 1
+     - token error
+   * - 2
+     - a 33rd level
+   * - 3
+     - more than 1,024 open container entries
+   * - 4
+     - variant value longer than 8,192 bytes
+   * - 5
+     - more than 512 containers
+   * - 6
+     - name longer than 255 bytes
+   * - 7
+     - no dictionary space for a new name
+
+Where one record breaks more than one limit, the reason is that of the
+first token in stream order that breaks one. Where one token breaks two,
+the lower code is given.
+
+Output backpressure only stalls the input. No record is ever dropped for
+it.
+
+Batches
+-------
+
+A batch is a run of records that share one field dictionary, with at most
+768 names and 8,192 bytes of names. Each new name gets the next provisional
+ID, from 0, in the order in which the dictionary first sees it.
+
+The field-ID width of a batch is fixed when the batch starts. It is one
+byte when ``NAME_MARK`` is at most 256, and two bytes otherwise. With
+one-byte IDs the name capacity of the batch is 256, so that every ID of the
+batch fits the width.
+
+A batch end is armed by any of:
+
+* the name count reaching ``NAME_MARK`` or the name bytes reaching ``BYTE_MARK``, checked after each insert,
+* a write of 1 to ``CTRL.FLUSH``,
+* a ``FLUSH`` token,
+* a record that is dropped for dictionary space.
+
+The batch end is taken at the end of the record during which it was
+armed, in the dictionary's order of keys, or at once where it was armed
+between records. A ``CTRL.FLUSH`` write that reaches the core while a
+record is in the dictionary arms the end of that record. Which record that
+is depends on how far the record has travelled, so the order is free.
+
+At a batch end the input stalls, the names are sorted bytewise (shorter
+first where one name is a prefix of the other), the final IDs are written,
+and the variant output sends one metadata frame. The dictionary is then
+empty, the next batch starts, and the input resumes. A batch end with an
+empty dictionary still sends a metadata frame with no names. A ``FLUSH``
+token or a flush write that arrives during a batch end arms the next batch.
+
+Record frames carry provisional IDs. The metadata frame that follows them
+gives the final ID of each provisional ID, so the table writer can
+substitute the final IDs in place.
+
+Variant encoding
+----------------
+
+A value begins with a header byte whose bits 1 to 0 give the basic type.
+Multi-byte numbers are little-endian.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Value
+     - Bytes
+   * - null
+     - ``0x00``
+   * - true, false
+     - ``0x04``, ``0x08``
+   * - integer
+     - The smallest of int8 (``0x0C``), int16 (``0x10``), int32 (``0x14``) and int64 (``0x18``) that holds the value, then the value
+   * - double
+     - ``0x1C``, then 8 bytes
+   * - string of 0 to 63 bytes
+     - ``(length << 2) | 1``, then the bytes
+   * - string of 64 bytes or more
+     - ``0x40``, a 4-byte length, then the bytes
+   * - object
+     - header byte, count, field IDs, offsets, values
+   * - array
+     - header byte, count, offsets, values
+
+Object header byte: bits 1 to 0 are 2, bits 3 to 2 are the offset size
+minus one, bits 5 to 4 the field-ID size minus one, bit 6 is set where the
+count takes 4 bytes. Array header byte: bits 1 to 0 are 3, bits 3 to 2 the
+offset size minus one, bit 4 set where the count takes 4 bytes. Other bits
+are zero.
+
+The count is one byte for up to 255 entries and four bytes above. Field
+IDs are the batch's provisional IDs at the batch's width, in the order in
+which the fields arrived. Duplicate keys are kept. The offsets are
+count + 1 values: offset *i* is the start of value *i* from the first value
+byte, and the last is the size of all values. The offset size is one byte
+where that size is at most 255, and two bytes otherwise.
+
+Variant output
+--------------
+
+AXI4-Stream master on the east edge. Every frame is a packet. Every beat
+but the last of a packet carries 16 bytes, and the last carries 1 to 16
+bytes contiguous from byte 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Description
+   * - ``var_tvalid``
+     - 1
+     - Beat valid. Gated by the core reset.
+   * - ``var_tready``
+     - 1
+     - Beat taken.
+   * - ``var_tdata``
+     - 128
+     - Frame bytes, byte *i* in ``var_tdata[8*i+7:8*i]``.
+   * - ``var_tkeep``
+     - 16
+     - Valid bytes.
+   * - ``var_tuser``
+     - 2
+     - Frame kind, constant over a frame.
+   * - ``var_tlast``
+     - 1
+     - Last beat of a frame.
+
+.. list-table:: Frame kinds
+   :header-rows: 1
+
+   * - ``var_tuser``
+     - Frame
+     - Contents
+   * - 0
+     - record
+     - The record's variant value (its root object).
+   * - 1
+     - metadata
+     - Byte 0: field-ID width of the batch (1 or 2). Bytes 1 and 2: name count *N*. Then the *N* names in sorted order, each as a length byte and its bytes. Then *N* two-byte entries, entry *i* being the final ID of provisional ID *i*.
+   * - 2
+     - error
+     - One byte, the drop reason.
+   * - 3
+     - restart marker
+     - One byte, zero.
+
+Frames leave in the order of the records that they stand for. A batch's
+metadata frame follows its last record or error frame and precedes the next
+batch's first.
+
+The restart marker is the first frame after every core reset. The table
+writer discards every record frame since the last metadata frame, and the
+column rows of those records, because their provisional IDs refer to a
+dictionary that the reset lost.
+
+Column output
+-------------
+
+AXI4-Stream master on the east edge. Each entry is one packet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Description
+   * - ``col_tvalid``
+     - 1
+     - Beat valid. Gated by the core reset.
+   * - ``col_tready``
+     - 1
+     - Beat taken.
+   * - ``col_tdata``
+     - 128
+     - Value or entries.
+   * - ``col_tkeep``
+     - 16
+     - Valid bytes.
+   * - ``col_tid``
+     - 6
+     - Column ID (the schema entry index of the leaf), or 62 for a null beat, or 63 for a marker.
+   * - ``col_tuser``
+     - 12
+     - Value beats: repetition level in bits 11 to 6, definition level in bits 5 to 0. Null beats: entry count. Markers: kind.
+   * - ``col_tlast``
+     - 1
+     - Last beat of the packet.
+
+.. list-table:: Column packets
+   :header-rows: 1
+
+   * - Packet
+     - Beats
+   * - integer or double
+     - One beat, the 64-bit value in ``col_tdata[63:0]``, ``col_tkeep`` = ``0x00FF``. Integers are the signed 64-bit token value.
+   * - boolean
+     - One beat, ``col_tdata[0]`` is the value, ``col_tkeep`` = ``0x0001``.
+   * - string
+     - The bytes, 16 a beat, the last beat with 0 to 16 bytes. An empty string is one beat with ``col_tkeep`` zero.
+   * - null beat
+     - ``col_tid`` = 62, one beat, ``col_tuser`` = 1 to 7 entries, ``col_tkeep`` = ``0xFFFF``. Entry *k* is ``col_tdata[18*k+17:18*k]``: column ID in bits 17 to 12, repetition level in bits 11 to 6, definition level in bits 5 to 0. Unused entries are zero.
+   * - record marker
+     - ``col_tid`` = 63, one beat, ``col_tkeep`` = ``0x0001``, ``col_tdata`` zero. ``col_tuser`` = 1 commits the record's entries, 0 cancels them.
+   * - restart marker
+     - ``col_tid`` = 63, ``col_tuser`` = 2, otherwise as a record marker. First packet after every core reset.
+
+Every record, dropped or not, ends on the column output with one record
+marker. A dropped record may have sent entries before it was dropped, and
+the table writer discards every entry since the previous record marker when
+it reads a cancel.
+
+Shredding
+---------
+
+The schema table has ``SCHEMA_ENTRIES`` entries (32 in this build), written
+over APB. Each valid entry is one node of the schema tree.
+
+.. list-table:: Schema entry
+   :header-rows: 1
+
+   * - Field
+     - Description
+   * - valid
+     - The entry takes part in matching.
+   * - parent
+     - Index of the parent entry, or 63 for the record's root object.
+   * - kind
+     - 0 leaf, 1 object, 2 array of leaf values, 3 array of objects.
+   * - type
+     - Leaf type, for kinds 0 and 2: 0 integer, 1 double, 2 string, 3 boolean.
+   * - length
+     - Name length in bytes.
+   * - hash
+     - CRC-32C of the name (Castagnoli, reflected, initial value and final XOR ``0xFFFFFFFF``).
+
+A field matches an entry when the entry is valid, its parent is the node
+that the enclosing object matched (63 for the root object, or an entry of
+kind 1, or an entry of kind 3 for the objects in that array), and its name
+has the entry's length and CRC-32C. Where several entries match, the lowest
+index wins. Names that collide under CRC-32C and length are taken as one,
+so software must not put two such names under one parent. Fields that match
+nothing are not shredded, nor is anything inside them. Leaf columns are
+the entries of kind 0 and 2, and the column ID is the entry index.
+
+A value is emitted when it matches a leaf of kind 0 and its token type is
+the leaf type (``TRUE`` and ``FALSE`` for booleans), or when it is an
+element of an array that matched a kind 2 entry and has the leaf type. A
+``NULL``, a value of another type, an object or an array in a leaf's place
+emits nothing at that point. The null rule below then fills the gap.
+
+Definition level. Counting along the path from the root: a matched object
+field adds one where its value is an object, a matched leaf field adds one
+where its value has the leaf type, a matched array field adds one where its
+value is an array with at least one element, and each element of such an
+array adds one more where it is a value of the leaf type (kind 2) or an
+object (kind 3). A value's definition level is the count at the value.
+
+Repetition level. Each array entry on a column's path counts one level,
+from the root. An entry's repetition level is 0 for the column's first entry
+in the record. For later entries it is the level of the outermost array on
+the column's path that started a new element since the column's previous
+entry in the record.
+
+The null rule. A leaf column below a container that received no entry
+between the container's start and its end gets one null entry at the end:
+
+* at the close of every object that matched (the root, a kind 1 value, or an element of a kind 3 array), for the leaf columns below that node, with the object's definition level,
+* at the end of every element of a matched array, whatever the element is, for the leaf columns below the array, with the definition level reached at that element: the array's own, plus one where the element matched.
+
+Null entries take the repetition level that a value would have taken at
+that point. The entries of one event go out in ascending column ID, seven
+to a null beat. Value packets and null beats keep the order of the events
+that made them.
+
+An array's first element starts no new element. An element of an array
+that holds no leaf column does nothing. Nested arrays (an array in an array
+element) are not shredded, and their elements are not counted.
+
+Throughput
+----------
+
+With both outputs ready, the input takes one beat a cycle between object
+closes. A close stalls the input for at most three cycles where no earlier
+header is pending. A record of eight scalar fields (18 beats) takes at most
+21 cycles. Batch ends stall the input for the sort and the metadata frame.
+
+APB registers
+-------------
+
+APB3 slave on the south edge, 12-bit byte addresses, 32-bit registers.
+Every access except to ``ID`` crosses to the core through a four-phase
+handshake and takes about 60 ns. Reads of write-only bits return zero.
+Writes to read-only registers are ignored. An access to an address that is
+not listed completes with ``apb_pslverr`` and no effect.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - ``0x000``
+     - ``ID``
+     - RO
+     - ``0x5653_4501``
+     - Block identifier, answered in the ``pclk`` domain.
+   * - ``0x004``
+     - ``CTRL``
+     - WO
+     - 0
+     - Bit 0 ``FLUSH``: writing 1 arms a batch end.
+   * - ``0x008``
+     - ``STATUS``
+     - RO
+     - 0
+     - Bit 0: a batch end is in progress. Bit 1: the field-ID width of the current batch is two bytes. Bit 2: the core is clearing its dictionary after reset.
+   * - ``0x00C``
+     - ``NAME_MARK``
+     - RW
+     - 640
+     - Name-count high-water mark, 1 to 768 (bits 9 to 0).
+   * - ``0x010``
+     - ``BYTE_MARK``
+     - RW
+     - 7,168
+     - Name-byte high-water mark, 1 to 8,192 (bits 13 to 0).
+   * - ``0x014``
+     - ``RECORDS``
+     - RO
+     - 0
+     - Record frames sent.
+   * - ``0x018``
+     - ``DROPPED``
+     - RO
+     - 0
+     - Records dropped.
+   * - ``0x01C``
+     - ``BATCHES``
+     - RO
+     - 0
+     - Metadata frames sent.
+   * - ``0x020``
+     - ``NAMES``
+     - RO
+     - 0
+     - Names in the current dictionary (bits 9 to 0) and name bytes (bits 29 to 16).
+   * - ``0x024``
+     - ``TOKEN_ERRORS``
+     - RO
+     - 0
+     - Token errors between records.
+   * - ``0x100 + 8*i``
+     - ``SCHEMA_i``
+     - RW
+     - 0
+     - Entry *i* word 0: bit 31 valid, bits 25 to 24 kind, bits 17 to 16 type, bits 13 to 8 parent, bits 7 to 0 length.
+   * - ``0x104 + 8*i``
+     - ``SCHEMA_HASH_i``
+     - RW
+     - 0
+     - Entry *i* word 1: CRC-32C of the name.
+
+Counters are 32 bits and wrap. A ``NAME_MARK`` of 0 reads back as written
+and arms a batch end at the first insert. The high-water marks and the
+schema table should be written while no record is in flight. A write that
+meets a record in flight takes effect at a token boundary, and which
+tokens see the old value is free.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Description
+   * - ``scan_en``
+     - 1
+     - Shift enable. Also the test enable of every clock gate.
+   * - ``test_mode``
+     - 1
+     - Bypasses the reset synchronizers, so that both resets come straight from their ports.
+   * - ``scan_in``
+     - 17
+     - Chain inputs. Chains 0 to 15 on ``clk``, chain 16 on ``pclk``.
+   * - ``scan_out``
+     - 17
+     - Chain outputs, each the last register of its chain ANDed with ``scan_en``, so zero in functional mode.
+
+Both are held at 0 in functional use.
