@@ -1,0 +1,251 @@
+Design review
+=============
+
+The plan of Severn-VSE was reviewed against the block owner's requirements
+before any design work, by working concrete cases through it and recomputing
+its budgets. Only faults with a failing case were kept. A second review of the
+revised plan followed, then the changes that the project made to the plan,
+and then a review of the Specification page in the same way. Each row gives
+the failing case, its severity, the fix or the reason for none, and the
+bench run or flow run that covers it. Bench runs are the top-level testbench
+runs named in the table. A flow run that does not exist yet is marked as
+planned.
+
+Review of the plan
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - O1
+     - In ``{"items":[{"price":1},{"price":2,"qty":3}]}`` the first element has no ``qty``, but null entries sent only at the record end gave ``qty`` one entry for two elements.
+     - Serious
+     - At each matched object close and at the end of each array element, null entries go to the leaf columns below that received nothing, at that point's levels.
+     - shredding run
+   * - O2
+     - A first object with provisional IDs 0 to 7 got one-byte IDs, and the sort gave those names final IDs 292 to 299.
+     - Serious
+     - The field-ID width is fixed for the batch, one byte where ``NAME_MARK`` is at most 256 and two bytes otherwise.
+     - batches run
+   * - O3
+     - Two keys of colliding names (equal tag and length, different bytes) two beats apart both inserted, because the first key's mismatch appeared after the second key decided.
+     - Serious
+     - A key waits at the decision stage while an older key in the same or the previous row waits for its name compare. A mismatch returns the key with that bank marked occupied.
+     - dictionary run
+   * - O4
+     - A ten-field object holding a six-field object took 35 beats in 44 cycles (795 per 1,000), because a close of 9 to 16 fields needed a second stack read.
+     - Serious
+     - Registers keep each open container's entry count and value size, so a close stalls at most three cycles for any count. The mix takes 41 cycles (854 per 1,000).
+     - workload run
+   * - O5
+     - The sorter could not find a name's pointer and length, which only the hashed dictionary held.
+     - Minor
+     - Each insert writes pointer and length into the ID remap word of its provisional ID. The sort works in the object stack, which is empty at a batch end.
+     - batches run
+   * - L1
+     - A record 32 levels deep with 40 fields a level filled the 1,024 stack entries before any close, and a record over 16 KB waited for space that only its own departure could free.
+     - Serious
+     - Per-record limits (32 levels, 1,024 open entries, 512 containers, 8,192 encoded bytes, 255-byte names), with every overflow dropped to an error frame. Backpressure only stalls.
+     - limits run, nesting run
+   * - L2
+     - With 8,000 name bytes and a byte mark of 8,064, a new 200-byte name did not fit, its record was dropped, and the count stayed below the mark, so every later such record was dropped too.
+     - Serious
+     - A record dropped for dictionary space arms the batch end itself.
+     - batches run
+   * - L3
+     - After a core reset inside ``{"a":{"b":1},"c":{"d":2}}`` the parser took ``{"d":2}`` as a whole record, and a variant frame cut by the reset ended without ``var_tlast``.
+     - Serious
+     - ``tok_tlast`` marks a record's last beat, a record that the reset cut is discarded, and the first transfer on each output after a core reset is a restart marker. S6 later refined the resynchronization.
+     - core_reset run
+   * - L4
+     - Revision B's fourth-probe rule: a record of 600 new names needs a fourth probe in an empty dictionary for about 87% of random name sets, so every such record ends its batch and costs a sort.
+     - Serious, as a property of the rule
+     - No change. The rule is the block owner's, and the Integration page states the behaviour.
+     - Revision B test, planned with the ECO
+   * - L5
+     - A reset 300 ps after an edge left ``tok_tready`` high at the next edge, so the tokenizer counted a beat that the block dropped. ``var_tvalid``, ``col_tvalid`` and ``apb_pready`` behaved alike.
+     - Serious
+     - Each is ANDed with its domain's synchronized reset, which falls as soon as the reset pin does. F3 adds the timing rule that this needs.
+     - core_reset run, apb_reset run
+   * - B1
+     - Two half-width stacks of ID remap side by side in column 3 left the western pair's pins against a macro edge.
+     - Serious
+     - ID remap 0 and 1 stand in column 3, and 2 and 3 stand back to back south of it, with both pin edges facing open area.
+     - Placement run (planned)
+   * - B2
+     - The static drop was worked at 0.7 V. At 0.63 V, 3% is 18.9 mV, and at 0.23 A a rail of 0.1 ohm drops 3.6%.
+     - Serious
+     - Each rail is sized to about 0.08 ohm, and the drop is judged at the slow corner.
+     - Sign-off run (planned)
+   * - B3
+     - Six columns, three 18 um channels and two bands came to 182 um against a 176 um core.
+     - Minor
+     - Column staging leaves the north columns, so five columns, two 21 um channels and the bands fill 176 um. F1 corrects where it goes.
+     - Placement run (planned)
+   * - B4
+     - Registering every SRAM output put the name window at cycle 5 and the compare at cycle 6, one cycle later than the stage table showed.
+     - Minor
+     - The table gains the cycle. The ID reaches the serializer at cycle 7, within the eight-stage delay line.
+     - dictionary run, workload run
+
+Second review
+-------------
+
+Each of these was settled the way the Interface page now specifies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - A record dropped for reason 4 at its last close had already sent its first column values, so the table writer held partial rows.
+     - Serious
+     - Every record ends on the column output with a record marker that commits or cancels the entries since the previous marker.
+     - limits run
+   * - S2
+     - In ``{"a":[1,000 numbers],"b":[7],"c":8}`` the header of ``a`` must read 1,001 stack entries, but the close released the input after three cycles, and ``b`` and its element overwrote entries not yet read.
+     - Serious
+     - A new entry that would overwrite an unread one stalls, and a later close waits until the earlier header is done.
+     - nesting run
+   * - S3
+     - With ``xs`` an array of integers, ``{"xs":[1,null,3]}`` gave two entries, so the element positions in the repeated column shifted.
+     - Serious
+     - The null rule applies at the end of every array element, whatever the element is. The column gets 1, null and 3.
+     - shredding run
+   * - S4
+     - With ``NAME_MARK`` at 250 and one-byte IDs, a record that inserted twelve names from a count of 248 received IDs up to 259, which do not fit a byte.
+     - Serious
+     - With one-byte IDs the batch's name capacity is 256. A record that needs the 257th name is dropped for dictionary space (reason 7) and ends the batch.
+     - batches run
+   * - S5
+     - Records of a batch that left before a core reset were later decoded with the next batch's metadata frame, because the reset lost their dictionary.
+     - Serious
+     - The restart marker means that the table writer discards every record since the last metadata frame, with its column rows.
+     - core_reset run
+   * - S6
+     - A core reset between records made the parser discard to the next ``tok_tlast``, which ended the first complete record, so that record was always lost.
+     - Serious
+     - A record's first beat is a ``RECORD`` token. After a core reset the parser discards only up to the first ``RECORD`` token.
+     - core_reset run, tokens run
+
+Changes made by the project
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - Headers are finished in post-order but go out in pre-order, so a record leaves only after its root closes. With the plan's 16 KB per record, one record could fill staging with its values and leave no room for its own headers, and nothing could leave to make room.
+     - Serious
+     - Staging keeps values and headers apart. The record limit is stated on the encoded value (8,192 bytes, half of staging, so one record drains while the next is built) and on containers (512, the table of header positions).
+     - limits run, backpressure run
+   * - P2
+     - A schema cannot name fields by provisional ID, because the IDs change with every batch, and the parser's stack had no room for the schema state without widening the input band's timing.
+     - Minor
+     - The shredder keeps its own 32-level context stack and matches names by parent, CRC-32C and length. Names that share length and CRC-32C under one parent are taken as one (about one pair in 2\ :sup:`32`).
+     - shredding run, registers run
+   * - P3
+     - The parser could not know a value's size, which depends on its encoding (integer width, string header).
+     - Minor
+     - The parser no longer tracks value sizes. The serializer keeps each open container's entry count and value size.
+     - nesting run, workload run
+
+Review of the specification
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F1
+     - South band: ID remap 2 and 3 end at x = 87.2 um, leaving 88.8 um to the east edge. Two back-to-back pairs of column staging with a 21 um channel need 87.9 um, so remap 3's pins and column staging 0's pins end up 0.9 um apart, and the 34.4 um east region cannot go on south.
+     - Serious
+     - Column staging continues columns 4 and 5 southward in their orientations (252 um tall), and ID remap 2 and 3 face the south end of channel B.
+     - Placement run (planned)
+   * - F2
+     - Port budgets: a ``tok_tdata`` register clocked 30 ps ahead of the mean arrival has 290 ps, not the 320 ps of the budget table, because budgets count from the mean.
+     - Minor
+     - The budgets subtract the 30 ps skew allowance too: 290 ps on the west edge, 490 ps on the east edge, 4,940 ps on APB.
+     - Sign-off run (planned)
+   * - F3
+     - Reset in mid-transfer: ``rst_n`` falls 600 ps after an edge, and ``tok_tready`` falls about 100 ps later. The tokenizer needs ready settled 650 ps before its next edge, so its registers can take the beat in part.
+     - Serious
+     - ``rst_n`` must fall within 200 ps after a ``clk`` edge, or reset the tokenizer and the table writer's port logic with it. The paths from ``rst_n`` to the three gated ports need a bound in the constraints.
+     - core_reset run (logic), sign-off run (planned)
+   * - F4
+     - Reset in mid-transfer: a reset at the third beat of a five-beat record frame leaves the packet open, and the restart marker follows with no ``var_tlast`` before it, so a packet receiver joins it to the cut frame.
+     - Minor
+     - A beat with ``var_tuser`` 3, or ``col_tid`` 63 with ``col_tuser`` 2, starts a restart marker whatever packet is open. The Integration page says so.
+     - core_reset run
+   * - F5
+     - A core reset alone returns the schema table and the marks to their reset values, and ``tok_tready`` rises 262 cycles after release. Rewriting 64 schema words and two marks takes at least 4 us, so about 170 eight-field records are shredded against an empty schema with the default marks.
+     - Serious
+     - The block has no input enable. The Integration page requires the tokenizer to be held after a core reset until software has rewritten the schema table and the marks.
+     - core_reset run (reset values only)
+   * - F6
+     - Record A's root close arrives without ``tok_tlast``. The parser drops A and discards to the next ``tok_tlast``, which ends record B, so B leaves no frame, no marker and no count.
+     - Serious
+     - Open. Ending the discard at a ``RECORD`` token as well would keep B, but the token rules of the Interface page must change first.
+     - tokens run (shows the loss as specified)
+   * - F7
+     - Batch end racing a flush: ``NAME_MARK`` is reached during record R, and the ``CTRL.FLUSH`` request reaches the dictionary in the cycle that R's end takes the batch end. One design merges the two, another sends a second, empty metadata frame.
+     - Minor
+     - Both outcomes are allowed, because the crossing makes the cycle unknowable. The table writer must accept empty metadata frames.
+     - batches run (the race is not forced)
+   * - F8
+     - A batch starts with ``NAME_MARK`` at 200 (one-byte IDs, capacity 256). Software writes 600 between records, and the 257th name drops a record instead of the mark ending the batch.
+     - Minor
+     - A mark write that changes the ID width is followed by a ``CTRL.FLUSH`` write, so that the new width starts with a new batch. The Integration page says so.
+     - None (a rule for software)
+   * - F9
+     - Records that repeat the same eight names insert nothing after the first, so no mark is reached, and the table writer, which needs the metadata frame to map IDs, holds every record.
+     - Minor
+     - The tokenizer or software must end a batch at a bounded interval with a ``FLUSH`` token or ``CTRL.FLUSH``. The Integration page says so.
+     - None (a rule for the integrator)
+   * - F10
+     - Schema edge case: ``{"a":1,"a":2}`` with ``a`` a leaf. The second entry has no array that started a new element, so it has no repetition level, and the column gets two entries in one row.
+     - Serious
+     - Only the first occurrence of a matched name in an object is shredded. Later ones and their contents are skipped, and the variant value keeps them all.
+     - Shredding case planned
+   * - F11
+     - Throughput: a record that repeats a 200-byte key hits a name of 13 beats, whose compare takes 13 windows after the decision, about 12 cycles more than the delay line hides.
+     - Minor
+     - The one-beat-a-cycle rate is stated for names of up to 16 bytes. Longer hits stall about one cycle for each further 16 bytes.
+     - dictionary run (function), workload run (rate)
+   * - F12
+     - Throughput: with 31 leaf columns below an array of objects, ``{"xs":[null, ... 200 times]}`` makes five null beats for each one-beat element, so the input stalls with no close in sight once column staging's 512 beats are full.
+     - Minor
+     - The Specification page states this stall.
+     - shredding run (function)
+   * - F13
+     - Throughput: an array of 400 strings of 16 bytes encodes 19 bytes for each input beat, so the variant output, at 16 bytes a beat, limits the input to about 842 beats per 1,000 cycles.
+     - Minor
+     - The Specification page states this limit. It stays above the 800 that the workload needs.
+     - backpressure run (function)
+   * - F14
+     - Reset in mid-transfer: an APB master that is not reset holds ``apb_psel`` and ``apb_penable`` through a 40 ns ``presetn``. After release the idle block either never answers or performs a write that the reset should have ended.
+     - Minor
+     - ``presetn`` is the APB bus reset and resets the master too. A leftover access phase after release is completed with ``apb_pslverr`` and no effect.
+     - apb_reset run
