@@ -158,9 +158,12 @@ the innermost open container, ``tok_tlast`` on any beat other than the
 root close or a ``FLUSH``, a root close without ``tok_tlast``, a
 ``RECORD`` or ``FLUSH`` inside a record, a token other than ``RECORD`` or
 ``FLUSH`` between records, a key beat with no bytes, ``tok_tuser[4]`` set
-on a token other than a key or string, or ``tok_tkeep`` that is not
-contiguous from byte 0. A token error inside a record drops that record.
-The parser then discards beats up to and including the next ``tok_tlast``.
+on a token other than a key or string, or, on a key or string beat,
+``tok_tkeep`` that is not contiguous from byte 0. A token error inside a
+record drops that record. The parser then discards beats up to and
+including the next ``tok_tlast``, or up to the next ``RECORD`` token, which
+starts a new record. A root close without ``tok_tlast`` therefore costs
+only its own record.
 A token error between records is counted in ``TOKEN_ERRORS`` and its
 beats are discarded up to the next ``tok_tlast``, with no error frame.
 
@@ -430,7 +433,10 @@ kind 1, or an entry of kind 3 for the objects in that array), and its name
 has the entry's length and CRC-32C. Where several entries match, the lowest
 index wins. Names that collide under CRC-32C and length are taken as one,
 so software must not put two such names under one parent. Fields that match
-nothing are not shredded, nor is anything inside them. Leaf columns are
+nothing are not shredded, nor is anything inside them. Only the first
+occurrence of a matched name in one object is shredded. A later duplicate
+and everything inside it are skipped here, while the variant value keeps
+them all. Leaf columns are
 the entries of kind 0 and 2, and the column ID is the entry index.
 
 A value is emitted when it matches a leaf of kind 0 and its token type is
@@ -471,7 +477,12 @@ Throughput
 ----------
 
 With both outputs ready, the input takes one beat a cycle between object
-closes. A close stalls the input for at most three cycles where no earlier
+closes, for records whose names are at most 16 bytes long, whose strings
+are short, and whose events need no more than one null beat each. A hit on
+a longer name stalls about one cycle for each further 16 bytes, an event
+with many null entries stalls one cycle for each further null beat, and a
+long run of 16-byte strings is limited by the variant output to about 842
+beats per 1,000 cycles. A close stalls the input for at most three cycles where no earlier
 header is pending. A record of eight scalar fields (18 beats) takes at most
 21 cycles. Batch ends stall the input for the sort and the metadata frame.
 
