@@ -59,6 +59,10 @@ module vse_col_out #(
     end
 
     // Read ahead into the entry queue
+    //
+    // Ready comes from last cycle's count, so it leaves room for three pushes
+    // of two entries: the one being written, the one in the shredder's
+    // output register and the one it loads while it sees ready.
     reg  [8:0] read_pointer;
     reg  [9:0] stored;
     reg        fetching;
@@ -74,7 +78,8 @@ module vse_col_out #(
     assign pair_read[1] = read_issue & read_pointer[0];
 
     wire [1:0] written = entry_valid ? (entry_two ? 2'd2 : 2'd1) : 2'd0;
-    wire [9:0] stored_next = stored + {8'd0, written} - {9'd0, read_issue};
+    wire [9:0] stored_written = stored + {8'd0, written};
+    wire [9:0] stored_next = read_issue ? stored_written - 10'd1 : stored_written;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -87,7 +92,7 @@ module vse_col_out #(
                 read_pointer <= read_pointer + 9'd1;
             stored <= stored_next;
             fetching <= read_issue;
-            entry_ready <= stored_next <= 10'd508;
+            entry_ready <= stored <= 10'd506;
         end
     end
 

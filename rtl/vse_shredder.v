@@ -137,12 +137,10 @@ module vse_shredder #(
     always @(*) begin
         schema_read_word = 32'd0;
         for (i = 0; i < N; i = i + 1) begin
-            if (schema_rd_index == i) begin
-                if (schema_rd_word)
-                    schema_read_word = schema_hash[32*i +: 32];
-                else
-                    schema_read_word = {schema_valid[i], 5'd0, schema_kind[2*i +: 2], 6'd0, schema_type[2*i +: 2], 2'd0, schema_parent[6*i +: 6], schema_length[8*i +: 8]};
-            end
+            if (schema_rd_word)
+                schema_read_word = schema_read_word | ({32{schema_rd_index == i}} & schema_hash[32*i +: 32]);
+            else
+                schema_read_word = schema_read_word | ({32{schema_rd_index == i}} & {schema_valid[i], 5'd0, schema_kind[2*i +: 2], 6'd0, schema_type[2*i +: 2], 2'd0, schema_parent[6*i +: 6], schema_length[8*i +: 8]});
         end
     end
 
@@ -181,12 +179,10 @@ module vse_shredder #(
         walk_node_parent = 6'd0;
         walk_in_range = 1'b0;
         for (i = 0; i < N; i = i + 1) begin
-            if (walk_node == i) begin
-                walk_in_range = 1'b1;
-                walk_node_valid = schema_valid[i];
-                walk_node_container = schema_kind[2*i];
-                walk_node_parent = schema_parent[6*i +: 6];
-            end
+            walk_in_range = walk_in_range | (walk_node == i);
+            walk_node_valid = walk_node_valid | ((walk_node == i) & schema_valid[i]);
+            walk_node_container = walk_node_container | ((walk_node == i) & schema_kind[2*i]);
+            walk_node_parent = walk_node_parent | ({6{walk_node == i}} & schema_parent[6*i +: 6]);
         end
         walk_rooted = ~walk_first & (walk_node == ROOT);
         walk_step = walk_in_range & walk_node_valid & (walk_steps <= N) & (walk_first ^ walk_node_container);
@@ -346,6 +342,8 @@ module vse_shredder #(
     reg [1:0]   key_type;
 
     reg [N-1:0] children;
+    reg [N-1:0] named;
+    reg         fresh;
     reg [6*N-1:0] level_seen;
 
     // Innermost container
@@ -411,10 +409,9 @@ module vse_shredder #(
     reg [1:0]   key_type_next;
 
     always @(*) begin
-        key_hits = event_hits & children;
-        key_lower = {N{1'b0}};
-        for (i = 1; i < N; i = i + 1)
-            key_lower[i] = key_lower[i-1] | key_hits[i-1];
+        key_hits = event_hits & children & ~(named & {N{~fresh}});
+        for (i = 0; i < N; i = i + 1)
+            key_lower[i] = |(key_hits & ~({N{1'b1}} << i));
         key_first = key_hits & ~key_lower;
         key_index_next = 6'd0;
         key_kind_next = 2'd0;
@@ -424,6 +421,23 @@ module vse_shredder #(
             key_kind_next = key_kind_next | ({2{key_first[i]}} & schema_kind[2*i +: 2]);
             key_type_next = key_type_next | ({2{key_first[i]}} & schema_type[2*i +: 2]);
         end
+    end
+
+    // Skip a name already matched in this object
+    //
+    // An object's fields are marked when matched and cleared in the cycle
+    // after the object opens, when children first holds its fields. Every
+    // entry that the name hits is marked, so that a duplicate cannot fall
+    // through to a higher entry of the same name.
+    always @(posedge clk) begin
+        if (rst)
+            fresh <= 1'b0;
+        else
+            fresh <= advance & (is_start | push);
+    end
+
+    always @(posedge clk) begin
+        named <= (named & ~(children & {N{fresh}})) | (event_hits & children & {N{advance & is_key}});
     end
 
     always @(posedge clk) begin
@@ -436,6 +450,10 @@ module vse_shredder #(
     end
 
     // Element of a matched array
+    //
+    // Repetition levels come from the position. Every column below an array
+    // takes an entry in each element, so the innermost array now on a later
+    // element gives the same level as the per-column rule.
     wire       in_array = top_array & top_matched;
     wire [5:0] element_rep = top_first ? top_rep : top_count;
 
@@ -482,6 +500,10 @@ module vse_shredder #(
     wire [5:0] null_rep = element_nulls ? element_rep : top_rep;
 
     // Update the column levels
+    //
+    // A column's level counts the open containers that began before its last
+    // entry, so the column took an entry inside the container at depth k
+    // exactly when its level is at least k.
     reg [6*N-1:0] level_seen_next;
 
     always @(*) begin
@@ -547,11 +569,9 @@ module vse_shredder #(
     reg [LEVEL_BITS-1:0] level_parent;
 
     always @(*) begin
-        level_parent = level_slots[LEVEL_BITS-1:0];
-        for (i = 1; i < 32; i = i + 1) begin
-            if (depth == i + 1)
-                level_parent = level_slots[LEVEL_BITS*(i-1) +: LEVEL_BITS];
-        end
+        level_parent = {LEVEL_BITS{1'b0}};
+        for (i = 1; i < 32; i = i + 1)
+            level_parent = level_parent | ({LEVEL_BITS{depth == i + 1}} & level_slots[LEVEL_BITS*(i-1) +: LEVEL_BITS]);
     end
 
     assign push = advance & in_record & is_open;

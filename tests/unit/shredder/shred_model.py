@@ -206,6 +206,7 @@ class Frame:
         self.count = count
         self.start = start
         self.elements = 0
+        self.named = set()
         self.nulls_node = nulls_node
         self.nulls_def = nulls_def
 
@@ -215,9 +216,8 @@ class Shredder:
 
     Repetition levels follow the per-column rule: the outermost array on the
     column's path that started a new element since the column's previous
-    entry. Where no such array exists (duplicate keys), the entry takes the
-    level of its position, and the model checks that both agree wherever the
-    rule is defined."""
+    entry. The model also keeps the level of the position, which the RTL
+    uses, and checks that both agree on every entry."""
 
     def __init__(self, schema):
         self.schema = schema
@@ -237,7 +237,7 @@ class Shredder:
                       if time > self.last[column] and node in self.schema.chain.get(column, ())]
             rule = min(levels) if levels else None
         if rule is None:
-            return positional
+            raise AssertionError("no repetition level defined for column %d" % column)
         if rule != positional:
             raise AssertionError("repetition rule %d differs from position %d for column %d" % (rule, positional, column))
         self.positional_checks += 1
@@ -325,6 +325,10 @@ class Shredder:
                         if e and e.valid and e.parent == parent and len(e.name) == event.length and crc32c(e.name) == event.crc:
                             name_match = i
                             break
+                    if name_match in top.named:
+                        name_match = None
+                    elif name_match is not None:
+                        top.named.add(name_match)
                     self.key_match = name_match
             return
         if kind == EV_STRING and self.string_open:
@@ -486,6 +490,8 @@ def directed_records(segment):
     segment.record(Obj([("o", obj(p=obj(flag=True))), ("o", obj(p=obj(q=obj(v=3.0))))]))
     segment.record(obj(items=[obj(price=1), obj(price=2)]), drop_at=1)
     segment.record(obj(score=1.25))
+    segment.record(Obj([("items", [Obj([("price", 1), ("qty", 2), ("price", 3)]), Obj([("qty", 4), ("qty", obj(a=1))])]),
+                        ("items", [obj(price=5)]), ("score", "x"), ("score", 2.0)]))
 
 
 def wide_schema(size):
@@ -538,6 +544,8 @@ def random_object(rng, schema, node, depth):
         fields.append((entry.name, random_value(rng, schema, entry, depth)))
     if rng.random() < 0.3:
         fields.append(("junk", random_junk(rng, depth)))
+    if fields and rng.random() < 0.1:
+        fields.append((rng.choice(fields)[0], random_junk(rng, depth)))
     rng.shuffle(fields)
     return Obj(fields)
 
