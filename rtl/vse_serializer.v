@@ -83,7 +83,7 @@ module vse_serializer (
             keep_length = 5'd0;
             for (i = 0; i < 16; i = i + 1)
                 if (keep[i])
-                    keep_length = i + 1;
+                    keep_length = i[4:0] + 5'd1;
         end
     endfunction
 
@@ -97,7 +97,6 @@ module vse_serializer (
         end
     endfunction
 
-    // ------------------------------------------------------------------
     // Input skid buffer
 
     reg         in_valid;
@@ -154,7 +153,6 @@ module vse_serializer (
         end
     end
 
-    // ------------------------------------------------------------------
     // Value encoding
 
     reg         string_open;
@@ -220,7 +218,6 @@ module vse_serializer (
         endcase
     end
 
-    // ------------------------------------------------------------------
     // Event register
 
     reg         p_valid;
@@ -268,7 +265,6 @@ module vse_serializer (
         end
     end
 
-    // ------------------------------------------------------------------
     // Record state
 
     reg [13:0] pos;
@@ -552,7 +548,6 @@ module vse_serializer (
 
     wire push_write = do_push && sp[0];
 
-    // ------------------------------------------------------------------
     // Record, level and stack pointer registers
 
     always @(posedge clk) begin
@@ -733,7 +728,6 @@ module vse_serializer (
         end
     end
 
-    // ------------------------------------------------------------------
     // Object stack banks
 
     wire [63:0] stack_rdata [0:3];
@@ -772,7 +766,6 @@ module vse_serializer (
         end
     endgenerate
 
-    // ------------------------------------------------------------------
     // Header builder: job registers
 
     reg        job_array;
@@ -819,7 +812,6 @@ module vse_serializer (
         end
     end
 
-    // ------------------------------------------------------------------
     // Header builder: stack reads
 
     reg        rd_pass;
@@ -892,7 +884,8 @@ module vse_serializer (
     wire        group_skip  = group_first < job_base;
     wire [10:0] valid_begin = group_skip ? job_base : group_first;
     wire [10:0] valid_end   = (job_end_entry < group_end) ? job_end_entry : group_end;
-    wire [3:0]  group_count = valid_end - valid_begin;
+    wire [10:0] group_span  = valid_end - valid_begin;
+    wire [3:0]  group_count = group_span[3:0];
     wire        group_last  = (m_word + 10'd4) > job_word_last;
 
     reg [31:0]  group_entry [0:7];
@@ -902,7 +895,7 @@ module vse_serializer (
     always @* begin
         for (ge = 0; ge < 8; ge = ge + 1) begin
             group_entry[ge] = m_words[ge / 2][32 * (ge % 2) +: 32];
-            if (job_low_use && ((group_first + ge) == job_last_entry))
+            if (job_low_use && ((group_first + ge[10:0]) == job_last_entry))
                 group_entry[ge] = job_low;
         end
         id_bytes  = 128'b0;
@@ -929,7 +922,6 @@ module vse_serializer (
             restore_done <= 1'b1;
     end
 
-    // ------------------------------------------------------------------
     // Header builder: chunks and line assembly
 
     reg [255:0] acc_data;
@@ -1089,7 +1081,6 @@ module vse_serializer (
     assign      o_go = o_route_pk || o_route_a || o_route_b || enq_builder;
     wire [127:0] o_bits = byte_bits(o_mask);
 
-    // ------------------------------------------------------------------
     // Packer and holds
 
     wire enq_hold_a  = !enq_builder && hold_a_valid && (hold_a_pend == 16'd0) && wq_space;
@@ -1202,7 +1193,6 @@ module vse_serializer (
         end
     end
 
-    // ------------------------------------------------------------------
     // Write queue
 
     reg [9:0]   wq_line [0:3];
@@ -1236,7 +1226,6 @@ module vse_serializer (
         end
     end
 
-    // ------------------------------------------------------------------
     // Descriptor fills, read-modify-write of a slot line
 
     reg [9:0]   rmq_slot  [0:1];
@@ -1307,7 +1296,6 @@ module vse_serializer (
         end
     end
 
-    // ------------------------------------------------------------------
     // Frames to the variant output
 
     reg [1:0]  fq_kind   [0:3];
@@ -1363,7 +1351,6 @@ module vse_serializer (
     assign frame_reason = fq_reason[fq_head];
     assign frame_slots  = fq_slots[fq_head];
 
-    // ------------------------------------------------------------------
     // Staging banks, shared with the variant output
 
     reg  var_first;

@@ -68,7 +68,6 @@ module vse_var_out (
     reg  [9:0]  s2_tag;
     wire [127:0] s2_line = stage_rdata[128 * s2_bank +: 128];
 
-    // ------------------------------------------------------------------
     // Record walk state
 
     reg  [13:0] p;
@@ -140,7 +139,6 @@ module vse_var_out (
     wire [13:0] skip_end = p + {1'b0, top_len};
     wire [13:0] rec_next = (skip_end[3:0] == 4'd0) ? skip_end : {skip_end[13:4] + 10'd1, 4'b0};
 
-    // ------------------------------------------------------------------
     // Frame control
 
     wire pipe_empty = !s1_valid && !s2_valid;
@@ -251,7 +249,6 @@ module vse_var_out (
             dl_data <= s2_line;
     end
 
-    // ------------------------------------------------------------------
     // Item pipe, two stages to line up with the staging read data
 
     always @(posedge clk) begin
@@ -281,7 +278,6 @@ module vse_var_out (
         s2_tag  <= s1_tag;
     end
 
-    // ------------------------------------------------------------------
     // Beat assembly
 
     reg  [255:0] acc_data;
@@ -312,7 +308,6 @@ module vse_var_out (
         end
     end
 
-    // ------------------------------------------------------------------
     // Beat FIFO and output register
 
     reg  [127:0] fifo_data [0:3];

@@ -1,4 +1,4 @@
-"""Serializer and variant output cases: build the inputs, run the bench, compare the frames."""
+"""Serializer and variant output unit cases"""
 
 import os
 import random
@@ -177,6 +177,14 @@ def cases():
         case.record(fields(case, [random_value(case, 1, budget) for _ in range(case.rng.randrange(0, 12))]))
     out.append(case)
 
+    case = Case("slow_output", valid_pct=100, ready_pct=4, seed=5)
+    for i in range(12):
+        case.record(fields(case, [Str(bytes(range(32, 127)) * 20), Arr(list(range(200))), i]))
+        case.record(fields(case, [Obj([]) for _ in range(60)]))
+    case.batch(20)
+    case.record(Obj([(3, Str(b"m" * 8170))]))
+    out.append(case)
+
     case = Case("throughput")
     case.throughput = 1
     case.split = 0.0
@@ -242,6 +250,8 @@ def run(case):
     records = sum(1 for kind, _ in case.frames if kind == 0)
     drops = sum(1 for kind, _ in case.frames if kind == 2)
     metas = sum(1 for kind, _ in case.frames if kind == 1)
+    if info.get("S", [0])[0] != 0:
+        problems.append("%d object stack words read back wrong on the sorter port" % info["S"][0])
     if info.get("P") != [records, drops, metas]:
         problems.append("pulses %s, want %s" % (info.get("P"), [records, drops, metas]))
     note = "%d events, %d frames, %d cycles" % (len(case.events), len(frames), info.get("T", [0, 0, 0])[2])

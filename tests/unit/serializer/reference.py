@@ -1,4 +1,4 @@
-"""Variant encoding and merged events of a record, as the interface page defines them."""
+"""Variant encoding reference"""
 
 import struct
 

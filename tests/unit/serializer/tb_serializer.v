@@ -40,6 +40,13 @@ module tb_serializer;
     wire         stack_grant;
     wire         batch_ready;
     reg          batch_done;
+    reg  [3:0]   sort_ce;
+    reg          sort_we;
+    reg  [6:0]   sort_addr;
+    reg  [63:0]  sort_wdata;
+    reg  [3:0]   sort_step;
+    reg  [3:0]   sort_check;
+    integer      stack_errors;
     wire [255:0] sort_stack_rdata;
 
     wire         frame_valid;
@@ -87,10 +94,10 @@ module tb_serializer;
         .stack_grant      (stack_grant),
         .batch_ready      (batch_ready),
         .batch_done       (batch_done),
-        .sort_stack_ce    (4'b0),
-        .sort_stack_we    (1'b0),
-        .sort_stack_addr  (7'd0),
-        .sort_stack_wdata (64'd0),
+        .sort_stack_ce    (sort_ce),
+        .sort_stack_we    (sort_we),
+        .sort_stack_addr  (sort_addr),
+        .sort_stack_wdata (sort_wdata),
         .sort_stack_rdata (sort_stack_rdata),
         .frame_valid      (frame_valid),
         .frame_ready      (frame_ready),
@@ -171,6 +178,13 @@ module tb_serializer;
         verdict_ready = 1'b0;
         var_tready = 1'b0;
         sorting = 1'b0;
+        sort_ce = 4'b0;
+        sort_we = 1'b0;
+        sort_addr = 7'd0;
+        sort_wdata = 64'd0;
+        sort_step = 4'd0;
+        sort_check = 4'd0;
+        stack_errors = 0;
         cycle = 0;
         next_event = 0;
         next_meta = 0;
@@ -214,14 +228,36 @@ module tb_serializer;
         end
     end
 
-    // Sorter stand-in: stream the batch's metadata beats, then finish
+    // Sorter stand-in: write and read back each stack bank, stream the metadata beats, then finish
+    reg  [1:0]  sort_bank_q;
+    reg  [63:0] sort_expect_q;
+    reg  [3:0]  sort_key;
+    wire [63:0] sort_pattern = {16{sort_key}} ^ {4{16'h5a00}} ^ {62'b0, sort_step[1:0]};
+
     always @(posedge clk) begin
         batch_done <= 1'b0;
+        sort_ce <= 4'b0;
+        sort_check <= sort_ce & {4{~sort_we}};
+        sort_bank_q <= sort_step[1:0] - 2'd1;
+        sort_expect_q <= {16{sort_key}} ^ {4{16'h5a00}} ^ {62'b0, sort_step[1:0] - 2'd1};
+        if (sort_check != 4'b0) begin
+            if (sort_stack_rdata[64 * sort_bank_q +: 64] !== sort_expect_q)
+                stack_errors = stack_errors + 1;
+        end
         if (!rst) begin
             if (batch_ready && !sorting && !batch_done) begin
                 sorting <= 1'b1;
+                sort_step <= 4'd0;
+                sort_key <= next_meta[3:0] + 4'd3;
             end
-            if (sorting) begin
+            if (sorting && sort_step < 4'd8) begin
+                sort_ce <= 4'b1 << sort_step[1:0];
+                sort_we <= !sort_step[2];
+                sort_addr <= {3'b0, sort_key};
+                sort_wdata <= sort_pattern;
+                sort_step <= sort_step + 4'd1;
+            end
+            if (sorting && sort_step >= 4'd8) begin
                 if (!meta_valid || meta_ready) begin
                     if (meta_valid && meta_ready && meta_last) begin
                         meta_valid <= 1'b0;
@@ -264,6 +300,7 @@ module tb_serializer;
             $fwrite(out_fd, "P %0d %0d %0d\n", pulses_record, pulses_drop, pulses_batch);
             $fwrite(out_fd, "T %0d %0d %0d\n", records_timed, worst_record_gap, cycle);
             $fwrite(out_fd, "E %0d %0d\n", next_event, frames_seen);
+            $fwrite(out_fd, "S %0d\n", stack_errors);
             $fclose(out_fd);
             $finish;
         end
