@@ -1,0 +1,972 @@
+// Field dictionary
+module vse_dict (
+    input  wire         clk,
+    input  wire         rst,
+    input  wire         scan_en,
+    input  wire         dreq_valid,
+    output wire         dreq_ready,
+    input  wire [1:0]   dreq_kind,
+    input  wire [127:0] dreq_data,
+    input  wire [15:0]  dreq_keep,
+    input  wire         dreq_last,
+    input  wire [31:0]  dreq_crc,
+    input  wire [7:0]   dreq_length,
+    output wire         dres_valid,
+    input  wire         dres_ready,
+    output wire [9:0]   dres_id,
+    output wire         dres_new,
+    output wire         dres_nospace,
+    output wire         dres_batch,
+    input  wire         batch_done,
+    input  wire [9:0]   name_mark,
+    input  wire [13:0]  byte_mark,
+    input  wire         flush_pulse,
+    output wire [9:0]   dict_names,
+    output wire [13:0]  dict_bytes,
+    output wire         id_wide,
+    output wire         clearing,
+    output wire         remap_we,
+    output wire [9:0]   remap_id,
+    output wire [12:0]  remap_pointer,
+    output wire [7:0]   remap_length,
+    input  wire         sort_name_read,
+    input  wire [12:0]  sort_name_pointer,
+    output wire [127:0] sort_name_window,
+    output wire         sort_name_window_valid
+);
+
+    // Request kinds
+    localparam KIND_KEY = 2'd0;
+    localparam KIND_START = 2'd1;
+    localparam KIND_END = 2'd2;
+    localparam KIND_FLUSH = 2'd3;
+
+    // Entry fields, carried round the probe ring
+    localparam E_DATA = 0;
+    localparam E_KIND = 128;
+    localparam E_LAST = 130;
+    localparam E_LONG = 131;
+    localparam E_WRITTEN = 132;
+    localparam E_ROW = 133;
+    localparam E_TAG = 141;
+    localparam E_LENGTH = 165;
+    localparam E_COUNT = 173;
+    localparam E_MASK = 178;
+    localparam E_PROBES = 182;
+    localparam E_SEQ = 184;
+    localparam EW = 187;
+
+    // Decision fields
+    localparam D_BANK = 0;
+    localparam D_POINTER = 2;
+    localparam D_ID = 15;
+    localparam D_NEW = 25;
+    localparam D_NOSPACE = 26;
+    localparam DW = 27;
+
+    // Batch end states
+    localparam BATCH_OPEN = 3'd0;
+    localparam BATCH_TAKEN = 3'd1;
+    localparam BATCH_MARK = 3'd2;
+    localparam BATCH_SENT = 3'd3;
+    localparam BATCH_CLEAR = 3'd4;
+
+    // Long name compare states
+    localparam LONG_IDLE = 3'd0;
+    localparam LONG_SPEC = 3'd1;
+    localparam LONG_CANDIDATE = 3'd2;
+    localparam LONG_HOLD = 3'd3;
+    localparam LONG_TEST = 3'd4;
+    localparam LONG_READ_TAIL = 3'd5;
+    localparam LONG_WAIT_TAIL = 3'd6;
+    localparam LONG_LOAD_TAIL = 3'd7;
+
+    function [4:0] byte_count;
+        input [15:0] keep;
+        integer k;
+        begin
+            byte_count = 5'd0;
+            for (k = 0; k < 16; k = k + 1)
+                byte_count = byte_count + {4'd0, keep[k]};
+        end
+    endfunction
+
+    // Probe ring
+    reg          s1_valid;
+    reg          s1_read;
+    reg [EW-1:0] s1_entry;
+    reg          s2_valid;
+    reg          s2_read;
+    reg [EW-1:0] s2_entry;
+    reg [255:0]  s2_bank;
+    reg [3:0]    s2_forward_valid;
+    reg [3:0]    s2_forward_match;
+    reg [51:0]   s2_forward_pointer;
+    reg [39:0]   s2_forward_id;
+    reg          s2_same_row;
+    reg          s2_same_name;
+    reg          s3_valid;
+    reg          s3_loop;
+    reg          s3_pend;
+    reg          s3_long_pend;
+    reg          s3_restore;
+    reg          s3_insert;
+    reg          s3_take;
+    reg [EW-1:0] s3_entry;
+    reg [DW-1:0] s3_decision;
+    reg          s4_valid;
+    reg          s4_loop;
+    reg          s4_pend;
+    reg          s4_long_pend;
+    reg          s4_restore;
+    reg          s4_take;
+    reg [EW-1:0] s4_entry;
+    reg [DW-1:0] s4_decision;
+    reg          s5_valid;
+    reg          s5_loop;
+    reg          s5_pend;
+    reg          s5_long_pend;
+    reg          s5_restore;
+    reg          s5_take;
+    reg [EW-1:0] s5_entry;
+    reg [DW-1:0] s5_decision;
+    reg          s6_valid;
+    reg          s6_loop;
+    reg          s6_mismatch;
+    reg          s6_long_pend;
+    reg          s6_restore;
+    reg          s6_take;
+    reg [EW-1:0] s6_entry;
+    reg [DW-1:0] s6_decision;
+    reg [2:0]    next_seq;
+    reg [2:0]    alloc_seq;
+
+    // Write buffer
+    reg [3:0]    wb_valid;
+    reg [1:0]    wb_head;
+    reg [1:0]    wb_tail;
+    reg [2:0]    wb_count;
+    reg [7:0]    wb_row [0:3];
+    reg [1:0]    wb_bank [0:3];
+    reg [54:0]   wb_word [0:3];
+
+    // Result queue
+    reg [12:0]   fifo_word [0:7];
+    reg [2:0]    fifo_head;
+    reg [2:0]    fifo_tail;
+    reg [3:0]    fifo_count;
+    reg [3:0]    outstanding;
+
+    // Batch state
+    reg [9:0]    names;
+    reg [13:0]   bytes;
+    reg          wide;
+    reg          armed;
+    reg          armed_later;
+    reg          dropping;
+    reg          in_record;
+    reg          in_name;
+    reg          long_active;
+    reg          long_wait;
+    reg [13:0]   spec_pointer;
+    reg [2:0]    batch_state;
+    reg          done_seen;
+    reg          clear_active;
+    reg          reset_clear;
+    reg [7:0]    clear_row;
+
+    // Long compare and tail restore
+    reg [2:0]    long_state;
+    reg [3:0]    long_window;
+    reg [7:0]    long_remaining;
+    reg          restore_first;
+    reg          restore_second;
+    reg          sort_first;
+    reg          sort_second;
+    reg          sort_third;
+
+    wire [255:0] bank_rdata;
+    wire         name_match;
+    wire         s1_clock;
+    wire         s2_clock;
+    wire         bank_clock;
+    wire         s3_clock;
+    wire         s4_clock;
+    wire         s5_clock;
+    wire         s6_clock;
+
+    // Looping entries re-enter ahead of new requests
+    wire       mismatch_event = s6_valid & s6_mismatch;
+    wire       reinject = s6_valid & s6_loop;
+    wire       s6_probe = (s6_entry[E_KIND +: 2] == KIND_KEY) & s6_entry[E_LAST];
+    wire       wb_full = wb_count[2];
+    wire       s6_oldest = s6_entry[E_SEQ +: 3] == next_seq;
+    wire       reinject_read = reinject & s6_probe & ~clear_active & (~wb_full | s6_oldest);
+
+    // Accept requests
+    wire       restore_busy = restore_first | restore_second;
+    wire       room_results = outstanding <= 4'd6;
+    wire       room_buffer = wb_count <= 3'd2;
+    assign dreq_ready = (batch_state == BATCH_OPEN) & ~clear_active & ~reinject & room_results & room_buffer & ~long_wait & ~restore_busy;
+
+    wire       dreq_fire = dreq_valid & dreq_ready;
+    wire       dreq_key = dreq_kind == KIND_KEY;
+    wire       dreq_probe = dreq_key & dreq_last;
+    wire       dreq_result = ~dreq_key | dreq_last;
+
+    // Build a new entry
+    wire [EW-1:0] new_entry;
+    assign new_entry[E_DATA +: 128] = dreq_data;
+    assign new_entry[E_KIND +: 2] = dreq_kind;
+    assign new_entry[E_LAST] = dreq_last;
+    assign new_entry[E_LONG] = in_name & dreq_probe;
+    assign new_entry[E_WRITTEN] = 1'b0;
+    assign new_entry[E_ROW +: 8] = dreq_crc[7:0];
+    assign new_entry[E_TAG +: 24] = dreq_crc[31:8];
+    assign new_entry[E_LENGTH +: 8] = dreq_length;
+    assign new_entry[E_COUNT +: 5] = byte_count(dreq_keep);
+    assign new_entry[E_MASK +: 4] = 4'd0;
+    assign new_entry[E_PROBES +: 2] = 2'd0;
+    assign new_entry[E_SEQ +: 3] = alloc_seq;
+
+    // Bank port: clear, then probe, then write buffer
+    wire       probe_read = (dreq_fire & dreq_probe) | reinject_read;
+    wire [7:0] probe_row = reinject ? s6_entry[E_ROW +: 8] : dreq_crc[7:0];
+    wire       drain = ~clear_active & ~probe_read & (wb_count != 3'd0);
+    wire [7:0] head_row = wb_row[wb_head];
+    wire [1:0] head_bank = wb_bank[wb_head];
+    wire [63:0] head_word = {1'b1, wb_word[wb_head], 8'd0};
+    wire [7:0] bank_addr = clear_active ? clear_row : (probe_read ? probe_row : head_row);
+    wire [63:0] bank_wdata = clear_active ? 64'd0 : head_word;
+
+    genvar b;
+    generate
+        for (b = 0; b < 4; b = b + 1) begin : bank
+            wire bank_write = clear_active | (drain & (head_bank == b));
+            vse_sram_256x64 sram (
+                .clk   (clk),
+                .ce    (bank_write | probe_read),
+                .we    (bank_write),
+                .addr  (bank_addr),
+                .wdata (bank_wdata),
+                .rdata (bank_rdata[64*b +: 64])
+            );
+        end
+    endgenerate
+
+    // Stage 1 control
+    wire s1_load = reinject | dreq_fire;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            s1_valid <= 1'b0;
+            s1_read <= 1'b0;
+            alloc_seq <= 3'd0;
+        end else begin
+            s1_valid <= s1_load;
+            s1_read <= probe_read;
+            if (~reinject & dreq_fire)
+                alloc_seq <= alloc_seq + 3'd1;
+        end
+    end
+
+    vse_clock_gate s1_gate (
+        .clk       (clk),
+        .enable    (s1_load),
+        .scan_en   (scan_en),
+        .gated_clk (s1_clock)
+    );
+
+    always @(posedge s1_clock) begin
+        s1_entry <= reinject ? s6_entry : new_entry;
+    end
+
+    // Forward the write buffer to the next decision
+    wire [7:0]  s1_row = s1_entry[E_ROW +: 8];
+    wire [23:0] s1_tag = s1_entry[E_TAG +: 24];
+    wire [7:0]  s1_length = s1_entry[E_LENGTH +: 8];
+    wire [3:0]  forward_valid;
+    wire [3:0]  forward_match;
+    wire [51:0] forward_pointer;
+    wire [39:0] forward_id;
+    wire [3:0]  row_hit;
+    wire [3:0]  name_same;
+
+    genvar j;
+    generate
+        for (j = 0; j < 4; j = j + 1) begin : buffer_hit
+            assign row_hit[j] = wb_valid[j] & (wb_row[j] == s1_row);
+            assign name_same[j] = (wb_word[j][54:31] == s1_tag) & (wb_word[j][30:23] == s1_length);
+        end
+        for (b = 0; b < 4; b = b + 1) begin : forward
+            wire [3:0] select;
+            for (j = 0; j < 4; j = j + 1) begin : pick
+                assign select[j] = row_hit[j] & (wb_bank[j] == b);
+            end
+            assign forward_valid[b] = |select;
+            assign forward_match[b] = |(select & name_same);
+            assign forward_pointer[13*b +: 13] = ({13{select[0]}} & wb_word[0][22:10])
+                                               | ({13{select[1]}} & wb_word[1][22:10])
+                                               | ({13{select[2]}} & wb_word[2][22:10])
+                                               | ({13{select[3]}} & wb_word[3][22:10]);
+            assign forward_id[10*b +: 10] = ({10{select[0]}} & wb_word[0][9:0])
+                                          | ({10{select[1]}} & wb_word[1][9:0])
+                                          | ({10{select[2]}} & wb_word[2][9:0])
+                                          | ({10{select[3]}} & wb_word[3][9:0]);
+        end
+    endgenerate
+
+    // Compare with the key now deciding, whose insert lands next cycle
+    wire s1_same_row = s1_row == s2_entry[E_ROW +: 8];
+    wire s1_same_name = s1_same_row & (s1_tag == s2_entry[E_TAG +: 24]) & (s1_length == s2_entry[E_LENGTH +: 8]);
+
+    // Stage 2 registers
+    always @(posedge clk) begin
+        if (rst) begin
+            s2_valid <= 1'b0;
+            s2_read <= 1'b0;
+        end else begin
+            s2_valid <= s1_valid;
+            s2_read <= s1_valid & s1_read;
+        end
+    end
+
+    vse_clock_gate s2_gate (
+        .clk       (clk),
+        .enable    (s1_valid),
+        .scan_en   (scan_en),
+        .gated_clk (s2_clock)
+    );
+
+    always @(posedge s2_clock) begin
+        s2_entry <= s1_entry;
+        s2_forward_valid <= forward_valid;
+        s2_forward_match <= forward_match;
+        s2_forward_pointer <= forward_pointer;
+        s2_forward_id <= forward_id;
+        s2_same_row <= s1_same_row;
+        s2_same_name <= s1_same_name;
+    end
+
+    // Register the bank data in the cycle after the read
+    vse_clock_gate bank_gate (
+        .clk       (clk),
+        .enable    (s1_valid & s1_read),
+        .scan_en   (scan_en),
+        .gated_clk (bank_clock)
+    );
+
+    always @(posedge bank_clock) begin
+        s2_bank <= bank_rdata;
+    end
+
+    // Key fields at the decision
+    wire [1:0]   key_kind = s2_entry[E_KIND +: 2];
+    wire         key_last = s2_entry[E_LAST];
+    wire         key_long = s2_entry[E_LONG];
+    wire         key_written = s2_entry[E_WRITTEN];
+    wire [7:0]   key_row = s2_entry[E_ROW +: 8];
+    wire [23:0]  key_tag = s2_entry[E_TAG +: 24];
+    wire [7:0]   key_length = s2_entry[E_LENGTH +: 8];
+    wire [4:0]   key_count = s2_entry[E_COUNT +: 5];
+    wire [3:0]   key_mask = s2_entry[E_MASK +: 4];
+    wire [1:0]   key_probes = s2_entry[E_PROBES +: 2];
+    wire [2:0]   key_seq = s2_entry[E_SEQ +: 3];
+
+    // Slots after forwarding
+    wire [3:0]   occupied;
+    wire [3:0]   named;
+    wire [51:0]  slot_pointer;
+    wire [39:0]  slot_id;
+
+    generate
+        for (b = 0; b < 4; b = b + 1) begin : slot
+            wire [63:0] word = s2_bank[64*b +: 64];
+            wire stored_match = word[63] & (word[62:39] == key_tag) & (word[38:31] == key_length);
+            wire previous = s2_same_row & s3_valid & s3_insert & (s3_decision[D_BANK +: 2] == b);
+            wire forwarded = s2_forward_valid[b];
+            assign occupied[b] = previous | forwarded | word[63];
+            assign named[b] = ~key_mask[b] & (previous ? s2_same_name : (forwarded ? s2_forward_match[b] : stored_match));
+            assign slot_pointer[13*b +: 13] = previous ? s3_decision[D_POINTER +: 13] : (forwarded ? s2_forward_pointer[13*b +: 13] : word[30:18]);
+            assign slot_id[10*b +: 10] = previous ? s3_decision[D_ID +: 10] : (forwarded ? s2_forward_id[10*b +: 10] : word[17:8]);
+        end
+    endgenerate
+
+    // Pick the first named and the first free slot
+    wire       any_named = |named;
+    wire       any_free = ~&occupied;
+    wire [1:0] named_bank = named[0] ? 2'd0 : (named[1] ? 2'd1 : (named[2] ? 2'd2 : 2'd3));
+    wire [1:0] free_bank = ~occupied[0] ? 2'd0 : (~occupied[1] ? 2'd1 : (~occupied[2] ? 2'd2 : 2'd3));
+    wire [12:0] named_pointer = slot_pointer[13*named_bank +: 13];
+    wire [9:0] named_id = slot_id[10*named_bank +: 10];
+
+    // Capacity and marks
+    wire [9:0]  names_limit = wide ? 10'd768 : 10'd256;
+    wire        room_names = names < names_limit;
+    wire [14:0] bytes_after = {1'b0, bytes} + {7'd0, key_length};
+    wire        room_bytes = bytes_after <= 15'd8192;
+    wire [10:0] names_after = {1'b0, names} + 11'd1;
+    wire        mark_reached = (names_after >= {1'b0, name_mark}) | (bytes_after >= {1'b0, byte_mark});
+
+    // An older key still waiting for its name compare blocks every insert
+    wire older_pending = (s3_valid & s3_pend) | (s4_valid & s4_pend) | (s5_valid & s5_pend);
+    wire ahead_idle = ~(s3_valid & ~s3_loop) & ~(s4_valid & ~s4_loop) & ~(s5_valid & ~s5_loop) & ~(s6_valid & ~s6_loop) & ~restore_busy & (long_state == LONG_IDLE);
+
+    // Only the oldest undecided entry decides
+    wire turn = s2_valid & (key_seq == next_seq) & ~mismatch_event & (batch_state == BATCH_OPEN);
+    wire is_probe = (key_kind == KIND_KEY) & key_last;
+    wire is_beat = (key_kind == KIND_KEY) & ~key_last;
+    wire is_mark = key_kind != KIND_KEY;
+
+    // Probe outcome
+    wire probe_go = turn & is_probe & s2_read;
+    wire skip = probe_go & dropping;
+    wire found = probe_go & ~dropping & any_named;
+    wire vacant = probe_go & ~dropping & ~any_named & any_free;
+    wire spill = probe_go & ~dropping & ~any_named & ~any_free;
+    wire can_insert = room_names & room_bytes;
+    wire insert = vacant & can_insert & ~older_pending & ~wb_full;
+    wire nospace = vacant & ~can_insert & ~older_pending;
+    wire short_pend = found & ~key_long;
+    wire long_pend = found & key_long & room_bytes;
+    wire blind_hit = found & key_long & ~room_bytes;
+    wire probe_done = insert | nospace | found | skip;
+
+    // Key beats of a long name go to the store tail
+    wire        beat_turn = turn & is_beat;
+    wire        beat_open = long_active | ahead_idle;
+    wire        beat_done = beat_turn & (dropping | beat_open);
+    wire        beat_write = beat_turn & ~dropping & beat_open;
+    wire        last_write = turn & is_probe & key_long & ~key_written & ~dropping;
+    wire [13:0] spec_start = long_active ? spec_pointer : bytes;
+    wire [14:0] spec_end = {1'b0, spec_start} + {10'd0, key_count};
+    wire        spec_write = (beat_write | last_write) & (spec_end <= 15'd8192);
+
+    // Record marks and flushes
+    wire mark_turn = turn & is_mark;
+    wire take = mark_turn & ((key_kind == KIND_FLUSH) | ((key_kind == KIND_END) & armed));
+    wire abandon = mark_turn & long_active;
+
+    wire decided = probe_done | beat_done | mark_turn;
+    wire restore_later = key_long & long_active & (skip | nospace | blind_hit);
+
+    // Entry after the decision
+    wire [EW-1:0] decided_entry;
+    assign decided_entry[E_DATA +: 128] = s2_entry[E_DATA +: 128];
+    assign decided_entry[E_KIND +: 2] = key_kind;
+    assign decided_entry[E_LAST] = key_last;
+    assign decided_entry[E_LONG] = key_long;
+    assign decided_entry[E_WRITTEN] = key_written | last_write;
+    assign decided_entry[E_ROW +: 8] = spill ? key_row + 8'd1 : key_row;
+    assign decided_entry[E_TAG +: 24] = key_tag;
+    assign decided_entry[E_LENGTH +: 8] = key_length;
+    assign decided_entry[E_COUNT +: 5] = key_count;
+    assign decided_entry[E_MASK +: 4] = spill ? 4'd0 : key_mask;
+    assign decided_entry[E_PROBES +: 2] = (spill & (key_probes != 2'd3)) ? key_probes + 2'd1 : key_probes;
+    assign decided_entry[E_SEQ +: 3] = key_seq;
+
+    wire [DW-1:0] decision;
+    assign decision[D_BANK +: 2] = found ? named_bank : free_bank;
+    assign decision[D_POINTER +: 13] = found ? named_pointer : bytes[12:0];
+    assign decision[D_ID +: 10] = found ? named_id : (insert ? names : 10'd0);
+    assign decision[D_NEW] = insert;
+    assign decision[D_NOSPACE] = nospace | skip;
+
+    // Stage 3 registers
+    always @(posedge clk) begin
+        if (rst) begin
+            s3_valid <= 1'b0;
+            s3_loop <= 1'b0;
+            s3_pend <= 1'b0;
+            s3_long_pend <= 1'b0;
+            s3_restore <= 1'b0;
+            s3_insert <= 1'b0;
+            s3_take <= 1'b0;
+        end else begin
+            s3_valid <= s2_valid & ~beat_done;
+            s3_loop <= s2_valid & ~decided;
+            s3_pend <= short_pend;
+            s3_long_pend <= long_pend;
+            s3_restore <= restore_later;
+            s3_insert <= insert;
+            s3_take <= take;
+        end
+    end
+
+    vse_clock_gate s3_gate (
+        .clk       (clk),
+        .enable    (s2_valid),
+        .scan_en   (scan_en),
+        .gated_clk (s3_clock)
+    );
+
+    always @(posedge s3_clock) begin
+        s3_entry <= decided_entry;
+        s3_decision <= decision;
+    end
+
+    // Stage 4 registers
+    always @(posedge clk) begin
+        if (rst) begin
+            s4_valid <= 1'b0;
+            s4_loop <= 1'b0;
+            s4_pend <= 1'b0;
+            s4_long_pend <= 1'b0;
+            s4_restore <= 1'b0;
+            s4_take <= 1'b0;
+        end else begin
+            s4_valid <= s3_valid;
+            s4_loop <= s3_loop | mismatch_event;
+            s4_pend <= s3_pend & ~mismatch_event;
+            s4_long_pend <= s3_long_pend & ~mismatch_event;
+            s4_restore <= s3_restore & ~mismatch_event;
+            s4_take <= s3_take & ~mismatch_event;
+        end
+    end
+
+    vse_clock_gate s4_gate (
+        .clk       (clk),
+        .enable    (s3_valid),
+        .scan_en   (scan_en),
+        .gated_clk (s4_clock)
+    );
+
+    always @(posedge s4_clock) begin
+        s4_entry <= s3_entry;
+        s4_decision <= s3_decision;
+    end
+
+    // Stage 5 registers
+    always @(posedge clk) begin
+        if (rst) begin
+            s5_valid <= 1'b0;
+            s5_loop <= 1'b0;
+            s5_pend <= 1'b0;
+            s5_long_pend <= 1'b0;
+            s5_restore <= 1'b0;
+            s5_take <= 1'b0;
+        end else begin
+            s5_valid <= s4_valid;
+            s5_loop <= s4_loop | mismatch_event;
+            s5_pend <= s4_pend & ~mismatch_event;
+            s5_long_pend <= s4_long_pend & ~mismatch_event;
+            s5_restore <= s4_restore & ~mismatch_event;
+            s5_take <= s4_take & ~mismatch_event;
+        end
+    end
+
+    vse_clock_gate s5_gate (
+        .clk       (clk),
+        .enable    (s4_valid),
+        .scan_en   (scan_en),
+        .gated_clk (s5_clock)
+    );
+
+    always @(posedge s5_clock) begin
+        s5_entry <= s4_entry;
+        s5_decision <= s4_decision;
+    end
+
+    // Stage 6: name compare result, held while a long name is compared
+    wire       s6_hold = s6_valid & ~s6_loop & (s6_long_pend | s6_restore);
+    wire       compare_fail = s5_pend & ~name_match;
+    wire [3:0] s5_bank_bit = 4'd1 << s5_decision[D_BANK +: 2];
+    wire [3:0] s6_bank_bit = 4'd1 << s6_decision[D_BANK +: 2];
+    wire       long_fail = (long_state == LONG_TEST) & ~name_match;
+    wire       long_last_window = long_remaining <= 8'd16;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            s6_valid <= 1'b0;
+            s6_loop <= 1'b0;
+            s6_mismatch <= 1'b0;
+            s6_long_pend <= 1'b0;
+            s6_restore <= 1'b0;
+            s6_take <= 1'b0;
+        end else if (~s6_hold) begin
+            s6_valid <= s5_valid;
+            s6_loop <= s5_loop | compare_fail | mismatch_event;
+            s6_mismatch <= s5_valid & compare_fail & ~mismatch_event;
+            s6_long_pend <= s5_long_pend & ~mismatch_event;
+            s6_restore <= s5_restore & ~mismatch_event;
+            s6_take <= s5_take & ~mismatch_event;
+        end else if (long_fail) begin
+            s6_long_pend <= 1'b0;
+            s6_loop <= 1'b1;
+            s6_mismatch <= 1'b1;
+        end else if ((long_state == LONG_TEST) & long_last_window) begin
+            s6_long_pend <= 1'b0;
+            s6_restore <= 1'b1;
+        end else if (long_state == LONG_LOAD_TAIL) begin
+            s6_restore <= 1'b0;
+        end
+    end
+
+    vse_clock_gate s6_gate (
+        .clk       (clk),
+        .enable    ((s5_valid & ~s6_hold) | (s6_hold & long_fail)),
+        .scan_en   (scan_en),
+        .gated_clk (s6_clock)
+    );
+
+    always @(posedge s6_clock) begin
+        if (s6_hold) begin
+            s6_entry[E_MASK +: 4] <= s6_entry[E_MASK +: 4] | s6_bank_bit;
+        end else begin
+            s6_entry <= s5_entry;
+            if (compare_fail)
+                s6_entry[E_MASK +: 4] <= s5_entry[E_MASK +: 4] | s5_bank_bit;
+            s6_decision <= s5_decision;
+        end
+    end
+
+    // Results leave in request order
+    wire        push = s6_valid & ~s6_loop & ~s6_long_pend & ~s6_restore;
+    wire        marker = batch_state == BATCH_MARK;
+    wire        source_valid = push | marker;
+    wire [12:0] source_word = marker ? {10'd0, 1'b0, 1'b0, 1'b1} : {s6_decision[D_ID +: 10], s6_decision[D_NEW], s6_decision[D_NOSPACE], 1'b0};
+    wire        fifo_empty = fifo_count == 4'd0;
+    wire [12:0] head_result = fifo_word[fifo_head];
+    wire [12:0] out_word = fifo_empty ? source_word : head_result;
+    wire        transfer = dres_valid & dres_ready;
+    wire        fifo_write = source_valid & ~(fifo_empty & dres_ready);
+    wire        fifo_read = ~fifo_empty & dres_ready;
+
+    assign dres_valid = ~fifo_empty | source_valid;
+    assign dres_id = out_word[12:3];
+    assign dres_new = out_word[2];
+    assign dres_nospace = out_word[1];
+    assign dres_batch = out_word[0];
+
+    always @(posedge clk) begin
+        if (rst) begin
+            fifo_head <= 3'd0;
+            fifo_tail <= 3'd0;
+            fifo_count <= 4'd0;
+            outstanding <= 4'd0;
+        end else begin
+            if (fifo_write)
+                fifo_tail <= fifo_tail + 3'd1;
+            if (fifo_read)
+                fifo_head <= fifo_head + 3'd1;
+            fifo_count <= fifo_count + {3'd0, fifo_write} - {3'd0, fifo_read};
+            outstanding <= outstanding + {3'd0, dreq_fire & dreq_result} + {3'd0, marker} - {3'd0, transfer};
+        end
+    end
+
+    always @(posedge clk) begin
+        if (fifo_write)
+            fifo_word[fifo_tail] <= source_word;
+    end
+
+    // Write buffer: push on insert, drain in free cycles
+    // The batch result may leave in the cycle it is made
+    wire batch_sent = transfer & dres_batch;
+    wire buffer_flush = ((batch_state == BATCH_MARK) | (batch_state == BATCH_SENT)) & batch_sent;
+
+    always @(posedge clk) begin
+        if (rst | buffer_flush) begin
+            wb_valid <= 4'd0;
+            wb_head <= 2'd0;
+            wb_tail <= 2'd0;
+            wb_count <= 3'd0;
+        end else begin
+            if (insert)
+                wb_tail <= wb_tail + 2'd1;
+            if (drain)
+                wb_head <= wb_head + 2'd1;
+            wb_count <= wb_count + {2'd0, insert} - {2'd0, drain};
+            wb_valid <= (wb_valid & ~({3'd0, drain} << wb_head)) | ({3'd0, insert} << wb_tail);
+        end
+    end
+
+    generate
+        for (j = 0; j < 4; j = j + 1) begin : buffer_entry
+            wire entry_clock;
+            vse_clock_gate entry_gate (
+                .clk       (clk),
+                .enable    (insert & (wb_tail == j)),
+                .scan_en   (scan_en),
+                .gated_clk (entry_clock)
+            );
+            always @(posedge entry_clock) begin
+                wb_row[j] <= key_row;
+                wb_bank[j] <= free_bank;
+                wb_word[j] <= {key_tag, key_length, bytes[12:0], names};
+            end
+        end
+    endgenerate
+
+    // Decision order and names
+    always @(posedge clk) begin
+        if (rst) begin
+            next_seq <= 3'd0;
+            dropping <= 1'b0;
+        end else begin
+            if (mismatch_event)
+                next_seq <= s6_entry[E_SEQ +: 3];
+            else if (decided)
+                next_seq <= next_seq + 3'd1;
+            if (nospace)
+                dropping <= 1'b1;
+            else if (mark_turn & (key_kind != KIND_FLUSH))
+                dropping <= 1'b0;
+        end
+    end
+
+    // Track names and partial keys at the input
+    always @(posedge clk) begin
+        if (rst) begin
+            in_name <= 1'b0;
+            long_wait <= 1'b0;
+        end else begin
+            if (dreq_fire)
+                in_name <= dreq_key & ~dreq_last;
+            if (dreq_fire & dreq_probe & in_name)
+                long_wait <= 1'b1;
+            else if (push & s6_entry[E_LONG])
+                long_wait <= 1'b0;
+        end
+    end
+
+    // Long name bytes
+    always @(posedge clk) begin
+        if (rst) begin
+            long_active <= 1'b0;
+        end else begin
+            if (beat_write)
+                long_active <= 1'b1;
+            else if ((insert & key_long) | abandon | (long_state == LONG_LOAD_TAIL))
+                long_active <= 1'b0;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (beat_write | last_write)
+            spec_pointer <= spec_end[13:0];
+    end
+
+    // Restore the tail line after an abandoned name
+    always @(posedge clk) begin
+        if (rst) begin
+            restore_first <= 1'b0;
+            restore_second <= 1'b0;
+        end else begin
+            restore_first <= abandon;
+            restore_second <= restore_first;
+        end
+    end
+
+    // Compare a long name window by window
+    wire long_start = s6_hold & s6_long_pend & (long_state == LONG_IDLE);
+    wire restore_start = s6_hold & ~s6_long_pend & s6_restore & (long_state == LONG_IDLE);
+
+    always @(posedge clk) begin
+        if (rst) begin
+            long_state <= LONG_IDLE;
+        end else begin
+            case (long_state)
+                LONG_IDLE: begin
+                    if (long_start)
+                        long_state <= LONG_SPEC;
+                    else if (restore_start)
+                        long_state <= LONG_READ_TAIL;
+                end
+                LONG_SPEC:
+                    long_state <= LONG_CANDIDATE;
+                LONG_CANDIDATE:
+                    long_state <= LONG_HOLD;
+                LONG_HOLD:
+                    long_state <= LONG_TEST;
+                LONG_TEST: begin
+                    if (~name_match)
+                        long_state <= LONG_IDLE;
+                    else if (long_last_window)
+                        long_state <= LONG_READ_TAIL;
+                    else
+                        long_state <= LONG_SPEC;
+                end
+                LONG_READ_TAIL:
+                    long_state <= LONG_WAIT_TAIL;
+                LONG_WAIT_TAIL:
+                    long_state <= LONG_LOAD_TAIL;
+                default:
+                    long_state <= LONG_IDLE;
+            endcase
+        end
+    end
+
+    always @(posedge clk) begin
+        if (long_start) begin
+            long_window <= 4'd0;
+            long_remaining <= s6_entry[E_LENGTH +: 8];
+        end else if ((long_state == LONG_TEST) & ~long_last_window) begin
+            long_window <= long_window + 4'd1;
+            long_remaining <= long_remaining - 8'd16;
+        end
+    end
+
+    // Sorter reads, three cycles to the window
+    always @(posedge clk) begin
+        if (rst) begin
+            sort_first <= 1'b0;
+            sort_second <= 1'b0;
+            sort_third <= 1'b0;
+        end else begin
+            sort_first <= sort_name_read;
+            sort_second <= sort_first;
+            sort_third <= sort_second;
+        end
+    end
+
+    assign sort_name_window_valid = sort_third;
+
+    // Name store port
+    wire        s3_lookup = s3_valid & s3_pend;
+    wire        s3_store = s3_valid & s3_insert & ~s3_entry[E_LONG];
+    wire        long_read = (long_state == LONG_SPEC) | (long_state == LONG_CANDIDATE) | (long_state == LONG_READ_TAIL);
+    wire [12:0] window_step = {5'd0, long_window, 4'd0};
+    wire [12:0] long_pointer = (long_state == LONG_CANDIDATE) ? s6_decision[D_POINTER +: 13] + window_step : bytes[12:0] + ((long_state == LONG_SPEC) ? window_step : 13'd0);
+    wire        store_read = sort_name_read | abandon | s3_lookup | long_read;
+    wire [12:0] store_read_pointer = sort_name_read ? sort_name_pointer : (long_read ? long_pointer : (abandon ? bytes[12:0] : s3_decision[D_POINTER +: 13]));
+    wire        store_write = spec_write | s3_store;
+    wire [12:0] store_write_pointer = spec_write ? spec_start[12:0] : s3_decision[D_POINTER +: 13];
+    wire [127:0] store_write_data = spec_write ? s2_entry[E_DATA +: 128] : s3_entry[E_DATA +: 128];
+    wire [4:0]  store_write_count = spec_write ? key_count : s3_entry[E_LENGTH +: 5];
+    wire        long_compare = long_state == LONG_TEST;
+    wire [4:0]  compare_count = long_compare ? (long_last_window ? long_remaining[4:0] : 5'd16) : s5_entry[E_LENGTH +: 5];
+
+    vse_name_store store (
+        .clk           (clk),
+        .scan_en       (scan_en),
+        .write_enable  (store_write),
+        .write_pointer (store_write_pointer),
+        .write_data    (store_write_data),
+        .write_count   (store_write_count),
+        .read_enable   (store_read),
+        .read_pointer  (store_read_pointer),
+        .hold_load     ((long_state == LONG_HOLD) | sort_second),
+        .tail_load     ((long_state == LONG_LOAD_TAIL) | restore_second),
+        .compare_data  (s5_entry[E_DATA +: 128]),
+        .compare_count (compare_count),
+        .compare_hold  (long_compare),
+        .name_match    (name_match),
+        .hold_window   (sort_name_window)
+    );
+
+    // Remap word of each insert
+    assign remap_we = s3_valid & s3_insert;
+    assign remap_id = s3_decision[D_ID +: 10];
+    assign remap_pointer = s3_decision[D_POINTER +: 13];
+    assign remap_length = s3_entry[E_LENGTH +: 8];
+
+    // Count names and bytes
+    wire batch_restart = (batch_state == BATCH_CLEAR) & ~clear_active & (done_seen | batch_done);
+    wire reset_restart = reset_clear & (clear_row == 8'd255);
+
+    always @(posedge clk) begin
+        if (rst) begin
+            names <= 10'd0;
+            bytes <= 14'd0;
+            wide <= 1'b0;
+        end else begin
+            if (batch_restart) begin
+                names <= 10'd0;
+                bytes <= 14'd0;
+            end else if (insert) begin
+                names <= names + 10'd1;
+                bytes <= bytes_after[13:0];
+            end
+            if (batch_restart | reset_restart)
+                wide <= name_mark > 10'd256;
+        end
+    end
+
+    // Batch end
+    wire idle_take = (batch_state == BATCH_OPEN) & armed & ~in_record & ~s1_valid & ~s2_valid & ~s3_valid & ~s4_valid & ~s5_valid & ~s6_valid & ~long_active & ~restore_busy & ~clear_active;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            batch_state <= BATCH_OPEN;
+            armed <= 1'b0;
+            armed_later <= 1'b0;
+            in_record <= 1'b0;
+            done_seen <= 1'b0;
+        end else begin
+            case (batch_state)
+                BATCH_OPEN: begin
+                    if (take)
+                        batch_state <= BATCH_TAKEN;
+                    else if (idle_take)
+                        batch_state <= BATCH_MARK;
+                    if (flush_pulse | nospace | (insert & mark_reached))
+                        armed <= 1'b1;
+                end
+                BATCH_TAKEN: begin
+                    if (mismatch_event) begin
+                        batch_state <= BATCH_OPEN;
+                        armed <= armed | armed_later | flush_pulse;
+                        armed_later <= 1'b0;
+                    end else begin
+                        if (push & s6_take)
+                            batch_state <= BATCH_MARK;
+                        if (flush_pulse)
+                            armed_later <= 1'b1;
+                    end
+                end
+                BATCH_MARK: begin
+                    batch_state <= batch_sent ? BATCH_CLEAR : BATCH_SENT;
+                    armed <= 1'b0;
+                    if (flush_pulse)
+                        armed_later <= 1'b1;
+                end
+                BATCH_SENT: begin
+                    if (batch_sent)
+                        batch_state <= BATCH_CLEAR;
+                    if (flush_pulse)
+                        armed_later <= 1'b1;
+                end
+                default: begin
+                    if (batch_done)
+                        done_seen <= 1'b1;
+                    if (batch_restart) begin
+                        batch_state <= BATCH_OPEN;
+                        armed <= armed_later | flush_pulse;
+                        armed_later <= 1'b0;
+                        done_seen <= 1'b0;
+                    end else if (flush_pulse) begin
+                        armed_later <= 1'b1;
+                    end
+                end
+            endcase
+            if (push & (s6_entry[E_KIND +: 2] == KIND_START))
+                in_record <= 1'b1;
+            else if (push & (s6_entry[E_KIND +: 2] == KIND_END))
+                in_record <= 1'b0;
+        end
+    end
+
+    // Clear the banks after reset and at each batch end
+    always @(posedge clk) begin
+        if (rst) begin
+            clear_active <= 1'b1;
+            reset_clear <= 1'b1;
+            clear_row <= 8'd0;
+        end else if (buffer_flush) begin
+            clear_active <= 1'b1;
+            clear_row <= 8'd0;
+        end else if (clear_active) begin
+            clear_row <= clear_row + 8'd1;
+            if (clear_row == 8'd255) begin
+                clear_active <= 1'b0;
+                reset_clear <= 1'b0;
+            end
+        end
+    end
+
+    assign dict_names = names;
+    assign dict_bytes = bytes;
+    assign id_wide = wide;
+    assign clearing = reset_clear;
+
+endmodule

@@ -1,0 +1,153 @@
+// Name store
+module vse_name_store (
+    input  wire         clk,
+    input  wire         scan_en,
+    input  wire         write_enable,
+    input  wire [12:0]  write_pointer,
+    input  wire [127:0] write_data,
+    input  wire [4:0]   write_count,
+    input  wire         read_enable,
+    input  wire [12:0]  read_pointer,
+    input  wire         hold_load,
+    input  wire         tail_load,
+    input  wire [127:0] compare_data,
+    input  wire [4:0]   compare_count,
+    input  wire         compare_hold,
+    output wire         name_match,
+    output wire [127:0] hold_window
+);
+
+    reg  [127:0] tail_line;
+    reg  [127:0] raw_even;
+    reg  [127:0] raw_odd;
+    reg  [4:0]   read_offset;
+    reg  [4:0]   window_offset;
+    reg          read_issued;
+    reg  [127:0] hold;
+
+    wire [127:0] rdata_even;
+    wire [127:0] rdata_odd;
+    wire         tail_clock;
+    wire         raw_clock;
+    wire         hold_clock;
+
+    // Rows of the two lines at a pointer
+    wire [12:0] pointer = write_enable ? write_pointer : read_pointer;
+    wire [7:0]  even_row = pointer[12:5] + {7'd0, pointer[4]};
+    wire [7:0]  odd_row = pointer[12:5];
+
+    // Rotate new bytes to the line offset
+    wire [3:0]   write_offset = write_pointer[3:0];
+    wire [255:0] write_double = {write_data, write_data};
+    wire [255:0] write_shifted = write_double << {write_offset, 3'b000};
+    wire [127:0] rotated = write_shifted[255:128];
+
+    // Keep the older bytes of the tail line
+    wire [127:0] first_line;
+    genvar i;
+    generate
+        for (i = 0; i < 16; i = i + 1) begin : merge
+            assign first_line[8*i +: 8] = (i < write_offset) ? tail_line[8*i +: 8] : rotated[8*i +: 8];
+        end
+    endgenerate
+
+    // Second line only where the bytes cross into it
+    wire [4:0] write_end = {1'b0, write_offset} + write_count;
+    wire       second_line = write_end > 5'd16;
+    wire       next_in_second = write_end[4];
+
+    // Bank controls
+    wire line_odd = pointer[4];
+    wire even_write = write_enable & (~line_odd | second_line);
+    wire odd_write = write_enable & (line_odd | second_line);
+    wire even_ce = read_enable | even_write;
+    wire odd_ce = read_enable | odd_write;
+    wire [127:0] even_wdata = line_odd ? rotated : first_line;
+    wire [127:0] odd_wdata = line_odd ? first_line : rotated;
+
+    vse_sram_256x128 bank_even (
+        .clk   (clk),
+        .ce    (even_ce),
+        .we    (even_write),
+        .addr  (even_row),
+        .wdata (even_wdata),
+        .rdata (rdata_even)
+    );
+
+    vse_sram_256x128 bank_odd (
+        .clk   (clk),
+        .ce    (odd_ce),
+        .we    (odd_write),
+        .addr  (odd_row),
+        .wdata (odd_wdata),
+        .rdata (rdata_odd)
+    );
+
+    // Track the read into the window register
+    always @(posedge clk) begin
+        read_issued <= read_enable & ~write_enable;
+        read_offset <= read_pointer[4:0];
+    end
+
+    // Register both lines
+    vse_clock_gate raw_gate (
+        .clk       (clk),
+        .enable    (read_issued),
+        .scan_en   (scan_en),
+        .gated_clk (raw_clock)
+    );
+
+    always @(posedge raw_clock) begin
+        raw_even <= rdata_even;
+        raw_odd <= rdata_odd;
+        window_offset <= read_offset;
+    end
+
+    // Rotate the window to byte 0
+    wire [127:0] line_a = window_offset[4] ? raw_odd : raw_even;
+    wire [127:0] line_b = window_offset[4] ? raw_even : raw_odd;
+    wire [255:0] line_pair = {line_b, line_a};
+    wire [255:0] pair_shifted = line_pair >> {window_offset[3:0], 3'b000};
+    wire [127:0] window = pair_shifted[127:0];
+
+    // Compare the first bytes
+    wire [127:0] reference = compare_hold ? hold : compare_data;
+    wire [15:0]  byte_equal;
+    generate
+        for (i = 0; i < 16; i = i + 1) begin : compare
+            assign byte_equal[i] = (window[8*i +: 8] == reference[8*i +: 8]) | (compare_count <= i);
+        end
+    endgenerate
+
+    assign name_match = &byte_equal;
+
+    // Hold a window
+    vse_clock_gate hold_gate (
+        .clk       (clk),
+        .enable    (hold_load),
+        .scan_en   (scan_en),
+        .gated_clk (hold_clock)
+    );
+
+    always @(posedge hold_clock) begin
+        hold <= window;
+    end
+
+    assign hold_window = hold;
+
+    // Track the tail line
+    vse_clock_gate tail_gate (
+        .clk       (clk),
+        .enable    (write_enable | tail_load),
+        .scan_en   (scan_en),
+        .gated_clk (tail_clock)
+    );
+
+    always @(posedge tail_clock) begin
+        if (write_enable)
+            tail_line <= next_in_second ? rotated : first_line;
+        else
+            tail_line <= line_a;
+    end
+
+endmodule
