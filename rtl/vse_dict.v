@@ -70,6 +70,7 @@ module vse_dict (
     localparam BATCH_MARK = 3'd2;
     localparam BATCH_SENT = 3'd3;
     localparam BATCH_CLEAR = 3'd4;
+    localparam BATCH_RESUME = 3'd5;
 
     // Long name compare states
     localparam LONG_IDLE = 3'd0;
@@ -105,6 +106,10 @@ module vse_dict (
     reg [39:0]   s2_forward_id;
     reg          s2_same_row;
     reg          s2_same_name;
+    reg          s2_bytes_room;
+    reg          s2_bytes_room_after;
+    reg          s2_names_room;
+    reg          s2_names_room_after;
     reg          s3_valid;
     reg          s3_loop;
     reg          s3_pend;
@@ -112,6 +117,10 @@ module vse_dict (
     reg          s3_restore;
     reg          s3_insert;
     reg          s3_take;
+    reg          s3_beat;
+    reg          s3_spec;
+    reg          s3_abandon;
+    reg [12:0]   s3_spec_pointer;
     reg [EW-1:0] s3_entry;
     reg [DW-1:0] s3_decision;
     reg          s4_valid;
@@ -320,6 +329,12 @@ module vse_dict (
     wire s1_same_row = s1_row == s2_entry[E_ROW +: 8];
     wire s1_same_name = s1_same_row & (s1_tag == s2_entry[E_TAG +: 24]) & (s1_length == s2_entry[E_LENGTH +: 8]);
 
+    // Capacity for the next decision, with and without an insert now
+    wire [9:0]  names_limit = wide ? 10'd768 : 10'd256;
+    wire [14:0] s1_bytes_after = {1'b0, bytes} + {7'd0, s1_length};
+    wire [14:0] s1_bytes_after_insert = s1_bytes_after + {7'd0, s2_entry[E_LENGTH +: 8]};
+    wire [10:0] names_next = {1'b0, names} + 11'd1;
+
     // Stage 2 registers
     always @(posedge clk) begin
         if (rst) begin
@@ -346,6 +361,10 @@ module vse_dict (
         s2_forward_id <= forward_id;
         s2_same_row <= s1_same_row;
         s2_same_name <= s1_same_name;
+        s2_bytes_room <= s1_bytes_after <= 15'd8192;
+        s2_bytes_room_after <= s1_bytes_after_insert <= 15'd8192;
+        s2_names_room <= names < names_limit;
+        s2_names_room_after <= names_next < {1'b0, names_limit};
     end
 
     // Register the bank data in the cycle after the read
@@ -400,13 +419,11 @@ module vse_dict (
     wire [12:0] named_pointer = slot_pointer[13*named_bank +: 13];
     wire [9:0] named_id = slot_id[10*named_bank +: 10];
 
-    // Capacity and marks
-    wire [9:0]  names_limit = wide ? 10'd768 : 10'd256;
-    wire        room_names = names < names_limit;
+    // Capacity, chosen by the insert that the last decision made
+    wire        room_names = s3_insert ? s2_names_room_after : s2_names_room;
+    wire        room_bytes = s3_insert ? s2_bytes_room_after : s2_bytes_room;
     wire [14:0] bytes_after = {1'b0, bytes} + {7'd0, key_length};
-    wire        room_bytes = bytes_after <= 15'd8192;
-    wire [10:0] names_after = {1'b0, names} + 11'd1;
-    wire        mark_reached = (names_after >= {1'b0, name_mark}) | (bytes_after >= {1'b0, byte_mark});
+    wire        mark_reached = (names_next >= {1'b0, name_mark}) | (bytes_after >= {1'b0, byte_mark});
 
     // An older key still waiting for its name compare blocks every insert
     wire older_pending = (s3_valid & s3_pend) | (s4_valid & s4_pend) | (s5_valid & s5_pend);
@@ -425,7 +442,8 @@ module vse_dict (
     wire vacant = probe_go & ~dropping & ~any_named & any_free;
     wire spill = probe_go & ~dropping & ~any_named & ~any_free;
     wire can_insert = room_names & room_bytes;
-    wire insert = vacant & can_insert & ~older_pending & ~wb_full;
+    wire tail_busy = s3_abandon | restore_busy;
+    wire insert = vacant & can_insert & ~older_pending & ~wb_full & ~tail_busy;
     wire nospace = vacant & ~can_insert & ~older_pending;
     wire short_pend = found & ~key_long;
     wire long_pend = found & key_long & room_bytes;
@@ -441,6 +459,7 @@ module vse_dict (
     wire [13:0] spec_start = long_active ? spec_pointer : bytes;
     wire [14:0] spec_end = {1'b0, spec_start} + {10'd0, key_count};
     wire        spec_write = (beat_write | last_write) & (spec_end <= 15'd8192);
+    wire [12:0] spec_write_pointer = spec_start[12:0];
 
     // Record marks and flushes
     wire mark_turn = turn & is_mark;
@@ -482,14 +501,20 @@ module vse_dict (
             s3_restore <= 1'b0;
             s3_insert <= 1'b0;
             s3_take <= 1'b0;
+            s3_beat <= 1'b0;
+            s3_spec <= 1'b0;
+            s3_abandon <= 1'b0;
         end else begin
-            s3_valid <= s2_valid & ~beat_done;
+            s3_valid <= s2_valid;
             s3_loop <= s2_valid & ~decided;
             s3_pend <= short_pend;
             s3_long_pend <= long_pend;
             s3_restore <= restore_later;
             s3_insert <= insert;
             s3_take <= take;
+            s3_beat <= beat_done;
+            s3_spec <= spec_write;
+            s3_abandon <= abandon;
         end
     end
 
@@ -503,6 +528,7 @@ module vse_dict (
     always @(posedge s3_clock) begin
         s3_entry <= decided_entry;
         s3_decision <= decision;
+        s3_spec_pointer <= spec_write_pointer;
     end
 
     // Stage 4 registers
@@ -515,7 +541,7 @@ module vse_dict (
             s4_restore <= 1'b0;
             s4_take <= 1'b0;
         end else begin
-            s4_valid <= s3_valid;
+            s4_valid <= s3_valid & ~s3_beat;
             s4_loop <= s3_loop | mismatch_event;
             s4_pend <= s3_pend & ~mismatch_event;
             s4_long_pend <= s3_long_pend & ~mismatch_event;
@@ -752,7 +778,7 @@ module vse_dict (
             restore_first <= 1'b0;
             restore_second <= 1'b0;
         end else begin
-            restore_first <= abandon;
+            restore_first <= s3_abandon;
             restore_second <= restore_first;
         end
     end
@@ -827,12 +853,14 @@ module vse_dict (
     wire        long_read = (long_state == LONG_SPEC) | (long_state == LONG_CANDIDATE) | (long_state == LONG_READ_TAIL);
     wire [12:0] window_step = {5'd0, long_window, 4'd0};
     wire [12:0] long_pointer = (long_state == LONG_CANDIDATE) ? s6_decision[D_POINTER +: 13] + window_step : bytes[12:0] + ((long_state == LONG_SPEC) ? window_step : 13'd0);
-    wire        store_read = sort_name_read | abandon | s3_lookup | long_read;
-    wire [12:0] store_read_pointer = sort_name_read ? sort_name_pointer : (long_read ? long_pointer : (abandon ? bytes[12:0] : s3_decision[D_POINTER +: 13]));
-    wire        store_write = spec_write | s3_store;
-    wire [12:0] store_write_pointer = spec_write ? spec_start[12:0] : s3_decision[D_POINTER +: 13];
-    wire [127:0] store_write_data = spec_write ? s2_entry[E_DATA +: 128] : s3_entry[E_DATA +: 128];
-    wire [4:0]  store_write_count = spec_write ? key_count : s3_entry[E_LENGTH +: 5];
+    wire        s3_reload = s3_valid & s3_abandon;
+    wire        s3_append = s3_valid & s3_spec;
+    wire        store_read = sort_name_read | s3_reload | s3_lookup | long_read;
+    wire [12:0] store_read_pointer = sort_name_read ? sort_name_pointer : (long_read ? long_pointer : (s3_reload ? bytes[12:0] : s3_decision[D_POINTER +: 13]));
+    wire        store_write = s3_append | s3_store;
+    wire [12:0] store_write_pointer = s3_append ? s3_spec_pointer : s3_decision[D_POINTER +: 13];
+    wire [127:0] store_write_data = s3_entry[E_DATA +: 128];
+    wire [4:0]  store_write_count = s3_append ? s3_entry[E_COUNT +: 5] : s3_entry[E_LENGTH +: 5];
     wire        long_compare = long_state == LONG_TEST;
     wire [4:0]  compare_count = long_compare ? (long_last_window ? long_remaining[4:0] : 5'd16) : s5_entry[E_LENGTH +: 5];
 
@@ -926,17 +954,24 @@ module vse_dict (
                     if (flush_pulse)
                         armed_later <= 1'b1;
                 end
-                default: begin
+                BATCH_CLEAR: begin
                     if (batch_done)
                         done_seen <= 1'b1;
                     if (batch_restart) begin
-                        batch_state <= BATCH_OPEN;
+                        batch_state <= BATCH_RESUME;
                         armed <= armed_later | flush_pulse;
                         armed_later <= 1'b0;
                         done_seen <= 1'b0;
                     end else if (flush_pulse) begin
                         armed_later <= 1'b1;
                     end
+                end
+                // Wait a cycle after the counts restart, because the next
+                // decision's capacity was worked out from the old counts
+                default: begin
+                    batch_state <= BATCH_OPEN;
+                    if (flush_pulse)
+                        armed <= 1'b1;
                 end
             endcase
             if (push & (s6_entry[E_KIND +: 2] == KIND_START))

@@ -136,7 +136,7 @@ class Cases:
         self.ref.flush_idle()
 
     def flush_inside(self):
-        self.op(OP_FLUSH_INSIDE)
+        self.op(OP_FLUSH_INSIDE, data=len(self.ref.results))
         self.ref.armed = True
 
     def reset(self):

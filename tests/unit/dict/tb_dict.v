@@ -368,6 +368,9 @@ module tb_dict;
                     flush_pulse = 1'b0;
                 end
                 OP_FLUSH_INSIDE: begin
+                    // Wait for the record's keys so far, so the end it arms is known
+                    while (result_index < word[31:0])
+                        @(negedge clk);
                     flush_pulse = 1'b1;
                     @(negedge clk);
                     flush_pulse = 1'b0;
