@@ -204,7 +204,7 @@ module vse_dict (
     wire         s5_clock;
     wire         s6_clock;
 
-    // Looping entries re-enter ahead of new requests
+    // Re-enter looping entries ahead of new requests
     wire       mismatch_event = s6_valid & s6_mismatch;
     wire       reinject = s6_valid & s6_loop;
     wire       s6_probe = (s6_entry[E_KIND +: 2] == KIND_KEY) & s6_entry[E_LAST];
@@ -238,7 +238,7 @@ module vse_dict (
     assign new_entry[E_PROBES +: 2] = 2'd0;
     assign new_entry[E_SEQ +: 3] = alloc_seq;
 
-    // Bank port: clear, then probe, then write buffer
+    // Share the bank port: clear, then probe, then write buffer
     wire       probe_read = (dreq_fire & dreq_probe) | reinject_read;
     wire [7:0] probe_row = reinject ? s6_entry[E_ROW +: 8] : dreq_crc[7:0];
     wire       drain = ~clear_active & ~probe_read & (wb_count != 3'd0);
@@ -263,7 +263,7 @@ module vse_dict (
         end
     endgenerate
 
-    // Stage 1 control
+    // Load stage 1
     wire s1_load = reinject | dreq_fire;
 
     always @(posedge clk) begin
@@ -335,7 +335,7 @@ module vse_dict (
     wire [14:0] s1_bytes_after_insert = s1_bytes_after + {7'd0, s2_entry[E_LENGTH +: 8]};
     wire [10:0] names_next = {1'b0, names} + 11'd1;
 
-    // Stage 2 registers
+    // Load stage 2
     always @(posedge clk) begin
         if (rst) begin
             s2_valid <= 1'b0;
@@ -379,7 +379,7 @@ module vse_dict (
         s2_bank <= bank_rdata;
     end
 
-    // Key fields at the decision
+    // Unpack the key at the decision
     wire [1:0]   key_kind = s2_entry[E_KIND +: 2];
     wire         key_last = s2_entry[E_LAST];
     wire         key_long = s2_entry[E_LONG];
@@ -392,7 +392,7 @@ module vse_dict (
     wire [1:0]   key_probes = s2_entry[E_PROBES +: 2];
     wire [2:0]   key_seq = s2_entry[E_SEQ +: 3];
 
-    // Slots after forwarding
+    // Merge in-flight inserts into the slots
     wire [3:0]   occupied;
     wire [3:0]   named;
     wire [51:0]  slot_pointer;
@@ -419,23 +419,25 @@ module vse_dict (
     wire [12:0] named_pointer = slot_pointer[13*named_bank +: 13];
     wire [9:0] named_id = slot_id[10*named_bank +: 10];
 
-    // Capacity, chosen by the insert that the last decision made
+    // Pick the capacity by the insert that the last decision made
     wire        room_names = s3_insert ? s2_names_room_after : s2_names_room;
     wire        room_bytes = s3_insert ? s2_bytes_room_after : s2_bytes_room;
     wire [14:0] bytes_after = {1'b0, bytes} + {7'd0, key_length};
     wire        mark_reached = (names_next >= {1'b0, name_mark}) | (bytes_after >= {1'b0, byte_mark});
 
-    // An older key still waiting for its name compare blocks every insert
+    // Hold every insert while an older key waits for its name compare,
+    // because that key may still miss and must take the earlier ID
     wire older_pending = (s3_valid & s3_pend) | (s4_valid & s4_pend) | (s5_valid & s5_pend);
     wire ahead_idle = ~(s3_valid & ~s3_loop) & ~(s4_valid & ~s4_loop) & ~(s5_valid & ~s5_loop) & ~(s6_valid & ~s6_loop) & ~restore_busy & (long_state == LONG_IDLE);
 
-    // Only the oldest undecided entry decides
+    // Decide only the oldest undecided entry. Younger entries go round the
+    // ring and come back, so IDs and results keep request order.
     wire turn = s2_valid & (key_seq == next_seq) & ~mismatch_event & (batch_state == BATCH_OPEN);
     wire is_probe = (key_kind == KIND_KEY) & key_last;
     wire is_beat = (key_kind == KIND_KEY) & ~key_last;
     wire is_mark = key_kind != KIND_KEY;
 
-    // Probe outcome
+    // Classify the probe
     wire probe_go = turn & is_probe & s2_read;
     wire skip = probe_go & dropping;
     wire found = probe_go & ~dropping & any_named;
@@ -450,7 +452,7 @@ module vse_dict (
     wire blind_hit = found & key_long & ~room_bytes;
     wire probe_done = insert | nospace | found | skip;
 
-    // Key beats of a long name go to the store tail
+    // Append long-name beats at the store tail
     wire        beat_turn = turn & is_beat;
     wire        beat_open = long_active | ahead_idle;
     wire        beat_done = beat_turn & (dropping | beat_open);
@@ -461,7 +463,7 @@ module vse_dict (
     wire        spec_write = (beat_write | last_write) & (spec_end <= 15'd8192);
     wire [12:0] spec_write_pointer = spec_start[12:0];
 
-    // Record marks and flushes
+    // Take batch ends at record ends and flushes
     wire mark_turn = turn & is_mark;
     wire take = mark_turn & ((key_kind == KIND_FLUSH) | ((key_kind == KIND_END) & armed));
     wire abandon = mark_turn & long_active;
@@ -469,7 +471,7 @@ module vse_dict (
     wire decided = probe_done | beat_done | mark_turn;
     wire restore_later = key_long & long_active & (skip | nospace | blind_hit);
 
-    // Entry after the decision
+    // Update the entry for its next lap
     wire [EW-1:0] decided_entry;
     assign decided_entry[E_DATA +: 128] = s2_entry[E_DATA +: 128];
     assign decided_entry[E_KIND +: 2] = key_kind;
@@ -491,7 +493,7 @@ module vse_dict (
     assign decision[D_NEW] = insert;
     assign decision[D_NOSPACE] = nospace | skip;
 
-    // Stage 3 registers
+    // Load stage 3
     always @(posedge clk) begin
         if (rst) begin
             s3_valid <= 1'b0;
@@ -531,7 +533,7 @@ module vse_dict (
         s3_spec_pointer <= spec_write_pointer;
     end
 
-    // Stage 4 registers
+    // Load stage 4, squashing behind a failed compare
     always @(posedge clk) begin
         if (rst) begin
             s4_valid <= 1'b0;
@@ -562,7 +564,7 @@ module vse_dict (
         s4_decision <= s3_decision;
     end
 
-    // Stage 5 registers
+    // Load stage 5
     always @(posedge clk) begin
         if (rst) begin
             s5_valid <= 1'b0;
@@ -593,7 +595,8 @@ module vse_dict (
         s5_decision <= s4_decision;
     end
 
-    // Stage 6: name compare result, held while a long name is compared
+    // Load the compare result, or hold while a long name is compared.
+    // A failed compare sends the key round again with that bank marked.
     wire       s6_hold = s6_valid & ~s6_loop & (s6_long_pend | s6_restore);
     wire       compare_fail = s5_pend & ~name_match;
     wire [3:0] s5_bank_bit = 4'd1 << s5_decision[D_BANK +: 2];
@@ -646,7 +649,7 @@ module vse_dict (
         end
     end
 
-    // Results leave in request order
+    // Queue results in request order
     wire        push = s6_valid & ~s6_loop & ~s6_long_pend & ~s6_restore;
     wire        marker = batch_state == BATCH_MARK;
     wire        source_valid = push | marker;
@@ -685,10 +688,12 @@ module vse_dict (
             fifo_word[fifo_tail] <= source_word;
     end
 
-    // Write buffer: push on insert, drain in free cycles
-    // The batch result may leave in the cycle it is made
+    // Flush the write buffer when the batch result leaves, which may be
+    // the cycle it is made
     wire batch_sent = transfer & dres_batch;
     wire buffer_flush = ((batch_state == BATCH_MARK) | (batch_state == BATCH_SENT)) & batch_sent;
+
+    // Push inserts, drain in free cycles
 
     always @(posedge clk) begin
         if (rst | buffer_flush) begin
@@ -723,7 +728,7 @@ module vse_dict (
         end
     endgenerate
 
-    // Decision order and names
+    // Advance the decision order
     always @(posedge clk) begin
         if (rst) begin
             next_seq <= 3'd0;
@@ -755,7 +760,7 @@ module vse_dict (
         end
     end
 
-    // Long name bytes
+    // Track the long-name bytes at the tail
     always @(posedge clk) begin
         if (rst) begin
             long_active <= 1'b0;
@@ -832,7 +837,7 @@ module vse_dict (
         end
     end
 
-    // Sorter reads, three cycles to the window
+    // Time the sorter reads, three cycles to the window
     always @(posedge clk) begin
         if (rst) begin
             sort_first <= 1'b0;
@@ -847,7 +852,7 @@ module vse_dict (
 
     assign sort_name_window_valid = sort_third;
 
-    // Name store port
+    // Drive the name store port
     wire        s3_lookup = s3_valid & s3_pend;
     wire        s3_store = s3_valid & s3_insert & ~s3_entry[E_LONG];
     wire        long_read = (long_state == LONG_SPEC) | (long_state == LONG_CANDIDATE) | (long_state == LONG_READ_TAIL);
@@ -882,7 +887,7 @@ module vse_dict (
         .hold_window   (sort_name_window)
     );
 
-    // Remap word of each insert
+    // Write the remap word of each insert
     assign remap_we = s3_valid & s3_insert;
     assign remap_id = s3_decision[D_ID +: 10];
     assign remap_pointer = s3_decision[D_POINTER +: 13];
@@ -910,7 +915,7 @@ module vse_dict (
         end
     end
 
-    // Batch end
+    // Step the batch end
     wire idle_take = (batch_state == BATCH_OPEN) & armed & ~in_record & ~s1_valid & ~s2_valid & ~s3_valid & ~s4_valid & ~s5_valid & ~s6_valid & ~long_active & ~restore_busy & ~clear_active;
 
     always @(posedge clk) begin

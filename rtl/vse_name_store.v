@@ -31,7 +31,7 @@ module vse_name_store (
     wire         raw_clock;
     wire         hold_clock;
 
-    // Rows of the two lines at a pointer
+    // Find the rows of the two lines at a pointer
     wire [12:0] pointer = write_enable ? write_pointer : read_pointer;
     wire [7:0]  even_row = pointer[12:5] + {7'd0, pointer[4]};
     wire [7:0]  odd_row = pointer[12:5];
@@ -42,7 +42,8 @@ module vse_name_store (
     wire [255:0] write_shifted = write_double << {write_offset, 3'b000};
     wire [127:0] rotated = write_shifted[255:128];
 
-    // Keep the older bytes of the tail line
+    // Keep the older bytes of the tail line. The banks have no byte
+    // enables, so this register holds the partial line at the tail.
     wire [127:0] first_line;
     genvar i;
     generate
@@ -51,12 +52,12 @@ module vse_name_store (
         end
     endgenerate
 
-    // Second line only where the bytes cross into it
+    // Write the second line only where the bytes cross into it
     wire [4:0] write_end = {1'b0, write_offset} + write_count;
     wire       second_line = write_end > 5'd16;
     wire       next_in_second = write_end[4];
 
-    // Bank controls
+    // Drive the banks
     wire line_odd = pointer[4];
     wire even_write = write_enable & (~line_odd | second_line);
     wire odd_write = write_enable & (line_odd | second_line);

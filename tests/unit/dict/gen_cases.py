@@ -165,6 +165,12 @@ class Cases:
             self.op(OP_REQUEST, KEY, last, crc, length, keep, data)
         self.ref.key(name)
 
+    def partial(self, beats):
+        # Key beats of a name cut short by a drop, with no last beat
+        for chunk in beats:
+            data = int.from_bytes(chunk, "little")
+            self.op(OP_REQUEST, KEY, 0, 0, 0, (1 << len(chunk)) - 1, data)
+
     def record(self, names):
         self.start()
         for name in names:
@@ -247,6 +253,12 @@ def build(seed):
     c.key(long[1], [1, 15, 15])
     c.key(c.random_name(40), [16, 4, 16, 4])
     c.end()
+    # A drop in the middle of a long name, then the same names again
+    c.start()
+    c.key(short[1])
+    c.partial([c.random_name(16), c.random_name(16)])
+    c.end()
+    c.record([long[2], c.random_name(20), short[1], c.random_name(3)])
     c.flush()
 
     # 2: back-to-back keys with the same new name

@@ -111,6 +111,14 @@ module tb_dict;
     integer batch_names = 0;
     integer sorter_busy = 0;
     reg     corrupt = 1'b0;
+    integer seen_mismatch = 0;
+    integer seen_spill = 0;
+    integer seen_defer = 0;
+    integer seen_forward = 0;
+    integer seen_long_compare = 0;
+    integer seen_blind_hit = 0;
+    integer seen_abandon = 0;
+    integer seen_nospace = 0;
 
     // Names of the current batch as the remap writes give them
     reg [12:0] name_pointer [0:1023];
@@ -398,6 +406,8 @@ module tb_dict;
             fail("remap writes missing");
         if (batch_index != counts[4])
             fail("batches missing");
+        $display("reached: %0d name mismatches, %0d spills, %0d deferred inserts, %0d forwarded hits, %0d long compares, %0d blind hits, %0d abandoned names, %0d nospace",
+                 seen_mismatch, seen_spill, seen_defer, seen_forward, seen_long_compare, seen_blind_hit, seen_abandon, seen_nospace);
         $display("checked %0d results, %0d remap writes, %0d batches in %0d cycles",
                  result_index, remap_index, batch_index, cycle);
         if (errors == 0)
@@ -405,6 +415,20 @@ module tb_dict;
         else
             $display("FAIL: %0d errors", errors);
         $finish;
+    end
+
+    // Count the probe cases that the run reached
+    always @(posedge clk) begin
+        if (!rst) begin
+            seen_mismatch = seen_mismatch + (dut.mismatch_event === 1'b1);
+            seen_spill = seen_spill + (dut.spill === 1'b1);
+            seen_defer = seen_defer + (dut.vacant === 1'b1 && dut.insert === 1'b0 && dut.nospace === 1'b0);
+            seen_forward = seen_forward + (dut.found === 1'b1 && dut.s2_same_name === 1'b1 && dut.s3_insert === 1'b1);
+            seen_long_compare = seen_long_compare + (dut.long_start === 1'b1);
+            seen_blind_hit = seen_blind_hit + (dut.blind_hit === 1'b1);
+            seen_abandon = seen_abandon + (dut.abandon === 1'b1);
+            seen_nospace = seen_nospace + (dut.nospace === 1'b1);
+        end
     end
 
     // Stop a hung run
