@@ -65,9 +65,7 @@ module vse_name_hash (
     // start at window byte 20 - n
     function [151:0] place_state;
         input [31:0] state;
-        input [31:0] first_state;
-        input [15:0] select_continue;
-        input [15:0] select_first;
+        input [15:0] select;
         integer w;
         integer b;
         integer k;
@@ -78,8 +76,26 @@ module vse_name_hash (
                     if (19 + b - w >= 0 && 19 + b - w <= 15)
                         for (k = 0; k < 8; k = k + 1)
                             place_state[8 * (w - 4) + k] = place_state[8 * (w - 4) + k]
-                                | (select_continue[19 + b - w] & state[8 * b + k])
-                                | (select_first[19 + b - w] & first_state[8 * b + k]);
+                                | (select[19 + b - w] & state[8 * b + k]);
+        end
+    endfunction
+
+    // Advance the initial register over n zero bytes
+    function [31:0] initial_advance;
+        input [31:0] poly;
+        input [15:0] select;
+        integer n;
+        integer k;
+        reg [31:0] state;
+        begin
+            initial_advance = 32'd0;
+            state = 32'hFFFFFFFF;
+            for (n = 1; n <= 16; n = n + 1) begin
+                for (k = 0; k < 8; k = k + 1)
+                    state = state[0] ? ((state >> 1) ^ poly) : (state >> 1);
+                if (select[n - 1])
+                    initial_advance = initial_advance | state;
+            end
         end
     endfunction
 
@@ -92,7 +108,8 @@ module vse_name_hash (
     reg  [5:0]   a_depth;
     reg  [127:0] a_aligned;
     reg  [15:0]  a_select_continue;
-    reg  [15:0]  a_select_first;
+    reg  [31:0]  a_initial_ieee;
+    reg  [31:0]  a_initial_castagnoli;
     reg  [4:0]   a_count;
     reg          a_first;
     reg  [1:0]   a_request_kind;
@@ -183,7 +200,8 @@ module vse_name_hash (
         a_depth <= pev_depth;
         a_aligned <= aligned;
         a_select_continue <= length_select & {16{pev_is_key & key_open}};
-        a_select_first <= length_select & {16{pev_is_key & ~key_open}};
+        a_initial_ieee <= initial_advance(POLY_IEEE, length_select & {16{~key_open}});
+        a_initial_castagnoli <= initial_advance(POLY_CASTAGNOLI, length_select & {16{~key_open}});
         a_count <= pev_count;
         a_first <= ~key_open;
         a_request_kind <= request_kind;
@@ -201,10 +219,10 @@ module vse_name_hash (
     reg  [7:0]   out_length;
     reg  [1:0]   out_request_kind;
 
-    localparam [31:0] INITIAL = 32'hFFFFFFFF;
-
-    wire [151:0] ieee_placed = place_state(~out_crc32, INITIAL, a_select_continue, a_select_first);
-    wire [151:0] castagnoli_placed = place_state(~out_crc32c, INITIAL, a_select_continue, a_select_first);
+    // The first beat of a name starts from the initial register, whose
+    // advance over the beat was looked up in stage A
+    wire [151:0] ieee_placed = place_state(~out_crc32, a_select_continue);
+    wire [151:0] castagnoli_placed = place_state(~out_crc32c, a_select_continue);
     wire [151:0] ieee_window = {24'd0, a_aligned} ^ ieee_placed;
     wire [151:0] castagnoli_window = {24'd0, a_aligned} ^ castagnoli_placed;
     wire [31:0]  ieee_next;
@@ -215,8 +233,8 @@ module vse_name_hash (
         for (g = 0; g < 32; g = g + 1) begin : tree
             localparam [151:0] IEEE_MASK = window_mask(POLY_IEEE, g);
             localparam [151:0] CASTAGNOLI_MASK = window_mask(POLY_CASTAGNOLI, g);
-            assign ieee_next[g] = ~^(ieee_window & IEEE_MASK);
-            assign castagnoli_next[g] = ~^(castagnoli_window & CASTAGNOLI_MASK);
+            assign ieee_next[g] = ~^{ieee_window & IEEE_MASK, a_initial_ieee[g]};
+            assign castagnoli_next[g] = ~^{castagnoli_window & CASTAGNOLI_MASK, a_initial_castagnoli[g]};
         end
     endgenerate
 
