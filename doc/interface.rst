@@ -37,7 +37,7 @@ reach the core side of the register handshake through a two-register
 synchronizer on ``clk`` and clear it. Four ``pclk`` periods cover the
 synchronizer, the reset of the request register and one period of margin.
 
-After ``rst_n`` is released, the core clears its dictionary banks for 260
+After ``rst_n`` is released, the core clears its dictionary banks for 256
 cycles. ``tok_tready`` stays low until then.
 
 While ``rst_n`` is low, ``tok_tready``, ``var_tvalid`` and ``col_tvalid``

@@ -55,8 +55,16 @@ module vse_parser (
     wire        output_free = ~pev_valid | pev_ready;
     wire        fire = beat_valid & beat_ready;
 
-    // Accept discarded beats at full rate
-    assign beat_ready = (mode == MODE_DISCARD) | output_free;
+    // Check a beat between records
+    wire record_start = (token == TOKEN_RECORD) & ~more & ~beat_last;
+    wire flush_token = (token == TOKEN_FLUSH) & ~more;
+
+    // A RECORD token inside a record drops it and is then taken again as a new record
+    wire restart = (mode == MODE_RECORD) & record_start;
+    wire restart_fire = beat_valid & output_free & restart;
+
+    // Accept discarded beats at full rate, but a new record only with room for its event
+    assign beat_ready = ((mode == MODE_DISCARD) & ~record_start) | (output_free & ~restart);
 
     // Decode the token
     wire is_record = (token == TOKEN_RECORD);
@@ -116,10 +124,6 @@ module vse_parser (
     wire depth_limit = is_open & (depth == 6'd32);
     wire name_limit = is_key & length_sum[8];
 
-    // Check a beat between records
-    wire record_start = is_record & ~more & ~beat_last;
-    wire flush_token = is_flush & ~more;
-
     // Choose the event
     reg         emit;
     reg  [3:0]  event_kind;
@@ -134,7 +138,7 @@ module vse_parser (
         drop = 1'b0;
         event_depth = depth;
         case (mode)
-            MODE_RESYNC, MODE_IDLE: begin
+            MODE_RESYNC, MODE_IDLE, MODE_DISCARD: begin
                 emit = record_start | (flush_token & (mode == MODE_IDLE));
                 event_kind = record_start ? EV_RECORD : EV_FLUSH;
                 event_depth = record_start ? 6'd1 : 6'd0;
@@ -156,8 +160,6 @@ module vse_parser (
                     event_depth = depth + 6'd1;
                 end
             end
-            default: begin
-            end
         endcase
     end
 
@@ -176,7 +178,10 @@ module vse_parser (
             token_error_pulse <= 1'b0;
         end else begin
             token_error_pulse <= fire & (idle_error | resync_error);
-            if (fire) begin
+            if (restart_fire) begin
+                mode <= MODE_IDLE;
+                depth <= 6'd0;
+            end else if (fire) begin
                 case (mode)
                     MODE_RESYNC, MODE_IDLE: begin
                         if (record_start) begin
@@ -213,8 +218,15 @@ module vse_parser (
                         end
                     end
                     default: begin
-                        if (beat_last)
+                        if (record_start) begin
+                            mode <= MODE_RECORD;
+                            depth <= 6'd1;
+                            after_key <= 1'b0;
+                            key_continues <= 1'b0;
+                            string_continues <= 1'b0;
+                        end else if (beat_last) begin
                             mode <= MODE_IDLE;
+                        end
                     end
                 endcase
             end
@@ -246,7 +258,7 @@ module vse_parser (
         if (rst)
             pev_valid <= 1'b0;
         else if (output_free)
-            pev_valid <= fire & emit;
+            pev_valid <= (fire | restart_fire) & emit;
     end
 
     vse_clock_gate event_gate (

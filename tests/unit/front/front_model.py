@@ -276,11 +276,23 @@ def parse(beats, reasons, errors):
     stack = []
     after_key = key_going = string_going = False
     length = 0
-    for beat in beats:
+    index = 0
+    while index < len(beats):
+        beat = beats[index]
+        index += 1
         token, more, last = beat.token, beat.more, beat.last
-        if mode == "discard":
+        starts = token == RECORD and not more and not last
+        if mode == "discard" and not starts:
             if last:
                 mode = "idle"
+            continue
+        if mode == "discard":
+            mode = "idle"
+        if mode == "record" and starts:
+            events.append((EV_DROP, 1, 0, 0, len(stack)))
+            reasons[1] += 1
+            mode = "idle"
+            index -= 1
             continue
         if mode in ("resync", "idle"):
             if token == RECORD and not more and not last:
