@@ -746,6 +746,9 @@ def case_backpressure():
 def case_registers():
     case = Case("registers", 808)
     rng = case.rng
+
+    # Read the reset values after the dictionary clear, which shows in STATUS
+    case.wait_ns(400)
     for addr in (vm.ADDR_ID, vm.ADDR_CTRL, vm.ADDR_STATUS, vm.ADDR_NAME_MARK, vm.ADDR_BYTE_MARK,
                  vm.ADDR_RECORDS, vm.ADDR_DROPPED, vm.ADDR_BATCHES, vm.ADDR_NAMES, vm.ADDR_TOKEN_ERRORS):
         case.apb_check(addr)
@@ -777,7 +780,7 @@ def case_registers():
     for index in range(32):
         case.apb_check(vm.ADDR_SCHEMA + 8 * index)
         case.apb_check(vm.ADDR_SCHEMA + 8 * index + 4)
-    case.apb_write(vm.ADDR_SCHEMA + 8 * 7, 0x033F3FFF)
+    case.apb_write(vm.ADDR_SCHEMA + 8 * 7, 0x83033FFF)
     case.apb_check(vm.ADDR_SCHEMA + 8 * 7)
     case.apb_write(vm.ADDR_SCHEMA + 8 * 7 + 4, 0xFFFFFFFF)
     case.apb_check(vm.ADDR_SCHEMA + 8 * 7 + 4)
@@ -800,6 +803,7 @@ def case_registers():
     case.apb_write(vm.ADDR_BYTE_MARK, 1000)
     case.sync()
     case.core_reset(2700, 40)
+    case.wait_ns(400)
     for addr in (vm.ADDR_ID, vm.ADDR_NAME_MARK, vm.ADDR_BYTE_MARK, vm.ADDR_RECORDS, vm.ADDR_BATCHES,
                  vm.ADDR_NAMES, vm.ADDR_SCHEMA, vm.ADDR_SCHEMA + 4, vm.ADDR_SCHEMA + 8 * 31):
         case.apb_check(addr)
