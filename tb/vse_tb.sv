@@ -391,26 +391,33 @@ module vse_tb;
     forever begin
       command = stim[line];
       driver_line = line;
+
+      // Withdraw the last beat once it is taken, unless another follows
+      if (command[207:200] != OP_BEAT && tok_tvalid) begin
+        @(negedge clk);
+        tok_tvalid = 1'b0;
+      end
       case (command[207:200])
         OP_END: begin
           driver_done = 1'b1;
           return;
         end
         OP_BEAT: begin
+          // Drive and judge the input at the falling edge, away from the edge that takes the beat
+          @(negedge clk);
           if (command[172:168] == {1'b0, TOKEN_RECORD} && reset_pending) begin
-            tok_tvalid <= 1'b0;
+            tok_tvalid = 1'b0;
             while (reset_pending)
-              @(posedge clk);
+              @(negedge clk);
           end
-          tok_tvalid <= 1'b1;
-          tok_tdata <= command[127:0];
-          tok_tkeep <= command[191:176];
-          tok_tuser <= command[172:168];
-          tok_tlast <= command[160];
-          @(posedge clk);
+          tok_tvalid = 1'b1;
+          tok_tdata = command[127:0];
+          tok_tkeep = command[191:176];
+          tok_tuser = command[172:168];
+          tok_tlast = command[160];
           while (!(rst_n && tok_tready))
-            @(posedge clk);
-          tok_tvalid <= 1'b0;
+            @(negedge clk);
+          @(posedge clk);
           activity = activity + 1;
           accepted_beats = accepted_beats + 1;
           if (measuring) begin
@@ -490,36 +497,40 @@ module vse_tb;
     rdata = '0;
     error = 1'b0;
     aborted = 1'b0;
-    @(posedge pclk);
+    // Drive and judge the bus at the falling edge, away from the edge that samples it
+    @(negedge pclk);
     if (!presetn) begin
       aborted = 1'b1;
       return;
     end
-    apb_psel <= 1'b1;
-    apb_penable <= 1'b0;
-    apb_pwrite <= write;
-    apb_paddr <= addr;
-    apb_pwdata <= wdata;
-    @(posedge pclk);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = addr;
+    apb_pwdata = wdata;
+    @(negedge pclk);
     if (!presetn) begin
-      apb_psel <= 1'b0;
+      apb_psel = 1'b0;
       aborted = 1'b1;
       return;
     end
-    apb_penable <= 1'b1;
+    apb_penable = 1'b1;
     forever begin
-      @(posedge pclk);
+      #0.1;
       if (!presetn) begin
-        apb_psel <= 1'b0;
-        apb_penable <= 1'b0;
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
         aborted = 1'b1;
         return;
       end
       if (apb_pready) begin
         rdata = apb_prdata;
         error = apb_pslverr;
+        @(posedge pclk);
+        @(negedge pclk);
         break;
       end
+      @(negedge pclk);
       waited = waited + 1;
       if (waited > 1000)
         fail($sformatf("APB access to %03x never completed", addr));
