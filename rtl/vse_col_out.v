@@ -7,6 +7,9 @@ module vse_col_out #(
     input  wire         rst_n_sync,
     input  wire         scan_en,
 
+    input  wire         verdict_valid,
+    output wire         verdict_ready,
+    input  wire         verdict_commit,
     input  wire         entry_valid,
     input  wire         entry_two,
     input  wire [127:0] entry_first,
@@ -333,7 +336,8 @@ module vse_col_out #(
                 candidate_tid = head_entry[124:119];
                 candidate_user = head_entry[118:107];
             end else begin
-                candidate_user = {10'd0, head_entry[1:0]};
+                candidate_valid = verdict_valid;
+                candidate_user = {11'd0, verdict_commit};
             end
         end
     end
@@ -344,6 +348,9 @@ module vse_col_out #(
     wire pop = head_string | head_nulls | head_skip | (head_beat & load_output);
 
     assign col_tvalid = output_valid & rst_n_sync;
+
+    // Take the serializer's verdict with the record marker that it completes
+    assign verdict_ready = head_beat & ~string_data_next & (head_type == ENTRY_MARKER) & load_output;
 
     always @(posedge clk) begin
         if (rst)

@@ -15,9 +15,6 @@ module vse_shredder #(
     input  wire [31:0]  mev_crc32c,
     input  wire [7:0]   mev_length,
 
-    input  wire         verdict_valid,
-    output wire         verdict_ready,
-    input  wire         verdict_commit,
 
     input  wire         schema_we,
     input  wire [5:0]   schema_index,
@@ -396,9 +393,8 @@ module vse_shredder #(
     wire is_boolean = (event_kind == EV_TRUE) | (event_kind == EV_FALSE);
     wire ends_record = is_end | is_drop;
 
-    // Stall for the verdict, the closure sweep or a full staging
-    assign advance = event_valid & entry_ready & ~(ends_record & ~verdict_valid) & ~(is_start & walk_busy);
-    assign verdict_ready = event_valid & ends_record & entry_ready;
+    // Stall for the closure sweep or a full staging
+    assign advance = event_valid & entry_ready & ~(is_start & walk_busy);
 
     // Match a key under the innermost object
     reg [N-1:0] key_hits;
@@ -661,7 +657,8 @@ module vse_shredder #(
     wire [127:0] value_entry = {ENTRY_VALUE, entry_column, entry_rep, entry_def, 1'b1, value_keep, 26'd0, value_bits};
     wire [127:0] string_entry = {ENTRY_STRING, entry_column, entry_rep, entry_def, ~event_more, event_keep, 90'd0};
     wire [127:0] nulls_entry = {ENTRY_NULLS, 6'd0, null_rep, top_def, 107'd0} | {{128-N{1'b0}}, null_mask};
-    wire [127:0] marker_entry = {ENTRY_MARKER, 124'd0, verdict_commit};
+    // The column output fills in the record's verdict when the marker leaves
+    wire [127:0] marker_entry = {ENTRY_MARKER, 125'd0};
     wire         emit_marker = in_record & ends_record;
     wire         emit_entry = emit_string | emit_value | any_nulls | emit_marker;
 
