@@ -122,10 +122,10 @@ bytes goes on over the following beats.
      - Closes the innermost array.
    * - 5
      - ``KEY``
-     - Field name bytes, 1 to 16 a beat, with ``tok_tuser[4]`` set on every beat but the last.
+     - Field name bytes, 16 on every beat but the last and 1 to 16 on the last, with ``tok_tuser[4]`` set on every beat but the last.
    * - 6
      - ``STRING``
-     - String bytes, 0 to 16 a beat, continued as for keys. An empty string is one beat with ``tok_tkeep`` zero.
+     - String bytes, continued as for keys. The last beat carries 0 to 16 bytes, or 1 to 16 where the string takes more than one beat. An empty string is one beat with ``tok_tkeep`` zero.
    * - 7
      - ``INT``
      - Signed 64-bit integer in ``tok_tdata[63:0]``.
@@ -150,7 +150,10 @@ bytes goes on over the following beats.
 
 Inside an object, every value is preceded by exactly one key. Inside an
 array, values follow each other with no key. A key beat has 1 to 16 bytes,
-and a name has 1 to 255 bytes in all.
+and a name has 1 to 255 bytes in all. A key or string beat with
+``tok_tuser[4]`` set carries exactly 16 bytes, so only the last beat of a
+name or string can be short. A name or string of *n* bytes therefore takes
+*n*/16 beats, rounded up.
 
 A token error is any of: a reserved code, a ``KEY`` where a value is
 expected or a value where a key is expected, a close that does not match
@@ -158,7 +161,9 @@ the innermost open container, ``tok_tlast`` on any beat other than the
 root close or a ``FLUSH``, a root close without ``tok_tlast``, a
 ``RECORD`` or ``FLUSH`` inside a record, a token other than ``RECORD`` or
 ``FLUSH`` between records, a key beat with no bytes, ``tok_tuser[4]`` set
-on a token other than a key or string, or, on a key or string beat,
+on a token other than a key or string, a key or string beat with
+``tok_tuser[4]`` set and fewer than 16 bytes, a last string beat with no
+bytes after a continued one, or, on a key or string beat,
 ``tok_tkeep`` that is not contiguous from byte 0. A token error inside a
 record drops that record. The parser then discards beats up to and
 including the next ``tok_tlast``, or up to the next ``RECORD`` token, which
@@ -218,7 +223,13 @@ A batch is a run of records that share one field dictionary, with at most
 ID, from 0, in the order in which the dictionary first sees it.
 
 The field-ID width of a batch is fixed when the batch starts. It is one
-byte when ``NAME_MARK`` is at most 256, and two bytes otherwise. With
+byte when ``NAME_MARK`` is at most 256, and two bytes otherwise. The width
+is taken from ``NAME_MARK`` as it stands when the metadata frame of the
+batch before has been sent, or, after a core reset, when the dictionary
+clear ends. A ``NAME_MARK`` write that completes after the last beat of a
+metadata frame has left the block therefore first reaches the batch after
+the one that follows that frame. For a write that meets a batch end in
+progress, which of the two batches it reaches first is free. With
 one-byte IDs the name capacity of the batch is 256, so that every ID of the
 batch fits the width.
 
@@ -401,7 +412,9 @@ AXI4-Stream master on the east edge. Each entry is one packet.
 Every record, dropped or not, ends on the column output with one record
 marker. A dropped record may have sent entries before it was dropped, and
 the table writer discards every entry since the previous record marker when
-it reads a cancel.
+it reads a cancel. Where the record is dropped inside a string that is
+being shredded, the string's packet ends with a beat of no bytes
+(``col_tkeep`` zero, ``col_tlast`` set) ahead of the cancel marker.
 
 Shredding
 ---------
