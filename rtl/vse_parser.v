@@ -37,12 +37,13 @@ module vse_parser (
     localparam [7:0] REASON_DEPTH = 8'd2;
     localparam [7:0] REASON_NAME = 8'd6;
 
-    localparam [1:0] MODE_RESYNC = 2'd0;
-    localparam [1:0] MODE_IDLE = 2'd1;
-    localparam [1:0] MODE_RECORD = 2'd2;
-    localparam [1:0] MODE_DISCARD = 2'd3;
+    localparam [2:0] MODE_RESYNC = 3'd0;
+    localparam [2:0] MODE_IDLE = 3'd1;
+    localparam [2:0] MODE_RECORD = 3'd2;
+    localparam [2:0] MODE_DISCARD = 3'd3;
+    localparam [2:0] MODE_SKIP = 3'd4;
 
-    reg  [1:0]  mode;
+    reg  [2:0]  mode;
     reg  [5:0]  depth;
     reg  [31:0] container_is_array;
     reg         after_key;
@@ -63,8 +64,9 @@ module vse_parser (
     wire restart = (mode == MODE_RECORD) & record_start;
     wire restart_fire = beat_valid & output_free & restart;
 
-    // Accept discarded beats at full rate, but a new record only with room for its event
-    assign beat_ready = ((mode == MODE_DISCARD) & ~record_start) | (output_free & ~restart);
+    // Accept discarded beats at full rate, but a new record only with room for its event.
+    // A token error between records skips to tok_tlast, so a RECORD there is skipped too.
+    assign beat_ready = ((mode == MODE_DISCARD) & ~record_start) | (mode == MODE_SKIP) | (output_free & ~restart);
 
     // Decode the token
     wire is_record = (token == TOKEN_RECORD);
@@ -81,7 +83,10 @@ module vse_parser (
 
     // Check the byte mask
     wire keep_contiguous = ((beat_keep >> 1) & ~beat_keep) == 16'd0;
-    wire bad_keep = ((is_key | is_string) & ~keep_contiguous) | (is_key & ~beat_keep[0]);
+    wire short_continued = more & ~beat_keep[15];
+    wire empty_tail = string_continues & ~beat_keep[0];
+    wire bad_keep = ((is_key | is_string) & (~keep_contiguous | short_continued)) | (is_key & ~beat_keep[0])
+                  | (is_string & empty_tail);
 
     // Count the bytes of a contiguous mask
     wire [4:0] byte_count;
@@ -191,7 +196,7 @@ module vse_parser (
                             key_continues <= 1'b0;
                             string_continues <= 1'b0;
                         end else if (idle_error | resync_error) begin
-                            mode <= beat_last ? MODE_IDLE : MODE_DISCARD;
+                            mode <= beat_last ? MODE_IDLE : MODE_SKIP;
                         end
                     end
                     MODE_RECORD: begin
@@ -217,7 +222,7 @@ module vse_parser (
                             after_key <= 1'b0;
                         end
                     end
-                    default: begin
+                    MODE_DISCARD: begin
                         if (record_start) begin
                             mode <= MODE_RECORD;
                             depth <= 6'd1;
@@ -227,6 +232,10 @@ module vse_parser (
                         end else if (beat_last) begin
                             mode <= MODE_IDLE;
                         end
+                    end
+                    default: begin
+                        if (beat_last)
+                            mode <= MODE_IDLE;
                     end
                 endcase
             end

@@ -143,16 +143,9 @@ class Cases:
         self.op(OP_RESET, data=len(self.ref.results))
         self.ref.reset()
 
-    def key(self, name, split=None):
-        # Cut the name into beats of 1 to 16 bytes
-        if split is None:
-            split = []
-            rest = len(name)
-            while rest > 16:
-                split.append(16)
-                rest -= 16
-            split.append(rest)
-        assert sum(split) == len(name)
+    def key(self, name):
+        # Cut the name into full beats and a last beat of 1 to 16 bytes
+        split = [16] * ((len(name) - 1) // 16) + [len(name) - 16 * ((len(name) - 1) // 16)]
         position = 0
         for index, size in enumerate(split):
             chunk = name[position:position + size]
@@ -247,11 +240,12 @@ def build(seed):
     c.record(short + long)
     c.record(long[::-1] + short[::-1])
     c.record([short[0], c.random_name(1), long[0], c.random_name(17), short[3]])
-    # Beats shorter than 16 bytes before the last one
+    # Names of 8, 31, 40 and 48 bytes in one record
     c.start()
-    c.key(c.random_name(8), [5, 3])
-    c.key(long[1], [1, 15, 15])
-    c.key(c.random_name(40), [16, 4, 16, 4])
+    c.key(c.random_name(8))
+    c.key(long[1])
+    c.key(c.random_name(40))
+    c.key(c.random_name(48))
     c.end()
     # A drop in the middle of a long name, then the same names again
     c.start()

@@ -69,25 +69,13 @@ class Generator:
             return rng.choice(pool)
         return bytes(rng.randint(32, 125) for _ in range(length))
 
-    def split(self, data, key):
-        """Cut bytes into beats, sometimes with short beats in the middle."""
-        rng = self.rng
-        chunks = []
-        rest = data
-        while True:
-            if len(rest) <= 16 and rng.random() < 0.8:
-                chunks.append(rest)
-                return chunks
-            size = 16 if rng.random() < 0.7 else rng.randint(1 if key else 0, 16)
-            size = min(size, len(rest) - (1 if key else 0))
-            if key and size < 1:
-                chunks.append(rest)
-                return chunks
-            chunks.append(rest[:size])
-            rest = rest[size:]
+    def split(self, data):
+        """Cut bytes into full beats and a last beat of what is left."""
+        chunks = [data[i:i + 16] for i in range(0, len(data), 16)]
+        return chunks or [b""]
 
     def text(self, token, data):
-        chunks = self.split(data, token == KEY)
+        chunks = self.split(data)
         for i, chunk in enumerate(chunks):
             self.beats.append(Beat(token, chunk, more=i < len(chunks) - 1))
 
@@ -164,7 +152,8 @@ class Generator:
         index = rng.randint(start, len(self.beats) - 1)
         beat = self.beats[index]
         kind = rng.choice(["reserved", "tlast", "no tlast", "more", "keep gap", "empty key",
-                           "swap close", "record inside", "flush inside", "key for value", "drop beat"])
+                           "swap close", "record inside", "flush inside", "key for value", "drop beat",
+                           "short continued", "empty tail"])
         if kind == "reserved":
             beat.token = rng.randint(13, 15)
         elif kind == "tlast":
@@ -192,6 +181,12 @@ class Generator:
             self.beats.insert(index + 1, Beat(KEY, b"k"))
         elif kind == "drop beat" and index > start:
             del self.beats[index]
+        elif kind == "short continued":
+            self.beats.insert(index + 1, Beat(STRING, b"ab", more=True))
+            self.beats.insert(index + 2, Beat(STRING, b"c"))
+        elif kind == "empty tail":
+            self.beats.insert(index + 1, Beat(STRING, b"s" * 16, more=True))
+            self.beats.insert(index + 2, Beat(STRING, b""))
         self.tags["corrupt " + kind] += 1
 
     def between(self):
@@ -204,7 +199,7 @@ class Generator:
             count = rng.randint(1, 3)
             for i in range(count):
                 token = rng.choice([OBJECT, KEY, INT, OBJECT_END, 13, RECORD, FLUSH])
-                beat = Beat(token, b"x" if token == KEY else b"", last=i == count - 1)
+                beat = Beat(token, b"x" if token == KEY else b"", last=i == count - 1 and rng.random() < 0.7)
                 if token in (RECORD, FLUSH):
                     beat.more = True
                 self.beats.append(beat)
@@ -282,6 +277,12 @@ def parse(beats, reasons, errors):
         index += 1
         token, more, last = beat.token, beat.more, beat.last
         starts = token == RECORD and not more and not last
+
+        # A token error between records skips to tok_tlast, RECORD or not
+        if mode == "skip":
+            if last:
+                mode = "idle"
+            continue
         if mode == "discard" and not starts:
             if last:
                 mode = "idle"
@@ -304,7 +305,7 @@ def parse(beats, reasons, errors):
                 events.append((FLUSH, beat.payload, 0, 0, 0))
             elif mode == "idle" or token == RECORD:
                 errors.append("between")
-                mode = "idle" if last else "discard"
+                mode = "idle" if last else "skip"
             continue
         depth = len(stack)
         is_value = token in VALUES
@@ -321,7 +322,9 @@ def parse(beats, reasons, errors):
         root_close = token == OBJECT_END and depth == 1
         bad = (not allowed or (more and token not in (KEY, STRING)) or last != root_close
                or (token in (KEY, STRING) and not contiguous(beat.keep))
-               or (token == KEY and beat.keep == 0))
+               or (token == KEY and beat.keep == 0)
+               or (more and token in (KEY, STRING) and beat.keep != 0xFFFF)
+               or (string_going and token == STRING and beat.keep == 0))
         count = keep_bytes(beat.keep)
         total = (length if key_going else 0) + count
         reason = 0
