@@ -901,7 +901,6 @@ module vse_dict (
         if (rst) begin
             names <= 10'd0;
             bytes <= 14'd0;
-            wide <= 1'b0;
         end else begin
             if (batch_restart) begin
                 names <= 10'd0;
@@ -910,9 +909,18 @@ module vse_dict (
                 names <= names + 10'd1;
                 bytes <= bytes_after[13:0];
             end
-            if (batch_restart | reset_restart)
-                wide <= name_mark > 10'd256;
         end
+    end
+
+    // Fix the next batch's ID width when the sorter has sent the metadata
+    // frame, not when the bank clear ends up to 256 cycles later, so that a
+    // NAME_MARK write made after the frame has left cannot reach that batch.
+    // The serializer and the sorter are done with the old width by then.
+    always @(posedge clk) begin
+        if (rst)
+            wide <= 1'b0;
+        else if (batch_done | reset_restart)
+            wide <= name_mark > 10'd256;
     end
 
     // Step the batch end
