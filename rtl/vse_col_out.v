@@ -175,6 +175,7 @@ module vse_col_out #(
     reg [11:0]  string_user;
     reg [15:0]  string_keep;
     reg         string_last;
+    reg         string_open;
     reg         pack_active;
 
     wire [127:0] head_entry = slots[128*head +: 128];
@@ -185,6 +186,11 @@ module vse_col_out #(
     wire         head_nulls = head_open & ~string_data_next & (head_type == ENTRY_NULLS);
     wire         head_beat = head_open & (string_data_next | (head_type == ENTRY_VALUE) | (head_type == ENTRY_MARKER));
     wire         head_skip = head_open & ~string_data_next & ~head_beat & ~head_string & ~head_nulls;
+
+    // A record dropped inside a string leaves its packet open. Close it with
+    // an empty last beat ahead of the marker, so the cancel is a packet of its own.
+    wire         head_marker = head_beat & ~string_data_next & (head_type == ENTRY_MARKER);
+    wire         close_string = head_marker & string_open;
 
     always @(posedge clk) begin
         if (head_string) begin
@@ -335,6 +341,10 @@ module vse_col_out #(
                 candidate_keep = head_entry[105:90];
                 candidate_tid = head_entry[124:119];
                 candidate_user = head_entry[118:107];
+            end else if (string_open) begin
+                candidate_keep = 16'd0;
+                candidate_tid = string_tid;
+                candidate_user = string_user;
             end else begin
                 candidate_valid = verdict_valid;
                 candidate_user = {11'd0, verdict_commit};
@@ -345,12 +355,12 @@ module vse_col_out #(
     // Output register slice
     reg  output_valid;
     wire load_output = candidate_valid & (~output_valid | col_tready);
-    wire pop = head_string | head_nulls | head_skip | (head_beat & load_output);
+    wire pop = head_string | head_nulls | head_skip | (head_beat & ~close_string & load_output);
 
     assign col_tvalid = output_valid & rst_n_sync;
 
     // Take the serializer's verdict with the record marker that it completes
-    assign verdict_ready = head_beat & ~string_data_next & (head_type == ENTRY_MARKER) & load_output;
+    assign verdict_ready = head_marker & ~string_open & load_output;
 
     always @(posedge clk) begin
         if (rst)
@@ -374,6 +384,7 @@ module vse_col_out #(
         if (rst) begin
             restart_pending <= 1'b1;
             string_data_next <= 1'b0;
+            string_open <= 1'b0;
             head <= 2'd0;
             queued <= 3'd0;
             pack_active <= 1'b0;
@@ -387,6 +398,10 @@ module vse_col_out #(
                 string_data_next <= 1'b1;
             else if (string_data_next & head_beat & load_output)
                 string_data_next <= 1'b0;
+            if (string_data_next & head_beat & load_output)
+                string_open <= ~string_last;
+            else if (close_string & load_output)
+                string_open <= 1'b0;
             if (pop)
                 head <= head + 2'd1;
             queued <= queued + {2'd0, fetching} - {2'd0, pop};

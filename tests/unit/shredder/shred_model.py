@@ -223,7 +223,9 @@ class Shredder:
         self.schema = schema
         self.beats = []
         self.in_record = False
+        self.string_open = False
         self.positional_checks = 0
+        self.cut_strings = 0
 
     def tick(self):
         self.time += 1
@@ -311,6 +313,12 @@ class Shredder:
         if kind in (EV_RECORD_END, EV_DROP):
             if kind == EV_RECORD_END:
                 self.close(self.stack.pop())
+
+            # A drop inside an emitted string ends its packet with an empty beat
+            if kind == EV_DROP and self.string_open and self.string_emits:
+                column, user = self.string
+                self.beats.append((column, user, 0x0000, 1, 0))
+                self.cut_strings += 1
             self.marker(commit)
             self.in_record = False
             return
@@ -489,6 +497,8 @@ def directed_records(segment):
     segment.record(obj(nums=[[1, 2], [3], 4], tags=[long_text, "", None]))
     segment.record(Obj([("o", obj(p=obj(flag=True))), ("o", obj(p=obj(q=obj(v=3.0))))]))
     segment.record(obj(items=[obj(price=1), obj(price=2)]), drop_at=1)
+    segment.record(obj(name=long_text, score=1.5), drop_at=4)
+    segment.record(obj(tags=["a", long_text]), drop_at=6)
     segment.record(obj(score=1.25))
     segment.record(Obj([("items", [Obj([("price", 1), ("qty", 2), ("price", 3)]), Obj([("qty", 4), ("qty", obj(a=1))])]),
                         ("items", [obj(price=5)]), ("score", "x"), ("score", 2.0)]))
@@ -630,6 +640,7 @@ def main():
             n, segment.records, len(segment.events), len(segment.model.beats),
             ", reset after %d beats" % segment.cut if segment.cut is not None else ""))
     print("repetition rule agreed with position on %d entries" % checks)
+    print("%d strings cut by a drop" % sum(segment.model.cut_strings for segment in segments))
     stale = os.path.join(args.out, "segment_%d.txt" % len(segments))
     if os.path.exists(stale):
         os.remove(stale)

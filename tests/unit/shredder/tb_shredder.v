@@ -63,9 +63,6 @@ module tb_shredder;
         .mev_more        (mev_more),
         .mev_crc32c      (mev_crc32c),
         .mev_length      (mev_length),
-        .verdict_valid   (verdict_valid),
-        .verdict_ready   (verdict_ready),
-        .verdict_commit  (verdict_commit),
         .schema_we       (schema_we),
         .schema_index    (schema_index),
         .schema_word     (schema_word),
@@ -81,22 +78,25 @@ module tb_shredder;
     );
 
     vse_col_out #(.SCHEMA_ENTRIES(SCHEMA_ENTRIES)) col_out (
-        .clk          (clk),
-        .rst          (rst),
-        .rst_n_sync   (rst_n_sync),
-        .scan_en      (1'b0),
-        .entry_valid  (entry_valid),
-        .entry_two    (entry_two),
-        .entry_first  (entry_first),
-        .entry_second (entry_second),
-        .entry_ready  (entry_ready),
-        .col_tvalid   (col_tvalid),
-        .col_tready   (col_tready),
-        .col_tdata    (col_tdata),
-        .col_tkeep    (col_tkeep),
-        .col_tid      (col_tid),
-        .col_tuser    (col_tuser),
-        .col_tlast    (col_tlast)
+        .clk            (clk),
+        .rst            (rst),
+        .rst_n_sync     (rst_n_sync),
+        .scan_en        (1'b0),
+        .verdict_valid  (verdict_valid),
+        .verdict_ready  (verdict_ready),
+        .verdict_commit (verdict_commit),
+        .entry_valid    (entry_valid),
+        .entry_two      (entry_two),
+        .entry_first    (entry_first),
+        .entry_second   (entry_second),
+        .entry_ready    (entry_ready),
+        .col_tvalid     (col_tvalid),
+        .col_tready     (col_tready),
+        .col_tdata      (col_tdata),
+        .col_tkeep      (col_tkeep),
+        .col_tid        (col_tid),
+        .col_tuser      (col_tuser),
+        .col_tlast      (col_tlast)
     );
 
     // Segment contents
