@@ -179,7 +179,7 @@ def metadata_frame(names, width):
 
 
 # Column packets
-def value_packet(column, rep, definition, kind, payload):
+def value_packet(column, rep, definition, kind, payload, cut=False):
     user = (rep << 6) | definition
     if kind in (INT, DOUBLE):
         return [(column, user, 0x00FF, payload & MASK64, 1)]
@@ -190,8 +190,12 @@ def value_packet(column, rep, definition, kind, payload):
     beats = []
     for start in range(0, len(payload), 16):
         chunk = payload[start:start + 16]
-        last = start + 16 >= len(payload)
+        last = start + 16 >= len(payload) and not cut
         beats.append((column, user, (1 << len(chunk)) - 1, int.from_bytes(chunk, "little"), int(last)))
+
+    # A string cut by a drop ends with an empty beat
+    if cut:
+        beats.append((column, user, 0x0000, 0, 1))
     return beats
 
 
@@ -293,8 +297,8 @@ class Shredder:
                     return self.schema.levels[frame.array_node]
         return 0
 
-    def _emit_value(self, column, definition, kind, payload):
-        self.packets.append(value_packet(column, self._rep(column), definition, kind, payload))
+    def _emit_value(self, column, definition, kind, payload, cut=False):
+        self.packets.append(value_packet(column, self._rep(column), definition, kind, payload, cut))
         self.last[column] = self.time
 
     def _missing(self, node, since, definition):
@@ -326,7 +330,7 @@ class Shredder:
                 top.pending = match
                 top.matched.add(match)
 
-    def value(self, kind, payload):
+    def value(self, kind, payload, cut=False):
         self.time += 1
         top = self.stack[-1]
         if top.is_object:
@@ -335,15 +339,16 @@ class Shredder:
             if match is not None:
                 entry = self.schema.entries[match]
                 if entry.kind == LEAF and kind in TYPE_TOKENS[entry.type] and match in self.schema.chains:
-                    self._emit_value(match, top.definition + 1, kind, payload)
+                    self._emit_value(match, top.definition + 1, kind, payload, cut)
             return
         self._element_start(top)
         if top.array_node is None:
             return
         entry = self.schema.entries[top.array_node]
         if entry.kind == LEAF_ARRAY and kind in TYPE_TOKENS[entry.type] and top.array_node in self.schema.chains:
-            self._emit_value(top.array_node, top.definition + 1, kind, payload)
-        self._emit_nulls(self._element_end(top))
+            self._emit_value(top.array_node, top.definition + 1, kind, payload, cut)
+        if not cut:
+            self._emit_nulls(self._element_end(top))
 
     def open(self, kind):
         self.time += 1
@@ -558,6 +563,10 @@ class VseModel:
             return True
         if kind in (KEY, STRING) and keep & (keep + 1):
             return True
+        if more and kind in (KEY, STRING) and keep != 0xFFFF:
+            return True
+        if kind == STRING and record.string is not None and keep == 0:
+            return True
         if kind == KEY and keep == 0:
             return True
         if record.name is not None:
@@ -587,6 +596,8 @@ class VseModel:
     def _stop(self, reason, last):
         if not self.record.reason:
             self.record.reason = reason
+        if self.record.string is not None:
+            self.record.shredder.value(STRING, self.record.string, cut=True)
         self.mode = "idle" if last else "discard_record"
         self._finish()
 

@@ -146,6 +146,40 @@ def test_token_error_inside_and_between():
     assert case.model.token_errors == 1 and case.model.dropped == 1
 
 
+def test_continued_beats_are_full():
+    schema = [("s", vm.LEAF, 2, vm.ROOT)]
+    case = gc.Case("unit", 1)
+    case.schema(schema)
+    case.record(gc.Obj(("s", b"y" * 32)))
+    case.beat(vm.RECORD)
+    case.chunks(vm.KEY, b"k" * 20, [4, 16])
+    case.value(1)
+    case.beat(vm.OBJECT_END, last=True)
+    case.beat(vm.RECORD)
+    case.chunks(vm.KEY, b"s")
+    case.chunks(vm.STRING, b"z" * 20, [16, 2, 2])
+    case.beat(vm.OBJECT_END, last=True)
+    case.beat(vm.RECORD)
+    case.chunks(vm.KEY, b"s")
+    case.chunks(vm.STRING, b"z" * 16, [16, 0])
+    case.beat(vm.OBJECT_END, last=True)
+    assert frames(case.model, vm.FRAME_ERROR) == [bytes([1])] * 3
+    packets = column_packets(case.model)
+    assert [beat[2] for beat in packets[1]] == [0xFFFF, 0xFFFF]
+    cut = [packet for packet in packets if packet[0][0] == 0 and packet[-1][2] == 0]
+    assert [[beat[2:5:2] for beat in packet] for packet in cut] == [[(0xFFFF, 0), (0, 1)]] * 2
+
+
+def test_skip_between_records_takes_record():
+    case = gc.Case("unit", 1)
+    case.record(gc.Obj(("a", 1)))
+    case.beat(vm.INT)
+    case.beat(vm.RECORD)
+    case.beat(vm.OBJECT_END, last=True)
+    case.record(gc.Obj(("a", 2)))
+    assert case.model.token_errors == 1 and case.model.records == 2 and case.model.dropped == 0
+
+
 def test_discard_ends_at_record():
     case = gc.Case("unit", 1)
     case.beat(vm.RECORD)
