@@ -67,7 +67,6 @@ module vse_serializer (
     localparam C_LAST  = 3'd4;
     localparam C_FLUSH = 3'd5;
     localparam C_WAIT  = 3'd6;
-    localparam C_FILL  = 3'd7;
 
     localparam RM_IDLE  = 3'd0;
     localparam RM_READ  = 3'd1;
@@ -97,7 +96,12 @@ module vse_serializer (
         end
     endfunction
 
-    // Input skid buffer
+    // Input queue
+
+    // Each key's last beat rides on the value after it, so a field costs one event stage cycle and the queue drains faster than it fills.
+    // Six entries cover a nested close followed at once by its parent's close, which waits for the first header.
+    localparam QUEUE_BITS  = 3;
+    localparam QUEUE_DEPTH = 6;
 
     reg         in_valid;
     reg [3:0]   in_kind;
@@ -105,51 +109,94 @@ module vse_serializer (
     reg [15:0]  in_keep;
     reg         in_more;
     reg [9:0]   in_id;
-    reg         skid_valid;
-    reg [3:0]   skid_kind;
-    reg [127:0] skid_data;
-    reg [15:0]  skid_keep;
-    reg         skid_more;
-    reg [9:0]   skid_id;
+    reg         in_keyed;
+    reg [3:0]   queue_kind  [0:QUEUE_DEPTH-1];
+    reg [127:0] queue_data  [0:QUEUE_DEPTH-1];
+    reg [15:0]  queue_keep  [0:QUEUE_DEPTH-1];
+    reg         queue_more  [0:QUEUE_DEPTH-1];
+    reg [9:0]   queue_id    [0:QUEUE_DEPTH-1];
+    reg         queue_keyed [0:QUEUE_DEPTH-1];
+    reg [QUEUE_BITS-1:0] queue_head;
+    reg [QUEUE_BITS-1:0] queue_tail;
+    reg [QUEUE_BITS:0]   queue_count;
+    reg         queue_open;
+    reg         key_pending;
+    reg [9:0]   key_id;
     wire        in_take;
-    wire        accept = mev_valid & ~skid_valid;
 
-    assign mev_ready = ~skid_valid;
+    assign mev_ready = queue_open;
+
+    // Fold keys and drop stray flushes on the way in
+    wire        accept     = mev_valid && queue_open;
+    wire        mev_folded = (mev_kind == EV_KEY) || (mev_kind == EV_FLUSH);
+    wire        enqueue    = accept && !mev_folded;
+    wire [9:0]  enqueue_id = key_pending ? key_id : 10'd0;
 
     always @(posedge clk) begin
         if (rst) begin
-            in_valid   <= 1'b0;
-            skid_valid <= 1'b0;
-        end else if (!in_valid || in_take) begin
-            in_valid   <= skid_valid | accept;
-            skid_valid <= 1'b0;
+            key_pending <= 1'b0;
         end else if (accept) begin
-            skid_valid <= 1'b1;
+            if (mev_kind == EV_KEY)
+                key_pending <= !mev_more;
+            else
+                key_pending <= 1'b0;
+        end
+    end
+
+    always @(posedge clk)
+        if (accept && (mev_kind == EV_KEY) && !mev_more)
+            key_id <= mev_id;
+
+    // Load the in register from the queue, or straight from the input when the queue is empty
+    wire        in_load    = !in_valid || in_take;
+    wire        queue_empty = queue_count == 0;
+    wire        queue_pop   = in_load && !queue_empty;
+    wire        in_bypass   = in_load && queue_empty && enqueue;
+    wire        queue_push  = enqueue && !in_bypass;
+    wire [QUEUE_BITS:0] queue_next = queue_count + queue_push - queue_pop;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            in_valid    <= 1'b0;
+            queue_head  <= 0;
+            queue_tail  <= 0;
+            queue_count <= 0;
+            queue_open  <= 1'b0;
+        end else begin
+            if (in_load)
+                in_valid <= queue_pop || in_bypass;
+            if (queue_push)
+                queue_tail <= (queue_tail == QUEUE_DEPTH - 1) ? 0 : queue_tail + 1'b1;
+            if (queue_pop)
+                queue_head <= (queue_head == QUEUE_DEPTH - 1) ? 0 : queue_head + 1'b1;
+            queue_count <= queue_next;
+            queue_open  <= queue_next != QUEUE_DEPTH;
         end
     end
 
     always @(posedge clk) begin
-        if (!in_valid || in_take) begin
-            if (skid_valid) begin
-                in_kind <= skid_kind;
-                in_data <= skid_data;
-                in_keep <= skid_keep;
-                in_more <= skid_more;
-                in_id   <= skid_id;
-            end else begin
-                in_kind <= mev_kind;
-                in_data <= mev_data;
-                in_keep <= mev_keep;
-                in_more <= mev_more;
-                in_id   <= mev_id;
-            end
+        if (queue_pop) begin
+            in_kind  <= queue_kind[queue_head];
+            in_data  <= queue_data[queue_head];
+            in_keep  <= queue_keep[queue_head];
+            in_more  <= queue_more[queue_head];
+            in_id    <= queue_id[queue_head];
+            in_keyed <= queue_keyed[queue_head];
+        end else if (in_bypass) begin
+            in_kind  <= mev_kind;
+            in_data  <= mev_data;
+            in_keep  <= mev_keep;
+            in_more  <= mev_more;
+            in_id    <= enqueue_id;
+            in_keyed <= key_pending;
         end
-        if (accept && in_valid && !in_take) begin
-            skid_kind <= mev_kind;
-            skid_data <= mev_data;
-            skid_keep <= mev_keep;
-            skid_more <= mev_more;
-            skid_id   <= mev_id;
+        if (queue_push) begin
+            queue_kind[queue_tail]  <= mev_kind;
+            queue_data[queue_tail]  <= mev_data;
+            queue_keep[queue_tail]  <= mev_keep;
+            queue_more[queue_tail]  <= mev_more;
+            queue_id[queue_tail]    <= enqueue_id;
+            queue_keyed[queue_tail] <= key_pending;
         end
     end
 
@@ -160,7 +207,6 @@ module vse_serializer (
     wire        in_is_open   = (in_kind == EV_OBJECT) || (in_kind == EV_ARRAY);
     wire        in_is_scalar = (in_kind >= EV_INT) && (in_kind <= EV_NULL);
     wire        in_first     = in_is_string && !string_open;
-    wire        in_skip      = ((in_kind == EV_KEY) && in_more) || (in_kind == EV_FLUSH);
     wire [4:0]  in_length    = keep_length(in_keep);
     wire        fits8        = (&in_data[63:7]) | ~(|in_data[63:7]);
     wire        fits16       = (&in_data[63:15]) | ~(|in_data[63:15]);
@@ -230,18 +276,19 @@ module vse_serializer (
     reg         p_more;
     reg [4:0]   p_blen;
     reg [9:0]   p_id;
+    reg         p_keyed;
     reg [2:0]   p_reason;
     reg [1:0]   p_phase;
     wire        p_done;
 
-    assign in_take = in_valid && (in_skip || !p_valid || p_done);
+    assign in_take = in_valid && (!p_valid || p_done);
 
     always @(posedge clk) begin
         if (rst) begin
             p_valid     <= 1'b0;
             string_open <= 1'b0;
         end else begin
-            if (in_take && !in_skip)
+            if (in_take)
                 p_valid <= 1'b1;
             else if (p_done)
                 p_valid <= 1'b0;
@@ -251,7 +298,7 @@ module vse_serializer (
     end
 
     always @(posedge clk) begin
-        if (in_take && !in_skip) begin
+        if (in_take) begin
             p_kind      <= in_kind;
             p_len       <= in_len;
             p_bytes     <= in_bytes;
@@ -261,6 +308,7 @@ module vse_serializer (
             p_more      <= in_more;
             p_blen      <= in_length;
             p_id        <= in_id;
+            p_keyed     <= in_keyed;
             p_reason    <= in_data[2:0];
         end
     end
@@ -278,6 +326,8 @@ module vse_serializer (
     reg        in_record;
     reg        dropping;
     reg [2:0]  drop_reason;
+    reg        rec_half;
+    reg        job_other;
     reg [12:0] top_start;
     reg [10:0] top_count;
     reg        top_array;
@@ -336,18 +386,16 @@ module vse_serializer (
     wire p_is_open   = (p_kind == EV_OBJECT) || (p_kind == EV_ARRAY);
     wire p_is_close  = (p_kind == EV_OBJECT_END) || (p_kind == EV_ARRAY_END) || (p_kind == EV_RECORD_END);
     wire p_root_end  = p_kind == EV_RECORD_END;
-    wire p_push_key  = p_kind == EV_KEY;
-    wire p_push_elem = p_first && top_array;
-    wire p_push      = p_push_key || p_push_elem;
+    wire p_push      = p_first;
     wire p_hole      = p_str_cont && !p_more;
     wire p_live      = p_valid && in_record && !dropping;
 
     // New entry
     wire [12:0] entry_offset = pos[12:0] - top_start;
-    wire [31:0] entry = {9'b0, p_push_key ? p_id : 10'd0, entry_offset};
+    wire [31:0] entry = {9'b0, p_id, entry_offset};
 
-    // Object stack hazard against a header still being read
-    wire [9:0]  push_word   = {1'b0, sp[9:1]};
+    // Object stack hazard against a header still being read, in the header's own half
+    wire [9:0]  push_word   = {1'b0, sp[9] ^ job_other, sp[8:1]};
     wire        push_hazard = job_active && (push_word <= job_word_last) && (push_word >= job_safe);
     wire        stack_claim;
 
@@ -417,7 +465,7 @@ module vse_serializer (
 
     // Close waits
     wire close_free  = !job_active && !hold_a_valid && !hold_b_valid && !pk_full;
-    wire root_free   = !verdict_valid && !rec_frame_pending;
+    wire root_free   = !verdict_valid;
     wire close_ready = close_free && (!p_root_end || root_free);
     wire drain_free  = !job_active && (rmq_count == 2'd0) && (rm_state == RM_IDLE) && !rec_frame_pending && (fq_count != 3'd4);
     wire drop_ready  = drain_free && !verdict_valid;
@@ -493,11 +541,9 @@ module vse_serializer (
                 go = 1'b1;
             end else if (p_is_close) begin
                 if (p_phase == 2'd0) begin
-                    if (close_ready) begin
-                        do_close0  = 1'b1;
-                        do_phase   = 1'b1;
-                        phase_next = 2'd1;
-                    end
+                    do_close0  = 1'b1;
+                    do_phase   = 1'b1;
+                    phase_next = 2'd1;
                 end else if (p_phase == 2'd1) begin
                     do_close1  = 1'b1;
                     do_phase   = 1'b1;
@@ -511,7 +557,7 @@ module vse_serializer (
                     end else begin
                         go = 1'b1;
                     end
-                end else if (jump_ok) begin
+                end else if (jump_ok && close_ready) begin
                     do_jump = 1'b1;
                     go      = 1'b1;
                 end
@@ -564,6 +610,7 @@ module vse_serializer (
             in_record     <= 1'b0;
             dropping      <= 1'b0;
             drop_reason   <= 3'd0;
+            rec_half      <= 1'b0;
             low_valid     <= 1'b0;
             verdict_valid <= 1'b0;
             stack_grant   <= 1'b0;
@@ -578,6 +625,7 @@ module vse_serializer (
 
             // Start a record with its root object
             if (do_record) begin
+                rec_half   <= ~rec_half;
                 rec_pos    <= pos;
                 rec_slot   <= next_slot;
                 size       <= 14'd0;
@@ -735,19 +783,32 @@ module vse_serializer (
     wire        rd_issue;
     reg  [9:0]  rd_word;
     reg         f_valid;
+    reg         job_half;
+
+    // Read the first four words of a closing container in the jump cycle
+    wire [9:0]  close_word_first = {1'b0, close_base[9:1]};
+    wire [9:0]  close_word_last  = {1'b0, last_entry[9:1]};
+    wire        close_single     = (last_entry[10:1] - close_base[10:1]) < 10'd4;
+    wire        close_final      = close_array || close_single;
+    wire        jump_read        = do_jump && (close_count != 11'd0);
 
     assign sort_stack_rdata = {stack_rdata[3], stack_rdata[2], stack_rdata[1], stack_rdata[0]};
 
     genvar gb;
     generate
         for (gb = 0; gb < 4; gb = gb + 1) begin : stack_bank
-            wire [1:0] lane     = gb;
-            wire [1:0] delta    = lane - rd_word[1:0];
-            wire [9:0] word     = rd_word + {8'b0, delta};
-            wire       push_hit = push_write && (sp[2:1] == gb);
-            wire       ce       = stack_grant ? sort_stack_ce[gb] : (rd_issue || push_hit);
-            wire       we       = stack_grant ? sort_stack_we : push_hit;
-            wire [6:0] addr     = stack_grant ? sort_stack_addr : (rd_issue ? word[8:2] : sp[9:3]);
+            wire [1:0] lane       = gb;
+            wire [1:0] rd_delta   = lane - rd_word[1:0];
+            wire [9:0] rd_bank    = rd_word + {8'b0, rd_delta};
+            wire [1:0] jump_delta = lane - close_word_first[1:0];
+            wire [9:0] jump_bank  = close_word_first + {8'b0, jump_delta};
+            wire [6:0] rd_addr    = {rd_bank[8] ^ job_half, rd_bank[7:2]};
+            wire [6:0] jump_addr  = {jump_bank[8] ^ rec_half, jump_bank[7:2]};
+            wire [6:0] push_addr  = {sp[9] ^ rec_half, sp[8:3]};
+            wire       push_hit   = push_write && (sp[2:1] == gb);
+            wire       ce         = stack_grant ? sort_stack_ce[gb] : (rd_issue || jump_read || push_hit);
+            wire       we         = stack_grant ? sort_stack_we : push_hit;
+            wire [6:0] addr       = stack_grant ? sort_stack_addr : (rd_issue ? rd_addr : (p_is_close ? jump_addr : push_addr));
             wire [63:0] wdata   = stack_grant ? sort_stack_wdata : {entry, low_entry};
 
             vse_sram_128x64 bank (
@@ -798,7 +859,7 @@ module vse_serializer (
             job_root       <= p_root_end;
             job_low_use    <= (close_count != 11'd0) && !last_entry[0];
             job_restore    <= (close_count != 11'd0) && close_base[0];
-            job_single     <= ((last_entry[10:1] - close_base[10:1]) < 10'd4);
+            job_single     <= close_single;
             job_count      <= close_count;
             job_size       <= close_size;
             job_header     <= close_header;
@@ -807,9 +868,18 @@ module vse_serializer (
             job_start      <= close_start;
             job_low        <= low_entry;
             job_slots      <= next_slot - rec_slot;
-            job_word_first <= {1'b0, close_base[9:1]};
-            job_word_last  <= {1'b0, last_entry[9:1]};
+            job_word_first <= close_word_first;
+            job_word_last  <= close_word_last;
+            job_half       <= rec_half;
         end
+    end
+
+    // A new record pushes into the other stack half, clear of the last root header's reads
+    always @(posedge clk) begin
+        if (do_jump)
+            job_other <= 1'b0;
+        else if (do_record)
+            job_other <= 1'b1;
     end
 
     // Header builder: stack reads
@@ -837,14 +907,21 @@ module vse_serializer (
             if (do_jump) begin
                 job_active <= 1'b1;
                 rd_pass    <= 1'b0;
-                rd_word    <= {1'b0, close_base[9:1]};
-                rd_done    <= close_count == 11'd0;
-                job_safe   <= (close_count == 11'd0) ? 10'h3FF : {1'b0, close_base[9:1]};
+                rd_word    <= close_word_first + 10'd4;
+                rd_done    <= (close_count == 11'd0) || (close_final && ((close_word_first + 10'd4) > close_word_last));
+                if (close_count == 11'd0)
+                    job_safe <= 10'h3FF;
+                else if (close_final)
+                    job_safe <= close_word_first + 10'd4;
+                else
+                    job_safe <= close_word_first;
             end else if (builder_fill) begin
                 job_active <= 1'b0;
             end
 
-            f_valid <= rd_issue;
+            f_valid <= rd_issue || jump_read;
+            if (jump_read)
+                f_word <= close_word_first;
             if (rd_issue) begin
                 f_word <= rd_word;
                 rd_word <= rd_word + 10'd4;
@@ -1036,10 +1113,6 @@ module vse_serializer (
                         cstate <= C_WAIT;
                 end
                 C_WAIT: begin
-                    if (!o_valid && !hold_a_valid && !hold_b_valid)
-                        cstate <= C_FILL;
-                end
-                C_FILL: begin
                     if (builder_fill)
                         cstate <= C_IDLE;
                 end
@@ -1050,7 +1123,8 @@ module vse_serializer (
         end
     end
 
-    assign builder_fill = (cstate == C_FILL) && (rmq_count != 2'd2);
+    // Fill the descriptor once every header line has left the builder and the holds
+    assign builder_fill = (cstate == C_WAIT) && !o_valid && !hold_a_valid && !hold_b_valid && (rmq_count != 2'd2);
 
     // Line out of the builder
     always @(posedge clk) begin
@@ -1255,8 +1329,9 @@ module vse_serializer (
                 rmq_head <= ~rmq_head;
             rmq_count <= rmq_count + (rmq_push ? 2'd1 : 2'd0) - (rm_done ? 2'd1 : 2'd0);
             case (rm_state)
+                // Hold a record's last fill until the record before it is queued, so one pending frame is enough
                 RM_IDLE: begin
-                    if (rmq_count != 2'd0)
+                    if ((rmq_count != 2'd0) && !(rmq_root[rmq_head] && rec_frame_pending))
                         rm_state <= RM_READ;
                 end
                 RM_READ: begin
@@ -1309,6 +1384,9 @@ module vse_serializer (
     wire       fq_push  = rec_push || do_drop || do_batch;
     wire       fq_pop   = frame_valid && frame_ready;
 
+    // A key folded into a drop still counts as an entry, and it came first
+    wire       key_over = p_keyed && sp[10];
+
     always @(posedge clk) begin
         if (rst) begin
             fq_head           <= 2'd0;
@@ -1341,7 +1419,7 @@ module vse_serializer (
             rec_frame_slots <= rmq_slots[rmq_head];
         if (fq_push) begin
             fq_kind[fq_tail]   <= rec_push ? FRAME_RECORD : (do_drop ? FRAME_ERROR : FRAME_META);
-            fq_reason[fq_tail] <= (p_kind == EV_DROP && !dropping) ? p_reason : drop_reason;
+            fq_reason[fq_tail] <= dropping ? drop_reason : (key_over ? 3'd3 : p_reason);
             fq_slots[fq_tail]  <= rec_frame_slots;
         end
     end

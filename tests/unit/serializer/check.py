@@ -26,6 +26,8 @@ class Case:
         self.verdicts = []
         self.meta = []
         self.throughput = 0
+        self.stall_free = False
+        self.min_rate = 0
         self.split = 0.2
 
     def record(self, root, cut=None):
@@ -145,6 +147,16 @@ def cases():
     case.record(Obj([(1, Arr([Arr([]) for _ in range(510)]))]))
     out.append(case)
 
+    # A key that opens the 1,025th entry, cut by an upstream drop before its value
+    case = Case("key_drop")
+    case.split = 0.0
+    crowd = Obj([(1, Obj([(k % 256, None) for k in range(1024)]))])
+    case.record(crowd, cut=(3 + 2 * 1023 + 1, 1))
+    case.record(fields(case, [1]))
+    case.record(crowd, cut=(3 + 2 * 1023, 1))
+    case.record(fields(case, [2]))
+    out.append(case)
+
     case = Case("review")
     case.record(Obj([(1, Arr(list(range(1000)))), (2, Arr([7])), (3, 8)]))
     case.record(Obj([(1, Arr(list(range(1000)))), (2, Arr([7])), (3, 8)]))
@@ -190,6 +202,48 @@ def cases():
     case.split = 0.0
     for i in range(40):
         case.record(fields(case, [i, -i, 1000 + i, True, None, Dbl(i), 7, Str(b"abc")]))
+    out.append(case)
+
+    # Flat records of eight fields alternate with ten fields around a nested six, as the top-level workload
+    def short_scalar(case):
+        rng = case.rng
+        kind = rng.randrange(6)
+        if kind == 0:
+            return rng.randrange(-100, 100)
+        if kind == 1:
+            return rng.randrange(-30000, 30000)
+        if kind == 2:
+            return rng.getrandbits(40)
+        if kind == 3:
+            return Dbl(rng.uniform(-1e3, 1e3))
+        if kind == 4:
+            return Str(bytes(rng.randrange(97, 123) for _ in range(rng.randrange(0, 17))))
+        return rng.choice([True, False, None])
+
+    def mixed(case, position):
+        pairs = [short_scalar(case) for _ in range(9)]
+        pairs.insert(position, fields(case, [short_scalar(case) for _ in range(6)]))
+        return fields(case, pairs)
+
+    case = Case("workload")
+    case.stall_free = True
+    case.split = 0.0
+    for i in range(60):
+        if i % 2:
+            case.record(mixed(case, case.rng.randrange(2, 10)))
+        else:
+            case.record(fields(case, [short_scalar(case) for _ in range(8)]))
+    out.append(case)
+
+    # The nested object last, so the root close follows the nested close at once
+    case = Case("close_pairs")
+    case.min_rate = 800
+    case.split = 0.0
+    for i in range(60):
+        if i % 2:
+            case.record(mixed(case, 9))
+        else:
+            case.record(fields(case, [short_scalar(case) for _ in range(8)]))
     out.append(case)
 
     return out
@@ -260,6 +314,14 @@ def run(case):
         note += ", worst record %d cycles over %d records" % (worst, timed)
         if worst > 21:
             problems.append("an eight-field record took %d cycles, more than 21" % worst)
+    taken, stalls, span = info["R"]
+    rate = taken * 1000 // max(span, 1)
+    if case.stall_free or case.min_rate:
+        note += ", %d events per 1,000 cycles, %d stall cycles" % (rate, stalls)
+    if case.stall_free and stalls:
+        problems.append("the input stalled for %d cycles" % stalls)
+    if rate < case.min_rate:
+        problems.append("%d events per 1,000 cycles, below %d" % (rate, case.min_rate))
     return problems, note
 
 

@@ -154,6 +154,9 @@ module tb_serializer;
     integer worst_record_gap;
     integer records_timed;
     integer idle_cycles;
+    integer input_stalls;
+    integer first_event_cycle;
+    integer last_event_cycle;
     reg     sorting;
 
     initial begin
@@ -196,6 +199,9 @@ module tb_serializer;
         worst_record_gap = 0;
         records_timed = 0;
         idle_cycles = 0;
+        input_stalls = 0;
+        first_event_cycle = -1;
+        last_event_cycle = 0;
         repeat (5) @(posedge clk);
         rst <= 1'b0;
     end
@@ -204,7 +210,13 @@ module tb_serializer;
     always @(posedge clk) begin
         if (!rst) begin
             cycle <= cycle + 1;
+            // Count the cycles in which the serializer holds back an offered event
+            if (mev_valid && !mev_ready)
+                input_stalls <= input_stalls + 1;
             if (mev_valid && mev_ready) begin
+                if (first_event_cycle < 0)
+                    first_event_cycle <= cycle;
+                last_event_cycle <= cycle;
                 if (throughput != 0 && mev_kind == 4'd0) begin
                     if (last_record_cycle >= 0) begin
                         records_timed <= records_timed + 1;
@@ -301,6 +313,7 @@ module tb_serializer;
             $fwrite(out_fd, "T %0d %0d %0d\n", records_timed, worst_record_gap, cycle);
             $fwrite(out_fd, "E %0d %0d\n", next_event, frames_seen);
             $fwrite(out_fd, "S %0d\n", stack_errors);
+            $fwrite(out_fd, "R %0d %0d %0d\n", next_event, input_stalls, last_event_cycle - first_event_cycle + 1);
             $fclose(out_fd);
             $finish;
         end
