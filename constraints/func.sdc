@@ -1,0 +1,79 @@
+# Functional mode constraints
+
+# Clocks
+create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name pclk -period 10000 [get_ports pclk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Hold scan and the reset bypass in functional use. Both ports are static
+# here, and scan_en also disables the clock gates' test enable.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# Port drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_inputs]
+set_load 5 [all_outputs]
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Derate the memories further because their views are typical only
+set sram_cells [get_lib_cells {*/fakeram_256x64 */fakeram_256x128 */fakeram7_128x64 */fakeram7_256x32}]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late 1.10 -cell_delay $sram_cells
+
+# Budgets count from the mean clock arrival, which needs the tree once built
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk]
+set apb_outside [at_mean_arrival pclk]
+
+# Token input
+set token_inputs [get_ports {tok_tvalid tok_tdata[*] tok_tkeep[*] tok_tuser[*] tok_tlast}]
+set_input_delay {*}$core_outside -max 650 $token_inputs
+set_input_delay {*}$core_outside -min 0 $token_inputs
+set_output_delay {*}$core_outside -max 650 [get_ports tok_tready]
+set_output_delay {*}$core_outside -min 0 [get_ports tok_tready]
+
+# Variant and column outputs
+set output_readies [get_ports {var_tready col_tready}]
+set_input_delay {*}$core_outside -max 450 $output_readies
+set_input_delay {*}$core_outside -min 0 $output_readies
+set output_streams [get_ports {var_tvalid var_tdata[*] var_tkeep[*] var_tuser[*] var_tlast col_tvalid col_tdata[*] col_tkeep[*] col_tid[*] col_tuser[*] col_tlast}]
+set_output_delay {*}$core_outside -max 450 $output_streams
+set_output_delay {*}$core_outside -min 0 $output_streams
+
+# APB
+set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set_input_delay {*}$apb_outside -max 5000 $apb_inputs
+set_input_delay {*}$apb_outside -min 0 $apb_inputs
+set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_output_delay {*}$apb_outside -max 5000 $apb_outputs
+set_output_delay {*}$apb_outside -min 0 $apb_outputs
+
+# Scan ports have no functional budget. Zero delays keep every endpoint
+# constrained, and scan_out is held low by scan_en in this mode.
+set_input_delay {*}$core_outside 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core_outside 0 [get_ports {scan_out[*]}]
+
+# Resets
+set_input_delay {*}$core_outside 0 [get_ports rst_n]
+set_input_delay {*}$apb_outside 0 [get_ports presetn]
+
+# Bound the reset inputs to one clk period and drop their hold checks. Both
+# assert asynchronously into the reset synchronizers, which release them on
+# their own clock, so only the wire to the synchronizer matters.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_false_path -hold -from [get_ports {rst_n presetn}]
+
+# Bound every crossing between clk and pclk to one clk period and drop its
+# hold check. Each crossing is a vse_sync first stage or data held stable
+# under the four-phase handshake, so only its wire delay matters.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

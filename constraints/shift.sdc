@@ -1,0 +1,57 @@
+# Scan shift constraints
+
+# Clocks, both at the tester's 100 MHz
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name pclk -period 10000 [get_ports pclk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Hold the block in shift. scan_en selects the scan inputs and opens every
+# clock gate, and test_mode takes both resets straight from their ports.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# Port drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_inputs]
+set_load 5 [all_outputs]
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Derate the memories further because their views are typical only
+set sram_cells [get_lib_cells {*/fakeram_256x64 */fakeram_256x128 */fakeram7_128x64 */fakeram7_256x32}]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late 1.10 -cell_delay $sram_cells
+
+# Budgets count from the mean clock arrival, which needs the tree once built
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk]
+set apb_outside [at_mean_arrival pclk]
+
+# Ports on pclk: APB, its reset and the last chain
+set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] presetn scan_in[16]}]
+set_input_delay {*}$apb_outside -max 3000 $apb_inputs
+set_input_delay {*}$apb_outside -min 0 $apb_inputs
+set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr scan_out[16]}]
+set_output_delay {*}$apb_outside -max 3000 $apb_outputs
+set_output_delay {*}$apb_outside -min 0 $apb_outputs
+
+# Every other port on clk
+set clock_ports [get_ports {clk pclk}]
+set core_inputs [remove_from_collection [remove_from_collection [all_inputs] $clock_ports] $apb_inputs]
+set_input_delay {*}$core_outside -max 3000 $core_inputs
+set_input_delay {*}$core_outside -min 0 $core_inputs
+set core_outputs [remove_from_collection [all_outputs] $apb_outputs]
+set_output_delay {*}$core_outside -max 3000 $core_outputs
+set_output_delay {*}$core_outside -min 0 $core_outputs
+
+# Bound the paths between clk and pclk to one clk period and drop their hold
+# checks. The clocks stay asynchronous in shift, and no chain crosses them.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

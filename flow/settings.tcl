@@ -1,0 +1,129 @@
+# Flow settings
+
+# Kit
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set lef_dir $platform_dir/lef
+set site asap7sc7p5t
+set threads 4
+
+# Build folder and top
+set top vse
+set build_dir build/flow
+
+# Threshold flavours: LVT is the base, SLVT may be added by synthesis, and
+# RVT is read only for the clock gate that the vse_clock_gate wrapper names
+set vt_base L
+set vt_extra {}
+set vt_all [concat $vt_base $vt_extra]
+set slvt_cell_limit_pct 35
+
+# Liberty at the slow corner, per flavour
+proc slow_libs {vt} {
+    set name [dict get {L LVT R RVT SL SLVT} $vt]
+    set libs {}
+    foreach group {AO INVBUF OA SIMPLE} {
+        lappend libs {*}[glob $::lib_dir/asap7sc7p5t_${group}_${name}_SS_nldm_*.lib.gz]
+    }
+    lappend libs $::lib_dir/asap7sc7p5t_SEQ_${name}_SS_nldm_220123.lib
+    return $libs
+}
+
+# Memories, by group
+set macros {fakeram_256x64 fakeram_256x128 fakeram7_128x64 fakeram7_256x32}
+set macro_libs {}
+set macro_lefs {}
+foreach macro $macros {
+    lappend macro_libs $lib_dir/$macro.lib
+    lappend macro_lefs $lef_dir/$macro.lef
+}
+
+# Physical views
+set tech_lef $lef_dir/asap7_tech_1x_201209.lef
+set cell_lefs {}
+foreach vt [lsort -unique [concat $vt_all R]] {
+    lappend cell_lefs $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+set gate_lib $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+
+# Cells that neither synthesis nor repair may choose. The small xp cells are
+# the kit's own exclusion, DFFHQx4 has no scan twin, and scan flops and clock
+# gates enter only by name.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R}
+
+# Cells that the flow inserts
+set tie_low_cell TIELOx1_ASAP7_75t_L
+set tie_high_cell TIEHIx1_ASAP7_75t_L
+set buffer_cell BUFx2_ASAP7_75t_L
+set flop_cell DFFHQNx1_ASAP7_75t_L
+set scan_flop_cell SDFHx1_ASAP7_75t_L
+set tap_cell TAPCELL_ASAP7_75t_L
+
+# Floorplan targets, checked again by scripts/check_floorplan.py
+set target_utilization 0.52
+set utilization_tolerance 0.03
+set aspect_ratio 1.5
+set core_margin 2.16
+set macro_halo 2.16
+set tap_distance 25
+set tap_reach 30
+set min_signal_layer M2
+set max_signal_layer M7
+
+# Load the kit's views into an OpenROAD session
+proc read_views {} {
+    source $::platform_dir/liberty_suppressions.tcl
+    read_lef $::tech_lef
+    foreach lef $::cell_lefs {
+        read_lef $lef
+    }
+    foreach lef $::macro_lefs {
+        read_lef $lef
+    }
+    foreach vt $::vt_all {
+        foreach lib [slow_libs $vt] {
+            read_liberty $lib
+        }
+    }
+    read_liberty $::gate_lib
+    foreach lib $::macro_libs {
+        read_liberty $lib
+    }
+}
+
+# Keep repair to the chosen cells
+proc apply_dont_use {} {
+    foreach pattern $::dont_use_cells {
+        set cells [get_lib_cells -quiet $pattern]
+        if {[llength $cells] > 0} {
+            set_dont_use $cells
+        }
+    }
+}
+
+# Read an SDC and stop on any warning, so that a name that matches nothing fails
+proc read_constraints {file} {
+    set ::constraint_warnings {}
+    rename ::sta::sta_warn ::sta::sta_warn_plain
+    proc ::sta::sta_warn {id message} {
+        lappend ::constraint_warnings "STA-$id $message"
+        ::sta::sta_warn_plain $id $message
+    }
+    set code [catch {read_sdc $file} result]
+    rename ::sta::sta_warn {}
+    rename ::sta::sta_warn_plain ::sta::sta_warn
+    if {$code} {
+        error "$file: $result"
+    }
+    if {[llength $::constraint_warnings] > 0} {
+        error "$file: [llength $::constraint_warnings] warnings, first: [lindex $::constraint_warnings 0]"
+    }
+}
+
+# Stop on an endpoint or clock that the constraints leave out
+proc check_constraints {} {
+    set clean [check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks]
+    if {!$clean} {
+        error "check_setup found unconstrained or unclocked logic"
+    }
+}

@@ -1,0 +1,28 @@
+Runs
+====
+
+Each row is one flow run. Slack is at the slow corner with placement
+parasitics, 5% derates and the constraints' uncertainty, with ideal clocks.
+Figures that rest on the memories' typical-only views are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC count
+     - Area
+   * - :doc:`bringup_1`
+     - first flow commit
+     - placement
+     - -1,777
+     - -146,130
+     - -8.0
+     - 0
+     - not run
+     - core 181.44 x 272.16 um, 7,273 um2 of cells
