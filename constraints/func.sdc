@@ -55,11 +55,6 @@ set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 set_output_delay {*}$apb_outside -max 5000 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
-# Scan ports have no functional budget. Zero delays keep every endpoint
-# constrained, and scan_out is held low by scan_en in this mode.
-set_input_delay {*}$core_outside 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_outside 0 [get_ports {scan_out[*]}]
-
 # Resets
 set_input_delay {*}$core_outside 0 [get_ports rst_n]
 set_input_delay {*}$apb_outside 0 [get_ports presetn]

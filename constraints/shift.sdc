@@ -41,11 +41,12 @@ set_output_delay {*}$apb_outside -max 3000 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
 # Every other port on clk
-set clock_ports [get_ports {clk pclk}]
-set core_inputs [remove_from_collection [remove_from_collection [all_inputs] $clock_ports] $apb_inputs]
+set core_inputs [get_ports {tok_tvalid tok_tdata[*] tok_tkeep[*] tok_tuser[*] tok_tlast var_tready col_tready rst_n scan_en test_mode}]
+set core_inputs [concat $core_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]]
 set_input_delay {*}$core_outside -max 3000 $core_inputs
 set_input_delay {*}$core_outside -min 0 $core_inputs
-set core_outputs [remove_from_collection [all_outputs] $apb_outputs]
+set core_outputs [get_ports {tok_tready var_tvalid var_tdata[*] var_tkeep[*] var_tuser[*] var_tlast col_tvalid col_tdata[*] col_tkeep[*] col_tid[*] col_tuser[*] col_tlast}]
+set core_outputs [concat $core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]]
 set_output_delay {*}$core_outside -max 3000 $core_outputs
 set_output_delay {*}$core_outside -min 0 $core_outputs
 

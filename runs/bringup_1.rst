@@ -89,3 +89,26 @@ did not change it. The layer resistances in that analysis are the kit's
 estimates for signal wires, which the sign-off drop check does not use, so
 the next step is to compare this figure with sign-off's own drop check
 before the straps are changed again.
+
+Constraints
+-----------
+
+The sign-off tool's early run read the first shift constraints and stopped,
+because OpenSTA has no ``remove_from_collection``. It also refused the zero
+delays on the scan ports in the functional constraints, since no port budget
+names them there. The shift constraints now list their ports by interface,
+and the functional constraints leave the scan ports alone, because
+``scan_en`` holds ``scan_out`` low. The early run on this placement then
+gave::
+
+    PASS  exceptions   3 of 3 items passed, 41 s
+    PASS  constrained  19 of 19 items passed, 41 s
+    PASS  sdc          21 of 21 items passed, 42 s
+    SIGNOFF PARTIAL vse (not signed off): 5 passed
+
+The flow's own checks were seen to fail once each. An unknown port name in
+the functional constraints stopped the floorplan stage with
+``STA-366 port 'tok_tbogus' not found``, and constraints without the column
+output delays stopped it with ``There are 129 unconstrained endpoints``.
+The shift constraints are not checked in the flow, because OpenSTA leaves
+every register behind a clock gate unclocked while ``scan_en`` is held at 1.

@@ -18,7 +18,7 @@ Figures that rest on the memories' typical-only views are estimates.
      - DRC count
      - Area
    * - :doc:`bringup_1`
-     - first flow commit
+     - 044feae
      - placement
      - -1,777
      - -146,130
