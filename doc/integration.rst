@@ -49,8 +49,8 @@ the schema table, ``NAME_MARK`` and ``BYTE_MARK`` to their reset values, and
 the block has no input enable of its own. Hold the tokenizer after every core
 reset until software has written the schema table and the marks again.
 Otherwise the records in between are shredded against an empty schema. At
-about 60 ns an access, a full schema table of 32 entries and the two marks
-take at least 4 us.
+about 60 ns an access, a full schema table of 16 entries and the two marks
+take at least 2 us.
 
 An APB reset alone leaves the core running and the token traffic flowing. If
 the master is not reset with the block and still holds an access phase when
@@ -64,6 +64,9 @@ Each valid entry of the schema table is one node of the schema tree. The
 record's root object has no entry, and its fields have parent 63. Write
 ``SCHEMA_i`` and ``SCHEMA_HASH_i`` for each entry while no record is in
 flight. A leaf column's ID on the column output is its entry index.
+The table holds 16 nodes in this build, objects and arrays included, so a
+schema with more nodes must be cut down to the columns that you need. An
+access to an entry above 15 completes with ``apb_pslverr``.
 
 The hash is the CRC-32C of the field name's bytes, with the reflected
 polynomial ``0x82F63B78``, initial value ``0xFFFFFFFF`` and final XOR

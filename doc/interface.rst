@@ -419,8 +419,9 @@ being shredded, the string's packet ends with a beat of no bytes
 Shredding
 ---------
 
-The schema table has ``SCHEMA_ENTRIES`` entries (32 in this build), written
-over APB. Each valid entry is one node of the schema tree.
+The schema table has ``SCHEMA_ENTRIES`` entries (16 in this build), written
+over APB at ``0x100`` to ``0x17C``. Each valid entry is one node of the
+schema tree, and column IDs run from 0 to 15.
 
 .. list-table:: Schema entry
    :header-rows: 1
@@ -430,7 +431,7 @@ over APB. Each valid entry is one node of the schema tree.
    * - valid
      - The entry takes part in matching.
    * - parent
-     - Index of the parent entry, or 63 for the record's root object.
+     - Index of the parent entry, or 63 for the record's root object. An entry whose parent is 16 to 62 names no node and never matches.
    * - kind
      - 0 leaf, 1 object, 2 array of leaf values, 3 array of objects.
    * - type
@@ -570,12 +571,12 @@ not listed completes with ``apb_pslverr`` and no effect.
      - ``SCHEMA_i``
      - RW
      - 0
-     - Entry *i* word 0: bit 31 valid, bits 25 to 24 kind, bits 17 to 16 type, bits 13 to 8 parent, bits 7 to 0 length.
+     - Entry *i* (0 to 15) word 0: bit 31 valid, bits 25 to 24 kind, bits 17 to 16 type, bits 13 to 8 parent, bits 7 to 0 length.
    * - ``0x104 + 8*i``
      - ``SCHEMA_HASH_i``
      - RW
      - 0
-     - Entry *i* word 1: CRC-32C of the name.
+     - Entry *i* (0 to 15) word 1: CRC-32C of the name.
 
 Counters are 32 bits and wrap. A ``NAME_MARK`` of 0 reads back as written
 and arms a batch end at the first insert. The high-water marks and the

@@ -33,7 +33,7 @@ page wins.
    * - Port prefixes
      - ``tok_`` token input, ``var_`` variant output, ``col_`` column output, ``apb_`` APB, ``scan_`` scan
    * - Sizing parameter
-     - ``SCHEMA_ENTRIES``, schema table entries, 16 to 40, 32 in this build
+     - ``SCHEMA_ENTRIES``, schema table entries, 16 to 40, 16 in this build
    * - Throughput figure
      - The workload run prints ``FIGURE beats_per_kcycle N``
 
@@ -251,6 +251,13 @@ those IDs change with every batch, and matching by name bytes would need the
 schema's names stored and compared. Two names that share length and CRC-32C
 are taken as one, which happens for about one pair in 2\ :sup:`32`.
 
+The schema table and the per-column state grow with the entry count, and the
+closure rows that drive the null rule grow with its square, so the table sets
+most of the shredder's area, while throughput does not depend on it. This
+build has 16 entries, the smallest size that the plan allows, because trial
+synthesis of the full design with 32 entries came to about 100,000 cells
+against the planned 52,000.
+
 The shredder writes value packets and null beats into column staging, and
 ``vse_col_out`` reads them out behind the serializer's verdict for the record
 (commit or cancel). Two cases that the Interface page leaves open are settled
@@ -361,8 +368,8 @@ owner asks for on a workload averaging eight fields per object. The figure is
 measured by the workload run, outside batch ends.
 
 The outputs keep up with these records. The eight-field record above needs
-three variant beats, and against 32 columns it needs 8 value packets, 4 null
-beats for the other 24 columns and a record marker, 13 beats in all, against
+three variant beats, and against 16 columns it needs 8 value packets, 2 null
+beats for the other 8 columns and a record marker, 11 beats in all, against
 21 input cycles. Column staging holds 512 beats and absorbs bursts.
 
 The one-beat-a-cycle rate does not hold where a record asks more of the

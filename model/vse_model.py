@@ -407,7 +407,7 @@ class Record:
 
 
 class VseModel:
-    def __init__(self, schema_entries=32):
+    def __init__(self, schema_entries=16):
         self.schema_entries = schema_entries
         self.var = []
         self.col = []

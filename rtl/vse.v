@@ -1,6 +1,6 @@
 // Severn-VSE top
 module vse #(
-    parameter SCHEMA_ENTRIES = 32
+    parameter SCHEMA_ENTRIES = 16
 ) (
     input  wire         clk,
     input  wire         rst_n,

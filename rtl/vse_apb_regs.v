@@ -1,6 +1,6 @@
 // APB control and status registers
 module vse_apb_regs #(
-    parameter SCHEMA_ENTRIES = 32
+    parameter SCHEMA_ENTRIES = 16
 ) (
     input  wire        pclk,
     input  wire        prst,

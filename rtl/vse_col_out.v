@@ -1,6 +1,6 @@
 // Column output
 module vse_col_out #(
-    parameter SCHEMA_ENTRIES = 32
+    parameter SCHEMA_ENTRIES = 16
 ) (
     input  wire         clk,
     input  wire         rst,

@@ -1,6 +1,6 @@
 // Record shredder
 module vse_shredder #(
-    parameter SCHEMA_ENTRIES = 32
+    parameter SCHEMA_ENTRIES = 16
 ) (
     input  wire         clk,
     input  wire         rst,

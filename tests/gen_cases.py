@@ -44,6 +44,7 @@ LINE_END = 0x08
 LINE_OPTIONAL = 0x10
 
 RESET_NS = 40
+SCHEMA_ENTRIES = 16
 
 # Memory depths of tb/vse_tb.sv
 STIM_DEPTH = 32768
@@ -74,7 +75,7 @@ class Case:
     def __init__(self, name, seed, random_cycles=0):
         self.name = name
         self.rng = random.Random(seed)
-        self.model = vm.VseModel()
+        self.model = vm.VseModel(SCHEMA_ENTRIES)
         self.stim = []
         if random_cycles:
             self.command(OP_RANDOM_START, 0, random_cycles)
@@ -567,12 +568,20 @@ SHRED_SCHEMA = [
     ("qty", vm.LEAF, 0, 7),
     ("xs", vm.OBJECT_ARRAY, 0, vm.ROOT),
     ("a", vm.LEAF, 0, 10),
-    ("flags", vm.LEAF_ARRAY, 3, vm.ROOT),
     ("score", vm.LEAF, 1, vm.ROOT),
     ("ok", vm.LEAF, 3, vm.ROOT),
-    ("vals", vm.LEAF_ARRAY, 0, vm.ROOT),
     ("sub", vm.OBJECT_ARRAY, 0, 7),
-    ("v", vm.LEAF, 0, 16),
+    ("v", vm.LEAF, 0, 14),
+]
+
+# Fifteen leaf columns, so that an empty root close takes three null beats
+WIDE_SCHEMA = [
+    ("id", vm.LEAF, 0, vm.ROOT),
+    ("name", vm.LEAF, 2, vm.ROOT),
+    ("user", vm.NODE_OBJECT, 0, vm.ROOT),
+    ("vals", vm.LEAF_ARRAY, 0, vm.ROOT),
+    ("flags", vm.LEAF_ARRAY, 3, vm.ROOT),
+    ("doubles", vm.LEAF_ARRAY, 1, vm.ROOT),
     ("n0", vm.LEAF, 0, vm.ROOT),
     ("n1", vm.LEAF, 0, vm.ROOT),
     ("n2", vm.LEAF, 0, vm.ROOT),
@@ -582,11 +591,13 @@ SHRED_SCHEMA = [
     ("n6", vm.LEAF, 0, vm.ROOT),
     ("n7", vm.LEAF, 0, vm.ROOT),
     ("id", vm.LEAF, 0, 2),
-    ("doubles", vm.LEAF_ARRAY, 1, vm.ROOT),
+    ("score", vm.LEAF, 1, vm.ROOT),
 ]
 
+assert len(SHRED_SCHEMA) == SCHEMA_ENTRIES and len(WIDE_SCHEMA) == SCHEMA_ENTRIES
 
-SCHEMA_NAMES = set(entry[0] for entry in SHRED_SCHEMA)
+
+SCHEMA_NAMES = set(entry[0] for entry in SHRED_SCHEMA + WIDE_SCHEMA)
 
 
 def case_shredding():
@@ -597,14 +608,10 @@ def case_shredding():
     case.record(Obj(("xs", [Obj(("a", 1)), None, Obj(("a", 3))])))
     case.record(Obj(("id", 7), ("name", "alpha"), ("user", Obj(("age", 30), ("tags", ["x", "yy"]),
                                                                     ("addr", Obj(("city", "Leeds"))))),
-                    ("score", Double(2.5)), ("ok", True), ("n0", 0), ("n1", 1), ("n2", 2), ("n3", 3),
-                    ("n4", 4), ("n5", 5), ("n6", 6), ("n7", 7)))
+                    ("score", Double(2.5)), ("ok", True)))
     case.record(Obj(("id", None), ("name", 5), ("user", None), ("score", 3), ("ok", "yes")))
     case.record(Obj(("user", Obj(("age", "old"), ("tags", []), ("addr", 4)))))
     case.record(Obj(("user", Obj(("tags", ["a", None, 3, "b", ["c"], Obj(("x", 1)), ""])))))
-    case.record(Obj(("vals", [1, None, Double(2.0), 4, [5, 6], 7]), ("flags", [True, False, None, True]),
-                    ("doubles", [Double(1.0), 2, Double(3.0)])))
-    case.record(Obj(("vals", []), ("flags", False), ("doubles", [])))
     case.record(Obj(("items", [Obj(("price", 1), ("sub", [Obj(("v", 1)), Obj(("v", 2))])),
                                Obj(("sub", [Obj(("v", 3))])),
                                Obj(("qty", 4), ("sub", [])),
@@ -627,6 +634,19 @@ def case_shredding():
                                                                          ("qty", rng.randint(0, 9)))
                                                                      for _ in range(rng.randint(1, 4))]),
                         ("xs", [Obj(("a", i)) if rng.random() < 0.7 else None for i in range(rng.randint(0, 3))])))
+
+    # Rewrite the table between records for the leaf arrays and the wide root
+    case.drain()
+    case.schema(WIDE_SCHEMA)
+    case.record(Obj(("id", 7), ("name", "alpha"), ("user", Obj(("id", 8))), ("score", Double(2.5)),
+                    ("vals", [1]), ("flags", [True]), ("doubles", [Double(0.5)]), ("n0", 0), ("n1", 1),
+                    ("n2", 2), ("n3", 3), ("n4", 4), ("n5", 5), ("n6", 6), ("n7", 7)))
+    case.record(Obj(("vals", [1, None, Double(2.0), 4, [5, 6], 7]), ("flags", [True, False, None, True]),
+                    ("doubles", [Double(1.0), 2, Double(3.0)])))
+    case.record(Obj(("vals", []), ("flags", False), ("doubles", [])))
+    case.record(Obj(("other", Obj(("id", 1), ("name", "no"))), ("user", Obj(("id", 9), ("name", "ignored")))))
+    case.record(Obj(("n3", 3), ("user", Obj(("id", 1), ("id", 2))), ("n7", None)))
+    case.record(Obj())
     case.finish()
     return case
 
@@ -757,7 +777,7 @@ def case_registers():
     for addr in (vm.ADDR_ID, vm.ADDR_CTRL, vm.ADDR_STATUS, vm.ADDR_NAME_MARK, vm.ADDR_BYTE_MARK,
                  vm.ADDR_RECORDS, vm.ADDR_DROPPED, vm.ADDR_BATCHES, vm.ADDR_NAMES, vm.ADDR_TOKEN_ERRORS):
         case.apb_check(addr)
-    for index in range(32):
+    for index in range(SCHEMA_ENTRIES):
         case.apb_check(vm.ADDR_SCHEMA + 8 * index)
         case.apb_check(vm.ADDR_SCHEMA + 8 * index + 4)
 
@@ -776,13 +796,13 @@ def case_registers():
     case.apb_check(vm.ADDR_BATCHES)
 
     words = []
-    for index in range(32):
+    for index in range(SCHEMA_ENTRIES):
         word = (rng.getrandbits(1) << 31) | (rng.getrandbits(2) << 24) | (rng.getrandbits(2) << 16) | \
                (rng.getrandbits(6) << 8) | rng.getrandbits(8)
         words.append((word & 0x7FFFFFFF, rng.getrandbits(32)))
         case.apb_write(vm.ADDR_SCHEMA + 8 * index, words[-1][0])
         case.apb_write(vm.ADDR_SCHEMA + 8 * index + 4, words[-1][1])
-    for index in range(32):
+    for index in range(SCHEMA_ENTRIES):
         case.apb_check(vm.ADDR_SCHEMA + 8 * index)
         case.apb_check(vm.ADDR_SCHEMA + 8 * index + 4)
     case.apb_write(vm.ADDR_SCHEMA + 8 * 7, 0x83033FFF)
@@ -790,7 +810,9 @@ def case_registers():
     case.apb_write(vm.ADDR_SCHEMA + 8 * 7 + 4, 0xFFFFFFFF)
     case.apb_check(vm.ADDR_SCHEMA + 8 * 7 + 4)
 
-    for addr in (0x028, 0x02C, 0x0FC, 0x200, 0x204, 0x3F8, 0x800, 0xFFC, 0x006, 0x103):
+    table_end = vm.ADDR_SCHEMA + 8 * SCHEMA_ENTRIES
+    for addr in (0x028, 0x02C, 0x0FC, table_end, table_end + 4, table_end + 0x78, 0x1FC, 0x200, 0x204, 0x3F8,
+                 0x800, 0xFFC, 0x006, 0x103):
         case.apb_write(addr, 0xFFFFFFFF)
         case.apb_check(addr)
     case.apb_check(vm.ADDR_NAME_MARK)
@@ -810,7 +832,7 @@ def case_registers():
     case.core_reset(2700, 40)
     case.wait_ns(400)
     for addr in (vm.ADDR_ID, vm.ADDR_NAME_MARK, vm.ADDR_BYTE_MARK, vm.ADDR_RECORDS, vm.ADDR_BATCHES,
-                 vm.ADDR_NAMES, vm.ADDR_SCHEMA, vm.ADDR_SCHEMA + 4, vm.ADDR_SCHEMA + 8 * 31):
+                 vm.ADDR_NAMES, vm.ADDR_SCHEMA, vm.ADDR_SCHEMA + 4, vm.ADDR_SCHEMA + 8 * (SCHEMA_ENTRIES - 1)):
         case.apb_check(addr)
     case.finish()
     return case
@@ -867,7 +889,7 @@ def case_apb_reset():
     case = Case("apb_reset", 1010)
     rng = case.rng
     case.schema([("id", vm.LEAF, 0, vm.ROOT), ("name", vm.LEAF, 2, vm.ROOT)])
-    target = vm.ADDR_SCHEMA + 8 * 31 + 4
+    target = vm.ADDR_SCHEMA + 8 * (SCHEMA_ENTRIES - 1) + 4
     case.apb_write(target, 0x1000)
     steps = 32
     case.command(OP_APB_RESET_SWEEP, FLAG_CONCURRENT, target, steps, (0x1000 << 64) | (0x2000 << 32) | 2500)

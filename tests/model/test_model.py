@@ -120,6 +120,25 @@ def test_many_nulls_split():
     assert [len(null_entries(p)) for p in packets[:2]] == [7, 2]
 
 
+def test_full_table():
+    schema = [("c%d" % i, vm.LEAF, 0, vm.ROOT) for i in range(gc.SCHEMA_ENTRIES)]
+    packets = shred(schema, gc.Obj(("c15", 15)))
+    assert packets[0][0][:2] == (15, 1)
+    entries = [entry for packet in packets[1:4] for entry in null_entries(packet)]
+    assert [len(null_entries(p)) for p in packets[1:4]] == [7, 7, 1]
+    assert [column for column, _, _ in entries] == list(range(15))
+
+
+def test_table_addresses():
+    model = vm.VseModel()
+    last = vm.ADDR_SCHEMA + 8 * (gc.SCHEMA_ENTRIES - 1) + 4
+    assert model.apb_write(last, 0x1234) is False
+    assert model.apb_read(last) == (0x1234, False)
+    for addr in (last + 4, last + 8, 0x1FC):
+        assert model.apb_write(addr, 1) is True
+        assert model.apb_read(addr) == (0, True)
+
+
 def test_duplicate_keys_shred_once():
     schema = [("a", vm.LEAF, 0, vm.ROOT)]
     packets = shred(schema, gc.Obj(("a", 1), ("a", 2)))

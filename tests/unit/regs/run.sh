@@ -7,7 +7,7 @@ rtl=${RTL_DIR:-rtl}
 mkdir -p "$build"
 
 failed=0
-for entries in 32 40 16; do
+for entries in 16 32 40; do
     echo "regs: building the testbench with $entries schema entries"
     verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module tb_regs \
         -GSCHEMA_ENTRIES=$entries --Mdir "$build/obj_$entries" -o tb_regs \

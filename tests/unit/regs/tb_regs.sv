@@ -3,7 +3,7 @@
 
 module tb_regs;
 
-    parameter SCHEMA_ENTRIES = 32;
+    parameter SCHEMA_ENTRIES = 16;
 
     // Clocks of unrelated periods, so that the phase walks
     reg clk = 1'b0;

@@ -23,18 +23,18 @@ run() {
     grep -q "^PASS" "log_${entries}_$seed.txt" || failed=1
 }
 
-run 32 1 +valid=90 +ready=70
-run 32 2 +valid=100 +ready=100
-run 32 3 +valid=100 +ready=15 +verdict=20
-run 16 4 +valid=90 +ready=60
+run 16 1 +valid=90 +ready=70
+run 16 2 +valid=100 +ready=100
+run 16 3 +valid=100 +ready=15 +verdict=20
+run 32 4 +valid=90 +ready=60
 run 40 5 +valid=95 +ready=80
 
 # Show that the bench catches a wrong beat
 echo "== negative check, one expected beat altered"
 rm -rf cases_bad
-cp -r cases_32_1 cases_bad
+cp -r cases_16_1 cases_bad
 sed -i '0,/^x 01 003 /s//x 01 004 /' cases_bad/segment_0.txt
-vvp -n sim_32 +dir=cases_bad +seed=1 > log_bad.txt || true
+vvp -n sim_16 +dir=cases_bad +seed=1 > log_bad.txt || true
 if grep -q "^FAIL" log_bad.txt; then
     echo "negative check caught the altered beat"
 else
@@ -43,9 +43,9 @@ else
 fi
 
 # Repeat one run on the second simulator
-echo "== 32 entries, seed 1, Verilator"
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-LATCH --top-module tb_shredder -Mdir verilator_32 -o tb_shredder -GSCHEMA_ENTRIES=32 $sources > verilator_build.txt
-./verilator_32/tb_shredder +dir=cases_32_1 +seed=1 +valid=90 +ready=70 | tee log_verilator.txt
+echo "== 16 entries, seed 1, Verilator"
+verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-LATCH --top-module tb_shredder -Mdir verilator_16 -o tb_shredder -GSCHEMA_ENTRIES=16 $sources > verilator_build.txt
+./verilator_16/tb_shredder +dir=cases_16_1 +seed=1 +valid=90 +ready=70 | tee log_verilator.txt
 grep -q "^PASS" log_verilator.txt || failed=1
 
 if [ "$failed" -ne 0 ]; then

@@ -462,13 +462,7 @@ def directed_schema(size):
         Entry("name", 0, 2),                     # 12
         Entry("a_field_name_longer_than_sixteen", 0, 0),  # 13
         Entry("flags", 2, 3),                    # 14
-        Entry("ws", 3, parent=7),                # 15
-        Entry("w", 0, 0, parent=15),             # 16
-        Entry("ghost", 0, 0, valid=False),       # 17
-        Entry("orphan", 0, 0, parent=17),        # 18
-        Entry("under_leaf", 0, 0, parent=12),    # 19
-        Entry("score", 0, 1),                    # 20
-        Entry("price", 0, 1, parent=0),          # 21, shadowed by 1
+        Entry("score", 0, 1),                    # 15
     ]
     return Schema(size, entries)
 
@@ -488,9 +482,6 @@ def directed_records(segment):
     segment.record(Obj([("name", long_text), ("a_field_name_longer_than_sixteen", -5), ("name", "")]))
     segment.record(obj(name="exactly sixteen!", score=-0.0), commit=False)
     segment.record(obj(flags=[True, False, "x", [True], obj(flag=True)], unknown=obj(price=1, xs=[1])))
-    segment.record(obj(o=obj(ws=[obj(w=1), obj(), [1, 2], obj(w=4)], p=obj(flag=True)), price=3))
-    segment.record(obj(items=[obj(price=1.0, qty=[1]), obj(qty=obj(price=2)), 7, None]))
-    segment.record(obj(name=obj(under_leaf=1), orphan=1, ghost=2, items=obj(price=1), xs=5))
     segment.record(obj(xs=[obj(a=1), obj(a=2)], items=[obj(price=9)], o=obj(p=obj(q=obj(v=2.0)))), drop_at=9)
     segment.between(EV_FLUSH)
     segment.between(EV_BATCH)
@@ -500,6 +491,36 @@ def directed_records(segment):
     segment.record(obj(name=long_text, score=1.5), drop_at=4)
     segment.record(obj(tags=["a", long_text]), drop_at=6)
     segment.record(obj(score=1.25))
+
+
+# Invalid parents, an array of objects two levels down and a shadowed name
+def edge_schema(size):
+    entries = [
+        Entry("items", 3),                       # 0
+        Entry("price", 0, 0, parent=0),          # 1
+        Entry("qty", 0, 0, parent=0),            # 2
+        Entry("o", 1),                           # 3
+        Entry("p", 1, parent=3),                 # 4
+        Entry("flag", 0, 3, parent=4),           # 5
+        Entry("ws", 3, parent=3),                # 6
+        Entry("w", 0, 0, parent=6),              # 7
+        Entry("name", 0, 2),                     # 8
+        Entry("under_leaf", 0, 0, parent=8),     # 9
+        Entry("ghost", 0, 0, valid=False),       # 10
+        Entry("orphan", 0, 0, parent=10),        # 11
+        Entry("xs", 3),                          # 12
+        Entry("a", 0, 0, parent=12),             # 13
+        Entry("score", 0, 1),                    # 14
+        Entry("price", 0, 1, parent=0),          # 15, shadowed by 1
+    ]
+    return Schema(size, entries)
+
+
+def edge_records(segment):
+    segment.record(obj(o=obj(ws=[obj(w=1), obj(), [1, 2], obj(w=4)], p=obj(flag=True)), price=3))
+    segment.record(obj(items=[obj(price=1.0, qty=[1]), obj(qty=obj(price=2)), 7, None]))
+    segment.record(obj(name=obj(under_leaf=1), orphan=1, ghost=2, items=obj(price=1), xs=5))
+    segment.record(obj())
     segment.record(Obj([("items", [Obj([("price", 1), ("qty", 2), ("price", 3)]), Obj([("qty", 4), ("qty", obj(a=1))])]),
                         ("items", [obj(price=5)]), ("score", "x"), ("score", 2.0)]))
 
@@ -600,7 +621,7 @@ def schema_access(segment, size):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--entries", type=int, default=32)
+    parser.add_argument("--entries", type=int, default=16)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--random-segments", type=int, default=4)
     parser.add_argument("--records", type=int, default=150)
@@ -610,11 +631,14 @@ def main():
     os.makedirs(args.out, exist_ok=True)
     segments = []
 
-    if args.entries > 21:
-        first = Segment(directed_schema(args.entries), rng)
-        schema_access(first, args.entries)
-        directed_records(first)
-        segments.append(first)
+    first = Segment(directed_schema(args.entries), rng)
+    schema_access(first, args.entries)
+    directed_records(first)
+    segments.append(first)
+
+    edge = Segment(edge_schema(args.entries), rng)
+    edge_records(edge)
+    segments.append(edge)
 
     wide = Segment(wide_schema(args.entries), rng)
     wide_records(wide)

@@ -3,7 +3,7 @@
 
 module tb_shredder;
 
-    parameter SCHEMA_ENTRIES = 32;
+    parameter SCHEMA_ENTRIES = 16;
 
     localparam EVENTS_MAX = 32768;
     localparam BEATS_MAX = 32768;
