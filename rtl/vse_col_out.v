@@ -37,7 +37,6 @@ module vse_col_out #(
     localparam TID_MARKER = 6'd63;
 
     integer i;
-    integer k;
 
     // Write entries in pointer order
     //
@@ -223,7 +222,8 @@ module vse_col_out #(
     reg [8*6-1:0]      group_ids;
     reg [3:0]          group_count;
 
-    always @(*) begin
+    always @(*) begin : step
+        integer k;
         rest_padded = {8*GROUPS{1'b0}};
         rest_padded[N-1:0] = pack_rest;
         for (i = 0; i < GROUPS; i = i + 1)
@@ -262,7 +262,8 @@ module vse_col_out #(
     reg            pack_hold;
     reg            pack_done;
 
-    always @(*) begin
+    always @(*) begin : step_2
+        integer k;
         merged = {14*6{1'b0}};
         for (k = 0; k < 14; k = k + 1) begin
             if (k < kept_count)
@@ -310,7 +311,8 @@ module vse_col_out #(
     reg [11:0]  candidate_user;
     reg         candidate_last;
 
-    always @(*) begin
+    always @(*) begin : step_3
+        integer k;
         candidate_valid = 1'b0;
         candidate_data = 128'd0;
         candidate_keep = 16'h0001;

@@ -43,8 +43,6 @@ module vse_dict_sort (
     localparam PHASE_LOAD     = 4'd11;
 
     genvar b;
-    integer r;
-    integer j;
 
     // Batch control
     reg         ready_seen;
@@ -293,7 +291,8 @@ module vse_dict_sort (
     end
 
     // Compare the head windows bytewise
-    always @(*) begin
+    always @(*) begin : compare_the_head_windows
+        integer j;
         offset_next = {1'b0, compare_offset} + 5'd1;
         for (j = 0; j < 16; j = j + 1) begin
             next_equal[j] = window_a[8*j +: 8] == window_b[8*j +: 8];
@@ -304,7 +303,8 @@ module vse_dict_sort (
     end
 
     // Decide from the first differing byte
-    always @(*) begin
+    always @(*) begin : decide_from_the_first
+        integer j;
         for (j = 0; j < 16; j = j + 1)
             stage_mask[j] = (stage_above_a | (stage_at_a & (stage_low_a > j[3:0])))
                           & (stage_above_b | (stage_at_b & (stage_low_b > j[3:0])));
@@ -385,10 +385,16 @@ module vse_dict_sort (
     end
 
     // Pick the next name to fetch
-    always @(*) begin
+    always @(*) begin : pick_the_next_name
+        integer r;
         pipeline_idle = ~tag0_fetch & ~d1_fetch & ~d2_fetch;
         for (r = 0; r < 2; r = r + 1) begin
-            fetch_candidate[10*r +: 10] = word_buffer[r][10*fetch_position[r][1:0] +: 10];
+            case (fetch_position[r][1:0])
+                2'd0: fetch_candidate[10*r +: 10] = word_buffer[r][9:0];
+                2'd1: fetch_candidate[10*r +: 10] = word_buffer[r][19:10];
+                2'd2: fetch_candidate[10*r +: 10] = word_buffer[r][29:20];
+                default: fetch_candidate[10*r +: 10] = word_buffer[r][39:30];
+            endcase
             fetch_want[r] = fetch_more[r] & word_valid[r] & ((fifo_count[r] + reserved[r]) < DEPTH);
         end
         fetch_go = 1'b0;
@@ -516,7 +522,8 @@ module vse_dict_sort (
     end
 
     // Align the chunk behind the packed bytes
-    always @(*) begin
+    always @(*) begin : align_the_chunk_behind
+        integer j;
         for (j = 0; j < 16; j = j + 1)
             chunk_masked[8*j +: 8] = (j < chunk_count) ? chunk_data[8*j +: 8] : 8'd0;
         chunk_shifted = {120'd0, stage_data} << {pack_fill[3:0], 3'd0};
@@ -643,7 +650,12 @@ module vse_dict_sort (
         if (phase == PHASE_PASS)
             out_position <= 10'd0;
         if (merge_pop) begin
-            out_word[10*out_position[1:0] +: 10] <= pop_id;
+            case (out_position[1:0])
+                2'd0: out_word[9:0] <= pop_id;
+                2'd1: out_word[19:10] <= pop_id;
+                2'd2: out_word[29:20] <= pop_id;
+                default: out_word[39:30] <= pop_id;
+            endcase
             out_position <= out_position + 10'd1;
             write_word <= out_position[9:2];
         end
@@ -689,7 +701,8 @@ module vse_dict_sort (
     endgenerate
 
     // Walk the runs
-    always @(posedge clk) begin
+    always @(posedge clk) begin : walk_the_runs
+        integer r;
         if (rst) begin
             word_valid <= 2'b00;
             word_pending <= 2'b00;
@@ -791,7 +804,8 @@ module vse_dict_sort (
     endgenerate
 
     // Compare two heads over two cycles
-    always @(posedge clk) begin
+    always @(posedge clk) begin : compare_two_heads_over
+        integer r;
         if (rst) begin
             compare_stage <= 1'b0;
             compare_offset <= 4'd0;
@@ -844,7 +858,8 @@ module vse_dict_sort (
     end
 
     // Keep the run queues
-    always @(posedge clk) begin
+    always @(posedge clk) begin : keep_the_run_queues
+        integer r;
         if (rst) begin
             for (r = 0; r < 2; r = r + 1) begin
                 head_index[r] <= 1'b0;

@@ -57,7 +57,6 @@ module vse_shredder #(
     // Saved level layout
     localparam LEVEL_BITS = 31;
 
-    integer i;
 
     // Schema table
     wire [N-1:0]    schema_valid;
@@ -131,7 +130,8 @@ module vse_shredder #(
     // Read back a schema word
     reg [31:0] schema_read_word;
 
-    always @(*) begin
+    always @(*) begin : read_back_a_schema
+        integer i;
         schema_read_word = 32'd0;
         for (i = 0; i < N; i = i + 1) begin
             if (schema_rd_word)
@@ -170,7 +170,8 @@ module vse_shredder #(
     wire [N*N-1:0] closure;
     wire [N-1:0]   rooted;
 
-    always @(*) begin
+    always @(*) begin : step
+        integer i;
         walk_node_valid = 1'b0;
         walk_node_container = 1'b0;
         walk_node_parent = 6'd0;
@@ -215,7 +216,8 @@ module vse_shredder #(
     end
 
     // Collect the chain
-    always @(posedge clk) begin
+    always @(posedge clk) begin : collect_the_chain
+        integer i;
         if (walk_first)
             walk_chain <= {N{1'b0}};
         for (i = 0; i < N; i = i + 1) begin
@@ -302,7 +304,8 @@ module vse_shredder #(
     wire [7:0]   source_length = held_valid ? held_length : mev_length;
     reg  [N-1:0] source_hits;
 
-    always @(*) begin
+    always @(*) begin : step_2
+        integer i;
         for (i = 0; i < N; i = i + 1)
             source_hits[i] = schema_valid[i] & (schema_length[8*i +: 8] == source_length) & (schema_hash[32*i +: 32] == source_crc32c);
     end
@@ -404,7 +407,8 @@ module vse_shredder #(
     reg [1:0]   key_kind_next;
     reg [1:0]   key_type_next;
 
-    always @(*) begin
+    always @(*) begin : step_3
+        integer i;
         key_hits = event_hits & children & ~(named & {N{~fresh}});
         for (i = 0; i < N; i = i + 1)
             key_lower[i] = |(key_hits & ~({N{1'b1}} << i));
@@ -483,7 +487,8 @@ module vse_shredder #(
     reg [N-1:0] below;
     reg [N-1:0] null_mask;
 
-    always @(*) begin
+    always @(*) begin : step_4
+        integer i;
         for (i = 0; i < N; i = i + 1)
             node_hot[i] = top_node == i;
         for (i = 0; i < N; i = i + 1) begin
@@ -502,7 +507,8 @@ module vse_shredder #(
     // exactly when its level is at least k.
     reg [6*N-1:0] level_seen_next;
 
-    always @(*) begin
+    always @(*) begin : exactly_when_its_level
+        integer i;
         level_seen_next = level_seen;
         for (i = 0; i < N; i = i + 1) begin
             if (is_start)
@@ -564,7 +570,8 @@ module vse_shredder #(
     // Pop a container
     reg [LEVEL_BITS-1:0] level_parent;
 
-    always @(*) begin
+    always @(*) begin : pop_a_container
+        integer i;
         level_parent = {LEVEL_BITS{1'b0}};
         for (i = 1; i < 32; i = i + 1)
             level_parent = level_parent | ({LEVEL_BITS{depth == i + 1}} & level_slots[LEVEL_BITS*(i-1) +: LEVEL_BITS]);
@@ -607,7 +614,8 @@ module vse_shredder #(
     end
 
     // Find the fields that the next key may match
-    always @(posedge clk) begin
+    always @(posedge clk) begin : find_the_fields_that
+        integer i;
         for (i = 0; i < N; i = i + 1)
             children[i] <= schema_valid[i] & (schema_parent[6*i +: 6] == next_node) & next_matched & ~next_array;
     end
