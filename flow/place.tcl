@@ -22,11 +22,18 @@ puts "place: global placement done"
 # Spare gates for the revision B change stand in channel A level with the
 # probe decision registers. Their inputs are tied low, ten to a tie cell,
 # and repair leaves them alone.
+set dictionary_prefix {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram_256x64" && [string match -nocase *dict* [$inst getName]]} {
+        set dictionary_prefix [lindex [split [$inst getName] .] 0].
+        break
+    }
+}
 set decision_y {}
 set decision_registers {}
 foreach inst [$block getInsts] {
-    set name [string tolower [$inst getName]]
-    if {[string match *dict* $name] && [regexp {decision|probe|s3_} $name] && [[$inst getMaster] isSequential]} {
+    set name [$inst getName]
+    if {[string first $dictionary_prefix $name] == 0 && [regexp -nocase {decision|probe|s3_} $name] && [[$inst getMaster] isSequential]} {
         lappend decision_y [lindex [$inst getLocation] 1]
         lappend decision_registers [$inst getName]
     }

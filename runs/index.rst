@@ -26,3 +26,12 @@ Figures that rest on the memories' typical-only views are estimates.
      - 0
      - not run
      - core 181.44 x 272.16 um, 7,273 um2 of cells
+   * - :doc:`placement_1`
+     - 86b48a3
+     - placement
+     - -466
+     - -1,186,232
+     - -7.6
+     - 0
+     - not run
+     - core 200.88 x 302.40 um, 12,976 um2 of cells
