@@ -27,7 +27,7 @@ Figures that rest on the memories' typical-only views are estimates.
      - not run
      - core 181.44 x 272.16 um, 7,273 um2 of cells
    * - :doc:`placement_1`
-     - 86b48a3
+     - a38d1db
      - placement
      - -466
      - -1,186,232
