@@ -40,7 +40,8 @@ module vse_tok_in (
     wire entry1_clk;
 
     // Gate the port with both resets
-    assign tok_tready = ready_reg & input_enable & rst_n_sync;
+    // Fold the dictionary clear into the ready register, so only the reset gate stands between it and the port
+    assign tok_tready = ready_reg & rst_n_sync;
     assign push = tok_tvalid & tok_tready;
     assign pop = beat_valid & beat_ready;
 
@@ -67,7 +68,7 @@ module vse_tok_in (
             read_pointer <= 1'b0;
             entry_valid <= 2'b00;
         end else begin
-            ready_reg <= ~(entry_valid_next[0] & entry_valid_next[1]);
+            ready_reg <= ~(entry_valid_next[0] & entry_valid_next[1]) & input_enable;
             entry_valid <= entry_valid_next;
             if (push)
                 write_pointer <= ~write_pointer;

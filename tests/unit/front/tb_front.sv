@@ -248,9 +248,14 @@ module tb_front;
             stall_cycles <= stall_cycles + 1;
     end
 
-    // Ready must stay low while the input is disabled or in reset
+    // Ready must stay low from the cycle after the input is disabled, and in reset
+    reg enable_before = 1'b0;
+
+    always @(posedge clk)
+        enable_before <= input_enable;
+
     always @(negedge clk) begin
-        if (tok_tready && (!input_enable || rst))
+        if (tok_tready && (!enable_before || rst))
             ready_violations = ready_violations + 1;
     end
 
