@@ -73,14 +73,15 @@ module vse_dict (
     localparam BATCH_RESUME = 3'd5;
 
     // Long name compare states
-    localparam LONG_IDLE = 3'd0;
-    localparam LONG_SPEC = 3'd1;
-    localparam LONG_CANDIDATE = 3'd2;
-    localparam LONG_HOLD = 3'd3;
-    localparam LONG_TEST = 3'd4;
-    localparam LONG_READ_TAIL = 3'd5;
-    localparam LONG_WAIT_TAIL = 3'd6;
-    localparam LONG_LOAD_TAIL = 3'd7;
+    localparam LONG_IDLE = 4'd0;
+    localparam LONG_SPEC = 4'd1;
+    localparam LONG_SPEC_WAIT = 4'd2;
+    localparam LONG_CANDIDATE = 4'd3;
+    localparam LONG_ALIGN = 4'd4;
+    localparam LONG_TEST = 4'd5;
+    localparam LONG_READ_TAIL = 4'd6;
+    localparam LONG_WAIT_TAIL = 4'd7;
+    localparam LONG_LOAD_TAIL = 4'd8;
 
     function [4:0] byte_count;
         input [15:0] keep;
@@ -185,7 +186,7 @@ module vse_dict (
     reg [7:0]    clear_row;
 
     // Long compare and tail restore
-    reg [2:0]    long_state;
+    reg [3:0]    long_state;
     reg [3:0]    long_window;
     reg [7:0]    long_remaining;
     reg          restore_first;
@@ -804,10 +805,12 @@ module vse_dict (
                         long_state <= LONG_READ_TAIL;
                 end
                 LONG_SPEC:
+                    long_state <= LONG_SPEC_WAIT;
+                LONG_SPEC_WAIT:
                     long_state <= LONG_CANDIDATE;
                 LONG_CANDIDATE:
-                    long_state <= LONG_HOLD;
-                LONG_HOLD:
+                    long_state <= LONG_ALIGN;
+                LONG_ALIGN:
                     long_state <= LONG_TEST;
                 LONG_TEST: begin
                     if (~name_match)
@@ -866,25 +869,28 @@ module vse_dict (
     wire [12:0] store_write_pointer = s3_append ? s3_spec_pointer : s3_decision[D_POINTER +: 13];
     wire [127:0] store_write_data = s3_entry[E_DATA +: 128];
     wire [4:0]  store_write_count = s3_append ? s3_entry[E_COUNT +: 5] : s3_entry[E_LENGTH +: 5];
-    wire        long_compare = long_state == LONG_TEST;
-    wire [4:0]  compare_count = long_compare ? (long_last_window ? long_remaining[4:0] : 5'd16) : s5_entry[E_LENGTH +: 5];
+    // Give the compare reference as the window data arrives, a cycle
+    // before the compare. A long name's candidate window is compared with
+    // the held window of its own bytes.
+    wire        long_align = long_state == LONG_ALIGN;
+    wire [4:0]  compare_count = long_align ? (long_last_window ? long_remaining[4:0] : 5'd16) : s4_entry[E_LENGTH +: 5];
 
     vse_name_store store (
-        .clk           (clk),
-        .scan_en       (scan_en),
-        .write_enable  (store_write),
-        .write_pointer (store_write_pointer),
-        .write_data    (store_write_data),
-        .write_count   (store_write_count),
-        .read_enable   (store_read),
-        .read_pointer  (store_read_pointer),
-        .hold_load     ((long_state == LONG_HOLD) | sort_second),
-        .tail_load     ((long_state == LONG_LOAD_TAIL) | restore_second),
-        .compare_data  (s5_entry[E_DATA +: 128]),
-        .compare_count (compare_count),
-        .compare_hold  (long_compare),
-        .name_match    (name_match),
-        .hold_window   (sort_name_window)
+        .clk              (clk),
+        .scan_en          (scan_en),
+        .write_enable     (store_write),
+        .write_pointer    (store_write_pointer),
+        .write_data       (store_write_data),
+        .write_count      (store_write_count),
+        .read_enable      (store_read),
+        .read_pointer     (store_read_pointer),
+        .hold_load        ((long_state == LONG_CANDIDATE) | sort_second),
+        .tail_load        ((long_state == LONG_LOAD_TAIL) | restore_second),
+        .compare_data     (s4_entry[E_DATA +: 128]),
+        .compare_count    (compare_count),
+        .compare_previous (long_align),
+        .name_match       (name_match),
+        .hold_window      (sort_name_window)
     );
 
     // Write the remap word of each insert

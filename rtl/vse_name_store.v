@@ -12,7 +12,7 @@ module vse_name_store (
     input  wire         tail_load,
     input  wire [127:0] compare_data,
     input  wire [4:0]   compare_count,
-    input  wire         compare_hold,
+    input  wire         compare_previous,
     output wire         name_match,
     output wire [127:0] hold_window
 );
@@ -24,12 +24,17 @@ module vse_name_store (
     reg  [4:0]   window_offset;
     reg          read_issued;
     reg  [127:0] hold;
+    reg  [127:0] reference_aligned;
+    reg  [15:0]  byte_active;
+    reg  [15:0]  byte_odd;
 
     wire [127:0] rdata_even;
     wire [127:0] rdata_odd;
     wire         tail_clock;
     wire         raw_clock;
     wire         hold_clock;
+
+    genvar i;
 
     // Find the rows of the two lines at a pointer
     wire [12:0] pointer = write_enable ? write_pointer : read_pointer;
@@ -45,7 +50,6 @@ module vse_name_store (
     // Keep the older bytes of the tail line. The banks have no byte
     // enables, so this register holds the partial line at the tail.
     wire [127:0] first_line;
-    genvar i;
     generate
         for (i = 0; i < 16; i = i + 1) begin : merge
             assign first_line[8*i +: 8] = (i < write_offset) ? tail_line[8*i +: 8] : rotated[8*i +: 8];
@@ -90,7 +94,25 @@ module vse_name_store (
         read_offset <= read_pointer[4:0];
     end
 
-    // Register both lines
+    // Align the reference to the lines as they arrive. The compare then
+    // takes the registered lines unrotated, which keeps the window rotate
+    // and its wide select fanout out of the cycle that decides a mismatch.
+    wire [3:0]   shift = read_offset[3:0];
+    wire [127:0] reference = compare_previous ? hold : compare_data;
+    wire [255:0] reference_double = {reference, reference};
+    wire [255:0] reference_shifted = reference_double << {shift, 3'b000};
+    wire [15:0]  count_mask;
+    wire [31:0]  mask_double = {count_mask, count_mask};
+    wire [31:0]  mask_shifted = mask_double << shift;
+    wire [15:0]  odd_select;
+    generate
+        for (i = 0; i < 16; i = i + 1) begin : align
+            assign count_mask[i] = compare_count > i;
+            assign odd_select[i] = read_offset[4] ^ (i < shift);
+        end
+    endgenerate
+
+    // Register both lines and the aligned reference
     vse_clock_gate raw_gate (
         .clk       (clk),
         .enable    (read_issued),
@@ -102,6 +124,9 @@ module vse_name_store (
         raw_even <= rdata_even;
         raw_odd <= rdata_odd;
         window_offset <= read_offset;
+        reference_aligned <= reference_shifted[255:128];
+        byte_active <= mask_shifted[31:16];
+        byte_odd <= odd_select;
     end
 
     // Rotate the window to byte 0
@@ -111,12 +136,12 @@ module vse_name_store (
     wire [255:0] pair_shifted = line_pair >> {window_offset[3:0], 3'b000};
     wire [127:0] window = pair_shifted[127:0];
 
-    // Compare the first bytes
-    wire [127:0] reference = compare_hold ? hold : compare_data;
-    wire [15:0]  byte_equal;
+    // Compare each active byte in its own line
+    wire [15:0] byte_equal;
     generate
         for (i = 0; i < 16; i = i + 1) begin : compare
-            assign byte_equal[i] = (window[8*i +: 8] == reference[8*i +: 8]) | (compare_count <= i);
+            wire [7:0] stored = byte_odd[i] ? raw_odd[8*i +: 8] : raw_even[8*i +: 8];
+            assign byte_equal[i] = ~byte_active[i] | (stored == reference_aligned[8*i +: 8]);
         end
     endgenerate
 
