@@ -197,6 +197,35 @@ module vse_apb_regs #(
     reg  [31:0] dropped;
     reg  [31:0] batches;
     reg  [31:0] token_errors;
+    reg         record_seen;
+    reg         drop_seen;
+    reg         batch_seen;
+    reg         token_error_seen;
+    reg  [2:0]  status_flags;
+    reg  [9:0]  status_names;
+    reg  [13:0] status_bytes;
+
+    // Register the status inputs, because they arrive late from the far
+    // units and a read does not need them in the same cycle
+    always @(posedge clk) begin
+        status_flags <= {clearing, id_wide, batch_busy};
+        status_names <= dict_names;
+        status_bytes <= dict_bytes;
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            record_seen <= 1'b0;
+            drop_seen <= 1'b0;
+            batch_seen <= 1'b0;
+            token_error_seen <= 1'b0;
+        end else begin
+            record_seen <= record_pulse;
+            drop_seen <= drop_pulse;
+            batch_seen <= batch_pulse;
+            token_error_seen <= token_error_pulse;
+        end
+    end
 
     // Decode the command address
     wire [8:0]  schema_slot = command_addr[11:3] - 9'd32;
@@ -214,13 +243,13 @@ module vse_apb_regs #(
         register_value = 32'd0;
         case (command_addr)
             ADDR_CTRL: register_value = 32'd0;
-            ADDR_STATUS: register_value = {29'd0, clearing, id_wide, batch_busy};
+            ADDR_STATUS: register_value = {29'd0, status_flags};
             ADDR_NAME_MARK: register_value = {22'd0, name_mark};
             ADDR_BYTE_MARK: register_value = {18'd0, byte_mark};
             ADDR_RECORDS: register_value = records;
             ADDR_DROPPED: register_value = dropped;
             ADDR_BATCHES: register_value = batches;
-            ADDR_NAMES: register_value = {2'd0, dict_bytes, 6'd0, dict_names};
+            ADDR_NAMES: register_value = {2'd0, status_bytes, 6'd0, status_names};
             ADDR_TOKEN_ERRORS: register_value = token_errors;
             default: register_hit = 1'b0;
         endcase
@@ -302,13 +331,13 @@ module vse_apb_regs #(
             batches <= 32'd0;
             token_errors <= 32'd0;
         end else begin
-            if (record_pulse)
+            if (record_seen)
                 records <= records + 32'd1;
-            if (drop_pulse)
+            if (drop_seen)
                 dropped <= dropped + 32'd1;
-            if (batch_pulse)
+            if (batch_seen)
                 batches <= batches + 32'd1;
-            if (token_error_pulse)
+            if (token_error_seen)
                 token_errors <= token_errors + 32'd1;
         end
     end
