@@ -190,7 +190,8 @@ module vse_serializer (
             in_id    <= enqueue_id;
             in_keyed <= key_pending;
         end
-        if (queue_push) begin
+        // Write the free tail slot on every enqueue, so the slot enables never wait for the event outcome
+        if (enqueue) begin
             queue_kind[queue_tail]  <= mev_kind;
             queue_data[queue_tail]  <= mev_data;
             queue_keep[queue_tail]  <= mev_keep;
@@ -281,17 +282,37 @@ module vse_serializer (
     reg [1:0]   p_phase;
     wire        p_done;
 
-    assign in_take = in_valid && (!p_valid || p_done);
+    // Spare event register
+    reg         sk_valid;
+    reg [3:0]   sk_kind;
+    reg [4:0]   sk_len;
+    reg [135:0] sk_bytes;
+    reg         sk_first;
+    reg         sk_str_start;
+    reg         sk_str_cont;
+    reg         sk_more;
+    reg [4:0]   sk_blen;
+    reg [9:0]   sk_id;
+    reg         sk_keyed;
+    reg [2:0]   sk_reason;
+
+    // An event leaves the in register whenever the spare register is free. The event register
+    // reloads from the spare register first, so only the event register waits for the outcome.
+    assign in_take = in_valid && !sk_valid;
+    wire   p_load  = !p_valid || p_done;
 
     always @(posedge clk) begin
         if (rst) begin
             p_valid     <= 1'b0;
+            sk_valid    <= 1'b0;
             string_open <= 1'b0;
         end else begin
-            if (in_take)
-                p_valid <= 1'b1;
-            else if (p_done)
-                p_valid <= 1'b0;
+            if (p_load)
+                p_valid <= sk_valid || in_take;
+            if (sk_valid)
+                sk_valid <= !p_load;
+            else
+                sk_valid <= in_take && !p_load;
             if (in_take)
                 string_open <= in_is_string && in_more;
         end
@@ -299,6 +320,34 @@ module vse_serializer (
 
     always @(posedge clk) begin
         if (in_take) begin
+            sk_kind      <= in_kind;
+            sk_len       <= in_len;
+            sk_bytes     <= in_bytes;
+            sk_first     <= in_is_scalar || in_is_open || in_first;
+            sk_str_start <= in_first && in_more;
+            sk_str_cont  <= in_is_string && string_open;
+            sk_more      <= in_more;
+            sk_blen      <= in_length;
+            sk_id        <= in_id;
+            sk_keyed     <= in_keyed;
+            sk_reason    <= in_data[2:0];
+        end
+    end
+
+    always @(posedge clk) begin
+        if (p_load && sk_valid) begin
+            p_kind      <= sk_kind;
+            p_len       <= sk_len;
+            p_bytes     <= sk_bytes;
+            p_first     <= sk_first;
+            p_str_start <= sk_str_start;
+            p_str_cont  <= sk_str_cont;
+            p_more      <= sk_more;
+            p_blen      <= sk_blen;
+            p_id        <= sk_id;
+            p_keyed     <= sk_keyed;
+            p_reason    <= sk_reason;
+        end else if (p_load && in_take) begin
             p_kind      <= in_kind;
             p_len       <= in_len;
             p_bytes     <= in_bytes;
@@ -338,6 +387,7 @@ module vse_serializer (
     reg [9:0]  level_slot  [0:31];
     reg [12:0] str_start;
     reg [12:0] str_length;
+    reg        str_short;
     reg [9:0]  str_slot;
     reg        low_valid;
     reg [31:0] low_entry;
@@ -401,17 +451,21 @@ module vse_serializer (
 
     // String hole
     wire [12:0] str_total  = str_length + {8'b0, p_blen};
-    wire [4:0]  hole_len   = (str_length < 13'd64) ? 5'd1 : 5'd5;
+    wire [4:0]  hole_len   = str_short ? 5'd1 : 5'd5;
     wire        hole_phase = p_hole && (p_phase == 2'd1);
     wire [4:0]  app_len    = hole_phase ? hole_len : p_len;
 
-    // Space checks
+    // Space checks, with the line crossing taken apart from the ring distance
     wire [13:0] pos_after  = pos + {9'b0, app_len};
-    wire [13:0] last_after = pos_after - 14'd1;
-    wire [9:0]  window     = last_after[13:4] - free_line;
-    wire        ring_ok    = ~window[9];
+    wire        cross_value = ({2'b0, pos[3:0]} + {1'b0, p_len}) > 6'd16;
+    wire        cross_hole  = ({2'b0, pos[3:0]} + {1'b0, hole_len}) > 6'd16;
+    wire [9:0]  window      = pos[13:4] - free_line;
+    wire [9:0]  window_next = pos[13:4] + 10'd1 - free_line;
+    wire        ring_value  = cross_value ? ~window_next[9] : ~window[9];
+    wire        ring_hole   = cross_hole ? ~window_next[9] : ~window[9];
     wire [13:0] size_after = size + {9'b0, app_len};
-    wire        size_over  = size_after > 14'd8192;
+    wire        over_value = (size + {9'b0, p_len}) > 14'd8192;
+    wire        over_hole  = (size + {9'b0, hole_len}) > 14'd8192;
     wire [10:0] slots_used = next_slot - free_slot;
     wire        slot_ok    = ~slots_used[10];
     wire [10:0] rec_slots  = next_slot - rec_slot;
@@ -421,11 +475,14 @@ module vse_serializer (
     wire        pk_full = pk_fill >= 6'd16;
     wire        pk_emit;
     wire [5:0]  pk_base = pk_emit ? pk_fill - 6'd16 : pk_fill;
-    wire        pk_room = ({1'b0, pk_base} + {2'b0, app_len}) <= 7'd32;
+    wire [6:0]  pk_sum_value = {1'b0, pk_fill} + {2'b0, p_len};
+    wire [6:0]  pk_sum_hole  = {1'b0, pk_fill} + {2'b0, hole_len};
+    wire        room_value   = pk_emit ? (pk_sum_value <= 7'd48) : (pk_sum_value <= 7'd32);
+    wire        room_hole    = pk_emit ? (pk_sum_hole <= 7'd48) : (pk_sum_hole <= 7'd32);
 
     // Limits, lowest code first
     wire lim3 = p_push && sp[10];
-    wire lim4 = (p_len != 5'd0) && size_over;
+    wire lim4 = (p_len != 5'd0) && over_value;
     wire lim5 = p_is_open && (containers == 10'd512);
     wire limx = (p_is_open || p_str_start) && slot_limit;
     wire lim_any = lim3 | lim4 | lim5 | limx;
@@ -435,33 +492,56 @@ module vse_serializer (
     wire need_write = p_push && sp[0];
     wire need_slot  = p_is_open || p_str_start;
     wire slots_ok   = !need_slot || slot_ok;
-    wire append_ok  = (app_len == 5'd0) || (pk_room && ring_ok);
+    // The hole and the value are checked apart, so the hole phase selects only at the end
+    wire append_ok  = (p_len == 5'd0) || (room_value && ring_value);
+    wire hole_fits  = room_hole && ring_hole;
     wire stack_ok   = !need_write || stack_claim;
 
     // Claim the stack only when the push goes ahead, so the builder never waits on a stalled push
     assign stack_claim = p_live && (p_phase == 2'd0) && need_write && low_valid && !push_hazard && append_ok && slots_ok && !lim_any;
     wire plain_go   = stack_ok && slots_ok && append_ok;
 
-    // Close step 1 header size
-    wire [12:0] count_term  = {2'b0, close_count};
-    wire [12:0] id_term     = close_array ? 13'd0 : (id_wide ? {count_term[11:0], 1'b0} : count_term);
-    wire [12:0] off_count   = count_term + 13'd1;
-    wire [12:0] off_term    = close_wide_offsets ? {off_count[11:0], 1'b0} : off_count;
-    wire [12:0] header_size = 13'd1 + (close_wide_count ? 13'd4 : 13'd1) + id_term + off_term;
+    // Close step 1 header size, both offset widths side by side
+    wire [12:0] open_size         = pos[12:0] - top_start;
+    wire        open_wide_offsets = open_size > 13'd255;
+    wire        open_wide_count   = top_count > 11'd255;
+    wire [12:0] count_term        = {2'b0, top_count};
+    wire [12:0] id_term           = top_array ? 13'd0 : (id_wide ? {count_term[11:0], 1'b0} : count_term);
+    wire [12:0] header_narrow     = id_term + count_term + (open_wide_count ? 13'd6 : 13'd3);
+    wire [12:0] header_wide       = id_term + {count_term[11:0], 1'b0} + (open_wide_count ? 13'd7 : 13'd4);
+    wire [12:0] header_size       = open_wide_offsets ? header_wide : header_narrow;
 
-    // Close step 2 jump over the header
-    wire [13:0] jump_end   = pos + {1'b0, close_header};
+    // Close step 2 jump sums and checks
+    wire [13:0] jump_sum   = pos + {1'b0, close_header};
+    wire [13:0] round_sum  = (jump_sum[3:0] == 4'd0) ? jump_sum : {jump_sum[13:4] + 10'd1, 4'b0};
+    wire [13:0] total_sum  = size + {1'b0, close_header};
+    reg  [13:0] jump_end;
+    reg  [13:0] root_end;
+    reg  [13:0] close_total;
+    reg  [10:0] last_entry;
+    reg         jump_ok;
+    reg         close_over;
+
+    // A root close rounds up to a line, so its last byte lies one line back only when the sum is aligned
+    wire        last_back  = p_root_end && (jump_sum[3:0] == 4'd0);
+    wire [9:0]  jump_win   = jump_sum[13:4] - free_line - {9'b0, last_back};
+
+    // Register the close sums in every cycle. Pos, size and the header hold still through a close
+    // and the free line only grows, so a check taken a cycle late can only be pessimistic.
+    always @(posedge clk) begin
+        jump_end    <= jump_sum;
+        root_end    <= round_sum;
+        close_total <= total_sum;
+        last_entry  <= close_base + close_count - 11'd1;
+        jump_ok     <= ~jump_win[9];
+        close_over  <= total_sum > 14'd8192;
+    end
+
+    // Close step 3 jump over the header
     wire [13:0] span       = {8'b0, pk_fill} + {1'b0, close_header};
     wire        one_line   = span < 14'd16;
-    wire [13:0] root_end   = (jump_end[3:0] == 4'd0) ? jump_end : {jump_end[13:4] + 10'd1, 4'b0};
-    wire [13:0] last_byte  = p_root_end ? root_end - 14'd1 : jump_end;
-    wire [9:0]  jump_win   = last_byte[13:4] - free_line;
-    wire        jump_ok    = ~jump_win[9];
-    wire [13:0] close_total = size + {1'b0, close_header};
-    wire        close_over = close_total > 14'd8192;
     wire [15:0] head_pend  = one_line ? ((16'hFFFF << pk_fill[3:0]) & ~(16'hFFFF << span[3:0])) : (16'hFFFF << pk_fill[3:0]);
     wire [15:0] tail_pend  = ~(16'hFFFF << jump_end[3:0]);
-    wire [10:0] last_entry = close_base + close_count - 11'd1;
 
     // Close waits
     wire close_free  = !job_active && !hold_a_valid && !hold_b_valid && !pk_full;
@@ -470,125 +550,50 @@ module vse_serializer (
     wire drain_free  = !job_active && (rmq_count == 2'd0) && (rm_state == RM_IDLE) && !rec_frame_pending && (fq_count != 3'd4);
     wire drop_ready  = drain_free && !verdict_valid;
 
-    // Event outcome
-    reg        go;
-    reg        do_push;
-    reg        do_append;
-    reg        do_data;
-    reg        do_open;
-    reg        do_string;
-    reg        do_hole;
-    reg        do_close0;
-    reg        do_close1;
-    reg        do_jump;
-    reg        do_record;
-    reg        do_drop;
-    reg        do_rewind;
-    reg        do_batch;
-    reg        do_unbatch;
-    reg        do_limit;
-    reg [2:0]  limit_code;
-    reg        do_phase;
-    reg [1:0]  phase_next;
+    // Event cases, one at most, from registered state alone
+    wire p_batch      = p_kind == EV_BATCH;
+    wire p_record     = p_kind == EV_RECORD;
+    wire p_ordinary   = p_valid && !p_batch && !p_record;
+    wire p_drop_case  = (p_kind == EV_DROP) || (dropping && p_root_end) || (p_phase == 2'd3);
+    wire p_owned      = p_ordinary && in_record && !p_drop_case && !dropping;
+    wire ev_batch0    = p_valid && p_batch && (p_phase == 2'd0);
+    wire ev_batch1    = p_valid && p_batch && (p_phase != 2'd0);
+    wire ev_record    = p_valid && p_record;
+    wire ev_stray     = p_ordinary && !in_record;
+    wire ev_drop      = p_ordinary && in_record && p_drop_case;
+    wire ev_discard   = p_ordinary && in_record && !p_drop_case && dropping;
+    wire ev_close0    = p_owned && p_is_close && (p_phase == 2'd0);
+    wire ev_close1    = p_owned && p_is_close && (p_phase == 2'd1);
+    wire ev_close2    = p_owned && p_is_close && (p_phase == 2'd2);
+    wire ev_hole      = p_owned && !p_is_close && hole_phase;
+    wire ev_plain     = p_owned && !p_is_close && !hole_phase;
 
-    always @* begin
-        go         = 1'b0;
-        do_push    = 1'b0;
-        do_append  = 1'b0;
-        do_data    = 1'b0;
-        do_open    = 1'b0;
-        do_string  = 1'b0;
-        do_hole    = 1'b0;
-        do_close0  = 1'b0;
-        do_close1  = 1'b0;
-        do_jump    = 1'b0;
-        do_record  = 1'b0;
-        do_drop    = 1'b0;
-        do_rewind  = 1'b0;
-        do_batch   = 1'b0;
-        do_unbatch = 1'b0;
-        do_limit   = 1'b0;
-        limit_code = lim_code;
-        do_phase   = 1'b0;
-        phase_next = 2'd0;
-        if (p_valid) begin
-            if (p_kind == EV_BATCH) begin
-                if (p_phase == 2'd0) begin
-                    if (drain_free) begin
-                        do_batch   = 1'b1;
-                        do_phase   = 1'b1;
-                        phase_next = 2'd1;
-                    end
-                end else if (batch_done) begin
-                    do_unbatch = 1'b1;
-                    go         = 1'b1;
-                end
-            end else if (p_kind == EV_RECORD) begin
-                if (slot_ok) begin
-                    do_record = 1'b1;
-                    go        = 1'b1;
-                end
-            end else if (!in_record) begin
-                // Stray events between records carry nothing
-                go = 1'b1;
-            end else if ((p_kind == EV_DROP) || (dropping && p_root_end) || (p_phase == 2'd3)) begin
-                if (drop_ready) begin
-                    do_drop   = 1'b1;
-                    do_rewind = 1'b1;
-                    go        = 1'b1;
-                end
-            end else if (dropping) begin
-                go = 1'b1;
-            end else if (p_is_close) begin
-                if (p_phase == 2'd0) begin
-                    do_close0  = 1'b1;
-                    do_phase   = 1'b1;
-                    phase_next = 2'd1;
-                end else if (p_phase == 2'd1) begin
-                    do_close1  = 1'b1;
-                    do_phase   = 1'b1;
-                    phase_next = 2'd2;
-                end else if (close_over) begin
-                    do_limit   = 1'b1;
-                    limit_code = 3'd4;
-                    if (p_root_end) begin
-                        do_phase   = 1'b1;
-                        phase_next = 2'd3;
-                    end else begin
-                        go = 1'b1;
-                    end
-                end else if (jump_ok && close_ready) begin
-                    do_jump = 1'b1;
-                    go      = 1'b1;
-                end
-            end else if (hole_phase) begin
-                if (size_over) begin
-                    do_limit   = 1'b1;
-                    limit_code = 3'd4;
-                    go         = 1'b1;
-                end else if (append_ok && (rmq_count != 2'd2) && !builder_fill) begin
-                    do_hole   = 1'b1;
-                    do_append = 1'b1;
-                    go        = 1'b1;
-                end
-            end else if (lim_any) begin
-                do_limit = 1'b1;
-                go       = 1'b1;
-            end else if (plain_go) begin
-                do_push   = p_push;
-                do_append = app_len != 5'd0;
-                do_data   = 1'b1;
-                do_open   = p_is_open;
-                do_string = p_str_start;
-                if (p_hole) begin
-                    do_phase   = 1'b1;
-                    phase_next = 2'd1;
-                end else begin
-                    go = 1'b1;
-                end
-            end
-        end
-    end
+    // Event outcome, each case against its own condition
+    wire hole_ok      = ev_hole && !over_hole && hole_fits && (rmq_count != 2'd2) && !builder_fill;
+    wire plain_ok     = ev_plain && !lim_any && plain_go;
+    wire close_limit  = ev_close2 && close_over;
+    wire do_batch     = ev_batch0 && drain_free;
+    wire do_unbatch   = ev_batch1 && batch_done;
+    wire do_record    = ev_record && slot_ok;
+    wire do_drop      = ev_drop && drop_ready;
+    wire do_rewind    = do_drop;
+    wire do_close0    = ev_close0;
+    wire do_close1    = ev_close1;
+    wire do_jump      = ev_close2 && !close_over && jump_ok && close_ready;
+    wire do_hole      = hole_ok;
+    wire do_push      = plain_ok && p_push;
+    wire do_data      = plain_ok;
+    wire do_open      = plain_ok && p_is_open;
+    wire do_string    = plain_ok && p_str_start;
+    wire do_append    = hole_ok || (plain_ok && (p_len != 5'd0));
+    wire do_limit     = close_limit || (ev_hole && over_hole) || (ev_plain && lim_any);
+    wire [2:0] limit_code = ev_plain ? lim_code : 3'd4;
+    wire plain_hole   = plain_ok && p_hole;
+    wire root_limit   = close_limit && p_root_end;
+    wire do_phase     = do_batch || ev_close0 || ev_close1 || root_limit || plain_hole;
+    wire [1:0] phase_next = root_limit ? 2'd3 : (ev_close1 ? 2'd2 : 2'd1);
+    wire go           = do_unbatch || do_record || ev_stray || do_drop || ev_discard || (close_limit && !p_root_end) ||
+                        do_jump || (ev_hole && over_hole) || hole_ok || (ev_plain && lim_any) || (plain_ok && !p_hole);
 
     assign p_done = go;
 
@@ -714,6 +719,22 @@ module vse_serializer (
 
     assign batch_ready = stack_grant;
 
+    // Save the parent level one cycle after the open, so the level arrays never wait for the
+    // outcome. A close reads the level back no sooner than its third cycle, so no bypass is needed.
+    reg        level_write;
+    reg [4:0]  level_index;
+    reg [12:0] level_new_start;
+    reg [10:0] level_new_count;
+    reg        level_new_array;
+    reg [9:0]  level_new_slot;
+
+    always @(posedge clk) begin
+        if (rst)
+            level_write <= 1'b0;
+        else
+            level_write <= do_open;
+    end
+
     // Level and string data
     always @(posedge clk) begin
         if (do_push && !sp[0])
@@ -731,11 +752,19 @@ module vse_serializer (
         if (do_push && !do_open)
             top_count <= top_count + 11'd1;
 
+        level_index     <= depth[4:0] - 5'd1;
+        level_new_start <= top_start;
+        level_new_count <= top_count + {10'b0, p_push};
+        level_new_array <= top_array;
+        level_new_slot  <= top_slot;
+        if (level_write) begin
+            level_start[level_index] <= level_new_start;
+            level_count[level_index] <= level_new_count;
+            level_array[level_index] <= level_new_array;
+            level_slot[level_index]  <= level_new_slot;
+        end
+
         if (do_open) begin
-            level_start[depth[4:0] - 5'd1] <= top_start;
-            level_count[depth[4:0] - 5'd1] <= top_count + (do_push ? 11'd1 : 11'd0);
-            level_array[depth[4:0] - 5'd1] <= top_array;
-            level_slot[depth[4:0] - 5'd1]  <= top_slot;
             top_start <= pos[12:0];
             top_count <= 11'd0;
             top_array <= p_kind == EV_ARRAY;
@@ -745,9 +774,11 @@ module vse_serializer (
         if (do_string) begin
             str_start  <= pos[12:0];
             str_length <= {8'b0, p_blen};
+            str_short  <= 1'b1;
             str_slot   <= next_slot[9:0];
         end else if (do_data && p_str_cont) begin
             str_length <= str_total;
+            str_short  <= str_total < 13'd64;
         end
 
         if (do_close0) begin
@@ -759,13 +790,10 @@ module vse_serializer (
             close_base  <= sp - top_count;
         end
 
-        if (do_close1) begin
-            close_header       <= header_size;
-        end
-
         if (do_close0) begin
-            close_wide_offsets <= (pos[12:0] - top_start) > 13'd255;
-            close_wide_count   <= top_count > 11'd255;
+            close_header       <= header_size;
+            close_wide_offsets <= open_wide_offsets;
+            close_wide_count   <= open_wide_count;
         end
 
         if (do_jump && (depth != 6'd1)) begin
@@ -956,14 +984,30 @@ module vse_serializer (
         end
     endgenerate
 
-    wire [10:0] group_first = {m_word, 1'b0};
-    wire [10:0] group_end   = group_first + 11'd8;
-    wire        group_skip  = group_first < job_base;
-    wire [10:0] valid_begin = group_skip ? job_base : group_first;
-    wire [10:0] valid_end   = (job_end_entry < group_end) ? job_end_entry : group_end;
-    wire [10:0] group_span  = valid_end - valid_begin;
-    wire [3:0]  group_count = group_span[3:0];
-    wire        group_last  = (m_word + 10'd4) > job_word_last;
+    // Work out the group's bounds as its words are fetched, since the job holds still
+    wire [10:0] fetch_first = {f_word, 1'b0};
+    wire [10:0] fetch_end   = fetch_first + 11'd8;
+    wire        fetch_skip  = fetch_first < job_base;
+    wire [10:0] valid_begin = fetch_skip ? job_base : fetch_first;
+    wire [10:0] valid_end   = (job_end_entry < fetch_end) ? job_end_entry : fetch_end;
+    wire [10:0] fetch_span  = valid_end - valid_begin;
+    reg         group_skip;
+    reg  [4:0]  group_ids_len;
+    reg  [4:0]  group_offs_len;
+    reg         group_last;
+    reg  [7:0]  group_low;
+    integer gl;
+
+    always @(posedge clk) begin
+        if (f_valid) begin
+            group_skip  <= fetch_skip;
+            group_ids_len  <= job_ids2 ? {fetch_span[3:0], 1'b0} : {1'b0, fetch_span[3:0]};
+            group_offs_len <= job_offs2 ? {fetch_span[3:0], 1'b0} : {1'b0, fetch_span[3:0]};
+            group_last  <= (f_word + 10'd4) > job_word_last;
+            for (gl = 0; gl < 8; gl = gl + 1)
+                group_low[gl] <= job_low_use && ((fetch_first + gl[10:0]) == job_last_entry);
+        end
+    end
 
     reg [31:0]  group_entry [0:7];
     reg [127:0] id_bytes;
@@ -972,7 +1016,7 @@ module vse_serializer (
     always @* begin
         for (ge = 0; ge < 8; ge = ge + 1) begin
             group_entry[ge] = m_words[ge / 2][32 * (ge % 2) +: 32];
-            if (job_low_use && ((group_first + ge[10:0]) == job_last_entry))
+            if (group_low[ge])
                 group_entry[ge] = job_low;
         end
         id_bytes  = 128'b0;
@@ -1032,7 +1076,7 @@ module vse_serializer (
                     chunk = chunk_wide ? (group_bytes >> 16) : (group_bytes >> 8);
                 else
                     chunk = group_bytes;
-                chunk_len = chunk_wide ? {group_count, 1'b0} : {1'b0, group_count};
+                chunk_len = (cstate == C_IDS) ? group_ids_len : group_offs_len;
             end
             C_LAST: begin
                 chunk       = {115'b0, job_size};
@@ -1050,12 +1094,17 @@ module vse_serializer (
     wire        acc_emit  = acc_full && (!o_valid || o_go);
     wire        acc_part  = (cstate == C_FLUSH) && !acc_full && (acc_fill != 6'd0) && (!o_valid || o_go);
     wire [5:0]  acc_base  = acc_emit ? acc_fill - 6'd16 : acc_fill;
-    wire        acc_room  = ({1'b0, acc_base} + {2'b0, chunk_len}) <= 7'd32;
+    wire [6:0]  acc_sum   = {1'b0, acc_fill} + {2'b0, chunk_len};
+    wire        acc_room  = acc_emit ? (acc_sum <= 7'd48) : (acc_sum <= 7'd32);
     wire        chunk_go  = chunk_valid && acc_room;
     wire [255:0] acc_shift = acc_emit ? {128'b0, acc_data[255:128]} : acc_data;
     wire [31:0]  acc_mshift = acc_emit ? {16'b0, acc_mask[31:16]} : acc_mask;
-    wire [383:0] chunk_wide_data = {256'b0, chunk} << {acc_base, 3'b000};
-    wire [31:0]  chunk_mask = (~(32'hFFFFFFFF << chunk_len)) << acc_base;
+
+    // Shift by the fill before the emit is known, and take the upper window when a line leaves
+    wire [383:0] chunk_shift = {256'b0, chunk} << {acc_fill, 3'b000};
+    wire [47:0]  chunk_mask_shift = (~(48'hFFFFFFFFFFFF << chunk_len)) << acc_fill;
+    wire [255:0] chunk_wide_data = acc_emit ? chunk_shift[383:128] : chunk_shift[255:0];
+    wire [31:0]  chunk_mask = acc_emit ? chunk_mask_shift[47:16] : chunk_mask_shift[31:0];
 
     assign m_take = chunk_go && ((cstate == C_IDS) || (cstate == C_OFFS));
     assign m_keep = (cstate == C_IDS) && job_single;
@@ -1166,8 +1215,13 @@ module vse_serializer (
     assign pk_emit = pk_to_queue || pk_to_a || pk_to_b;
 
     wire [255:0] pk_shift  = pk_emit ? {128'b0, pk_data[255:128]} : pk_data;
-    wire [391:0] app_wide  = {256'b0, p_bytes} << {pk_base, 3'b000};
-    wire [31:0]  app_mask  = (do_data && do_append) ? ((~(32'hFFFFFFFF << p_len)) << pk_base) : 32'b0;
+
+    // Shift by the fill before the emit is known, and take the upper window when a line leaves
+    wire [519:0] app_shift      = {384'b0, p_bytes} << {pk_fill, 3'b000};
+    wire [63:0]  app_mask_shift = (~(64'hFFFFFFFFFFFFFFFF << p_len)) << pk_fill;
+    wire [255:0] app_wide       = pk_emit ? app_shift[383:128] : app_shift[255:0];
+    wire [31:0]  app_place      = pk_emit ? app_mask_shift[47:16] : app_mask_shift[31:0];
+    wire [31:0]  app_mask       = (do_data && do_append) ? app_place : 32'b0;
 
     integer pb;
     always @(posedge clk) begin

@@ -85,9 +85,10 @@ module vse_var_out (
     reg         hc_active;
     reg  [12:0] hc_pos;
     reg  [12:0] hc_left;
-
-    wire        has_next = n != n_end;
-    wire        d_ok     = dl_valid && (dl_tag == n[10:1]);
+    reg         has_next;
+    reg         d_ok;
+    reg         at_start;
+    reg         at_end;
     wire [63:0] desc     = n[0] ? dl_data[127:64] : dl_data[63:0];
     wire [12:0] d_start  = desc[12:0];
     wire [12:0] d_size   = desc[25:13];
@@ -95,21 +96,25 @@ module vse_var_out (
     wire        d_string = desc[39];
     wire [12:0] d_at     = d_start + d_size;
 
+    wire [10:0] n_step   = n + 11'd1;
     wire        walking   = (mode == M_RECORD) && !desc_wait;
     wire        need_desc = walking && !hc_active && has_next && !d_ok;
-    wire        splice    = walking && !hc_active && has_next && d_ok && (d_start == p[12:0]);
-    wire        skip      = walking && !hc_active && !splice && !need_desc && (depth != 6'd0) && (top_at == p[12:0]);
+    wire        splice    = walking && !hc_active && has_next && d_ok && at_start;
+    wire        skip      = walking && !hc_active && !splice && !need_desc && (depth != 6'd0) && at_end;
     wire        copy      = walking && !hc_active && !splice && !need_desc && !skip;
     wire        last_pop  = skip && (depth == 6'd1);
 
-    // Bytes to the next event, at most the rest of the line
-    wire [4:0]  line_room = 5'd16 - {1'b0, p[3:0]};
-    wire [12:0] to_start  = d_start - p[12:0];
-    wire [12:0] to_end    = top_at - p[12:0];
-    wire [12:0] lim_start = has_next ? to_start : 13'h1FFF;
-    wire [12:0] lim_end   = (depth != 6'd0) ? to_end : 13'h1FFF;
-    wire [12:0] lim_both  = (lim_start < lim_end) ? lim_start : lim_end;
-    wire [4:0]  copy_len  = (lim_both < {8'b0, line_room}) ? lim_both[4:0] : line_room;
+    // Bytes to the next event, at most the rest of the line. The next item and the container end
+    // never lie behind p, so either one limits the copy only when it lies in p's own line.
+    wire [4:0]  line_room  = 5'd16 - {1'b0, p[3:0]};
+    wire        start_here = has_next && (d_start[12:4] == p[12:4]);
+    wire        end_here   = (depth != 6'd0) && (top_at[12:4] == p[12:4]);
+    wire        start_first = start_here && (!end_here || (d_start[3:0] <= top_at[3:0]));
+    wire [3:0]  stop_low   = start_first ? d_start[3:0] : top_at[3:0];
+    wire        stop_here  = start_here || end_here;
+    wire [4:0]  stop_len   = {1'b0, stop_low - p[3:0]};
+    wire [4:0]  copy_len   = stop_here ? stop_len : line_room;
+    wire [13:0] copy_end   = stop_here ? {p[13:4], stop_low} : {p[13:4] + 10'd1, 4'b0};
 
     // Header copy step
     wire [4:0]  hc_room   = 5'd16 - {1'b0, hc_pos[3:0]};
@@ -132,7 +137,8 @@ module vse_var_out (
     wire        pop_item  = skip && !last_pop;
 
     assign stage_read      = read_copy || read_hdr || read_desc;
-    assign stage_read_line = read_desc ? {1'b1, n[9:1]} : (read_hdr ? {1'b0, hc_pos[12:4]} : {1'b0, p[12:4]});
+    // Pick the line from registered state alone, since the line matters only while a read is asked for
+    assign stage_read_line = hc_active ? {1'b0, hc_pos[12:4]} : (need_desc ? {1'b1, n[9:1]} : {1'b0, p[12:4]});
 
     wire        read_go  = stage_read && stage_read_grant;
     wire        item_go  = read_go || gen_item || end_item;
@@ -160,6 +166,8 @@ module vse_var_out (
             n         <= 11'd0;
             n_end     <= 11'd0;
             dl_valid  <= 1'b0;
+            has_next  <= 1'b0;
+            d_ok      <= 1'b0;
             desc_wait <= 1'b0;
             depth     <= 6'd0;
             hc_active <= 1'b0;
@@ -194,7 +202,7 @@ module vse_var_out (
 
             // Copy value bytes
             if (read_copy && stage_read_grant)
-                p <= p + {9'b0, copy_len};
+                p <= copy_end;
 
             // Copy a header
             if (read_hdr && stage_read_grant) begin
@@ -209,6 +217,20 @@ module vse_var_out (
                 n     <= n + 11'd1;
                 depth <= depth + 6'd1;
             end
+
+            // Keep the slot checks registered, stepped with n and the descriptor line
+            if (take_frame && (frame_kind == FRAME_RECORD))
+                has_next <= frame_slots != 11'd0;
+            else if (push_hdr || gen_item)
+                has_next <= n_step != n_end;
+
+            // A descriptor line arrives only while the walk waits for it, so n holds still then
+            if (take_frame && (frame_kind == FRAME_RECORD))
+                d_ok <= 1'b0;
+            else if (s2_valid && (s2_kind == I_DESC))
+                d_ok <= s2_tag == n[10:1];
+            else if (push_hdr || gen_item)
+                d_ok <= dl_valid && (dl_tag == n_step[10:1]);
             if (push_hdr) begin
                 hc_active <= 1'b1;
                 hc_pos    <= d_at;
@@ -230,6 +252,21 @@ module vse_var_out (
                 free_slot <= n;
             end
         end
+    end
+
+    // Compare p with the next item and the container end ahead of time. The copy step waits for
+    // the staging grant, which comes late from the serializer, so its own result is picked last.
+    wire        desc_in     = s2_valid && (s2_kind == I_DESC);
+    wire [12:0] start_line  = n[0] ? s2_line[76:64] : s2_line[12:0];
+    wire [12:0] start_step  = n_step[0] ? dl_data[76:64] : dl_data[12:0];
+    wire [12:0] start_next  = desc_in ? start_line : ((push_hdr || gen_item) ? start_step : d_start);
+    wire [12:0] end_next    = (push_hdr || gen_item) ? d_at : (pop_item ? level_at[depth[4:0] - 5'd2] : top_at);
+    wire [13:0] p_other     = pop_item ? skip_end : (end_item ? rec_next : p);
+    wire        copy_go     = read_copy && stage_read_grant;
+
+    always @(posedge clk) begin
+        at_start <= copy_go ? (copy_end[12:0] == d_start) : (p_other[12:0] == start_next);
+        at_end   <= copy_go ? (copy_end[12:0] == top_at) : (p_other[12:0] == end_next);
     end
 
     always @(posedge clk) begin
@@ -261,15 +298,14 @@ module vse_var_out (
         end
     end
 
+    // Load the item fields in every cycle, so the grant drives only the valid bit
     always @(posedge clk) begin
-        if (item_go) begin
-            s1_kind <= read_desc ? I_DESC : (gen_item ? I_GEN : (end_item ? I_FLUSH : I_COPY));
-            s1_bank <= stage_read_line[1:0];
-            s1_low  <= read_hdr ? hc_pos[3:0] : p[3:0];
-            s1_len  <= gen_item ? d_header[4:0] : (read_hdr ? hc_len : copy_len);
-            s1_gen  <= string_header;
-            s1_tag  <= n[10:1];
-        end
+        s1_kind <= need_desc ? I_DESC : (gen_item ? I_GEN : (end_item ? I_FLUSH : I_COPY));
+        s1_bank <= stage_read_line[1:0];
+        s1_low  <= hc_active ? hc_pos[3:0] : p[3:0];
+        s1_len  <= gen_item ? d_header[4:0] : (hc_active ? hc_len : copy_len);
+        s1_gen  <= string_header;
+        s1_tag  <= n[10:1];
         s2_kind <= s1_kind;
         s2_bank <= s1_bank;
         s2_low  <= s1_low;
