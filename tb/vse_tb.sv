@@ -26,6 +26,7 @@ module vse_tb;
   localparam logic [7:0] OP_RANDOM_START = 8'd22;
   localparam logic [7:0] OP_SYNC = 8'd23;
   localparam logic [7:0] OP_APB_RESET = 8'd24;
+  localparam logic [7:0] OP_TEST_MODE = 8'd25;
 
   localparam int FLAG_ERROR = 0;
   localparam int FLAG_BOTH = 1;
@@ -653,6 +654,10 @@ module vse_tb;
         OP_APB_RESET: begin
           #1.15;
           apb_reset(command[191:160] / 1000.0);
+        end
+        OP_TEST_MODE: begin
+          test_mode = command[160];
+          $display("bench: test_mode %0d at cycle %0d", test_mode, cycle);
         end
         default: begin
         end

@@ -30,6 +30,7 @@ OP_APB_RESET_SWEEP = 21
 OP_RANDOM_START = 22
 OP_SYNC = 23
 OP_APB_RESET = 24
+OP_TEST_MODE = 25
 
 FLAG_ERROR = 0x01
 FLAG_BOTH = 0x02
@@ -195,6 +196,9 @@ class Case:
     def core_reset(self, delay_ps, length_ns, both=False):
         self.command(OP_CORE_RESET, FLAG_BOTH if both else 0, delay_ps, int(length_ns * 1000))
         self.model.core_reset()
+
+    def test_mode(self, value):
+        self.command(OP_TEST_MODE, 0, int(value))
 
     def loop(self, count, body):
         stim_start = len(self.stim)
@@ -375,6 +379,42 @@ def crc_twin(name, position):
     return other
 
 
+def crc_twin_spread(name, positions):
+    """A different name of the same length and CRC-32 that differs only at the given byte positions."""
+    length = len(name)
+
+    def linear(message):
+        return vm.crc32(bytes(message)) ^ vm.crc32(bytes(length))
+
+    # Find a nonzero difference over those bytes that the CRC cannot see
+    bits = [(position, bit) for position in positions for bit in range(8)]
+    vectors = []
+    for index, (position, bit) in enumerate(bits):
+        message = bytearray(length)
+        message[position] = 1 << bit
+        vectors.append([linear(message), 1 << index])
+    pivots = {}
+    difference = None
+    for value, combination in vectors:
+        for bit in sorted(pivots):
+            pivot_value, pivot_combination = pivots[bit]
+            if value >> bit & 1:
+                value ^= pivot_value
+                combination ^= pivot_combination
+        if value == 0:
+            difference = combination
+            break
+        pivots[(value & -value).bit_length() - 1] = (value, combination)
+    assert difference is not None
+    other = bytearray(name)
+    for index, (position, bit) in enumerate(bits):
+        if difference >> index & 1:
+            other[position] ^= 1 << bit
+    other = bytes(other)
+    assert other != name and vm.crc32(other) == vm.crc32(name)
+    return other
+
+
 def other_name(rng, low, high, avoid):
     while True:
         name = letters(rng, rng.randint(low, high))
@@ -507,6 +547,24 @@ def case_dictionary():
     case.flush_token()
     case.record(Obj((first, 9), ("fresh", 10)))
     case.apb_write(vm.ADDR_CTRL, 1)
+    case.drain()
+
+    # Long names of equal CRC-32 that differ only in byte 1 of each 16-byte window
+    long_first = letters(rng, 70)
+    long_twin = crc_twin_spread(long_first, range(1, 70, 16))
+    case.record(Obj((long_first, 1), ("pad", 2), (long_twin, 3)))
+    case.record(Obj((long_twin, 4), (long_first, 5), (long_twin, 6)))
+
+    # Send a name of the last batch as the first key of the next while the batch end still runs. The name
+    # must take its new ID, not the one that it had before.
+    case.flush_token()
+    spaced = spaced_names(rng, 12)
+    reused = spaced[8]
+    case.record(Obj(*[(n, i) for i, n in enumerate(spaced[:11])]))
+    case.record(Obj((reused, 1)))
+    case.flush_token()
+    case.record(Obj((reused, 2), (spaced[11], 3), (spaced[0], 4)))
+    case.record(Obj((spaced[0], 5), (reused, 6)))
     case.finish()
     return case
 
@@ -709,7 +767,7 @@ def case_batches():
     case.drain()
     case.apb_check(vm.ADDR_NAMES)
     late = fresh(1, 200, 200)[0]
-    case.record(Obj((filler[0], 1), (late, 2), (filler[1], 3)))
+    case.record(Obj((filler[0], 1), (late, 2), (filler[1], 3), (b"tail", 4)))
     case.record(Obj((late, 4)))
     case.flush_token()
     case.apb_write(vm.ADDR_CTRL, 1)
@@ -834,6 +892,29 @@ def case_registers():
     for addr in (vm.ADDR_ID, vm.ADDR_NAME_MARK, vm.ADDR_BYTE_MARK, vm.ADDR_RECORDS, vm.ADDR_BATCHES,
                  vm.ADDR_NAMES, vm.ADDR_SCHEMA, vm.ADDR_SCHEMA + 4, vm.ADDR_SCHEMA + 8 * (SCHEMA_ENTRIES - 1)):
         case.apb_check(addr)
+
+    # Bypass the reset synchronizers, as scan does, with scan_en low
+    case.test_mode(True)
+    case.apb_check(vm.ADDR_ID)
+    case.apb_write(vm.ADDR_NAME_MARK, 300)
+    case.apb_check(vm.ADDR_NAME_MARK)
+    case.schema([("id", vm.LEAF, 0, vm.ROOT)])
+    case.record(Obj(("id", 5), ("y", 6)))
+    case.drain()
+    case.apb_check(vm.ADDR_RECORDS)
+    case.sync()
+    case.core_reset(1300, 40)
+    case.apb_expect(vm.ADDR_RECORDS, FLAG_ERROR | FLAG_CONCURRENT)
+    case.record(Obj(("id", 7)))
+    case.drain()
+    for addr in (vm.ADDR_NAME_MARK, vm.ADDR_RECORDS, vm.ADDR_NAMES):
+        case.apb_check(addr)
+    case.command(OP_APB_RESET, 0, 40000)
+    case.apb_check(vm.ADDR_ID)
+    case.apb_write(vm.ADDR_BYTE_MARK, 2000)
+    case.apb_check(vm.ADDR_BYTE_MARK)
+    case.test_mode(False)
+    case.apb_check(vm.ADDR_BYTE_MARK)
     case.finish()
     return case
 
@@ -1022,6 +1103,16 @@ def case_tokens():
     good_record()
     case.record(Obj(("id", 5), ("s", "five"), ("many", [True, False, None, Double(1.0), 3]),
                     ("o", Obj(("p", letters(rng, 40))))))
+
+    # Hold the parser's output behind a long name's lookup, cut the record with a token error and start the
+    # next one at once, or after a few discarded beats
+    long_name = letters(rng, 48)
+    for i in range(6):
+        start(((long_name if i % 2 else letters(rng, 40), i), ("b", i)))
+        case.beat(13 + i % 3)
+        for _ in range(i // 2):
+            case.beat(vm.INT)
+        good_record()
     case.finish()
     return case
 

@@ -46,6 +46,14 @@ def test_crc_twin():
     assert vm.crc32(twin) == vm.crc32(name)
 
 
+def test_crc_twin_spread():
+    name = b"abcdefghijklmnopqrstuvwxyzabcdefghijklmnopqrstuvwxyzabcdefghijklmnopqr"
+    twin = gc.crc_twin_spread(name, range(1, len(name), 16))
+    assert twin != name and len(twin) == len(name)
+    assert vm.crc32(twin) == vm.crc32(name)
+    assert all(a == b for i, (a, b) in enumerate(zip(name, twin)) if i % 16 != 1)
+
+
 def test_integers():
     assert vm.encode_int(127) == bytes([0x0C, 0x7F])
     assert vm.encode_int(128) == bytes([0x10, 0x80, 0x00])
