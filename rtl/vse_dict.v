@@ -111,19 +111,21 @@ module vse_dict (
     reg          s2_bytes_room_after;
     reg          s2_names_room;
     reg          s2_names_room_after;
-    reg          s3_valid;
-    reg          s3_loop;
-    reg          s3_pend;
-    reg          s3_long_pend;
-    reg          s3_restore;
-    reg          s3_insert;
-    reg          s3_take;
-    reg          s3_beat;
-    reg          s3_spec;
-    reg          s3_abandon;
-    reg [12:0]   s3_spec_pointer;
-    reg [EW-1:0] s3_entry;
-    reg [DW-1:0] s3_decision;
+    reg          s3_decision_valid;
+    reg          s3_decision_loop;
+    reg          s3_decision_pend;
+    reg          s3_decision_long_pend;
+    reg          s3_decision_restore;
+    reg          s3_decision_insert;
+    reg          s3_decision_take;
+    reg          s3_decision_beat;
+    reg          s3_decision_spec;
+    reg          s3_decision_abandon;
+    reg          s3_decision_nospace;
+    reg          s3_decision_spill;
+    reg [12:0]   s3_decision_spec_pointer;
+    reg [EW-1:0] s3_decision_entry;
+    reg [DW-1:0] s3_decision_result;
     reg          s4_valid;
     reg          s4_loop;
     reg          s4_pend;
@@ -148,8 +150,14 @@ module vse_dict (
     reg          s6_take;
     reg [EW-1:0] s6_entry;
     reg [DW-1:0] s6_decision;
-    reg [2:0]    next_seq;
+    reg [2:0]    decision_seq;
     reg [2:0]    alloc_seq;
+
+    // Remap write
+    reg          remap_write;
+    reg [9:0]    remap_write_id;
+    reg [12:0]   remap_write_pointer;
+    reg [7:0]    remap_write_length;
 
     // Write buffer
     reg [3:0]    wb_valid;
@@ -173,12 +181,12 @@ module vse_dict (
     reg          wide;
     reg          armed;
     reg          armed_later;
-    reg          dropping;
+    reg          decision_dropping;
     reg          in_record;
     reg          in_name;
-    reg          long_active;
+    reg          decision_long_active;
     reg          long_wait;
-    reg [13:0]   spec_pointer;
+    reg [13:0]   decision_spec_pointer;
     reg [2:0]    batch_state;
     reg          done_seen;
     reg          clear_active;
@@ -209,15 +217,23 @@ module vse_dict (
     wire       mismatch_event = s6_valid & s6_mismatch;
     wire       reinject = s6_valid & s6_loop;
     wire       s6_probe = (s6_entry[E_KIND +: 2] == KIND_KEY) & s6_entry[E_LAST];
-    wire       wb_full = wb_count[2];
-    wire       s6_oldest = s6_entry[E_SEQ +: 3] == next_seq;
+    wire       commit_insert = s3_decision_valid & s3_decision_insert;
+    wire       wb_full = wb_count[2] | (wb_count[1] & wb_count[0] & commit_insert);
+    wire       s6_oldest = s6_entry[E_SEQ +: 3] == decision_seq;
     wire       reinject_read = reinject & s6_probe & ~clear_active & (~wb_full | s6_oldest);
 
     // Accept requests
     wire       restore_busy = restore_first | restore_second;
     wire       room_results = outstanding <= 4'd6;
-    wire       room_buffer = wb_count <= 3'd2;
-    assign dreq_ready = (batch_state == BATCH_OPEN) & ~clear_active & ~reinject & room_results & room_buffer & ~long_wait & ~restore_busy;
+    wire       room_buffer = ~wb_count[2] & ~(wb_count[1] & (wb_count[0] | commit_insert));
+    wire       commit_take = s3_decision_valid & s3_decision_take;
+
+    // Arm the batch end on a nospace or an insert that reaches a mark
+    wire [10:0] commit_names = {1'b0, names} + 11'd1;
+    wire [14:0] commit_bytes = {1'b0, bytes} + {7'd0, s3_decision_entry[E_LENGTH +: 8]};
+    wire        commit_mark = (commit_names >= {1'b0, name_mark}) | (commit_bytes >= {1'b0, byte_mark});
+    wire        commit_arm = s3_decision_valid & (s3_decision_nospace | (s3_decision_insert & commit_mark));
+    assign dreq_ready = (batch_state == BATCH_OPEN) & ~commit_take & ~clear_active & ~reinject & room_results & room_buffer & ~long_wait & ~restore_busy;
 
     wire       dreq_fire = dreq_valid & dreq_ready;
     wire       dreq_key = dreq_kind == KIND_KEY;
@@ -291,7 +307,9 @@ module vse_dict (
         s1_entry <= reinject ? s6_entry : new_entry;
     end
 
-    // Forward the write buffer to the next decision
+    // Forward the write buffer and the insert in commit to the next
+    // decision. The insert in commit enters the buffer at this edge, too
+    // late for the buffer itself to forward it.
     wire [7:0]  s1_row = s1_entry[E_ROW +: 8];
     wire [23:0] s1_tag = s1_entry[E_TAG +: 24];
     wire [7:0]  s1_length = s1_entry[E_LENGTH +: 8];
@@ -301,6 +319,8 @@ module vse_dict (
     wire [39:0] forward_id;
     wire [3:0]  row_hit;
     wire [3:0]  name_same;
+    wire        commit_row_hit = commit_insert & (s3_decision_entry[E_ROW +: 8] == s1_row);
+    wire        commit_name_same = (s3_decision_entry[E_TAG +: 24] == s1_tag) & (s3_decision_entry[E_LENGTH +: 8] == s1_length);
 
     genvar j;
     generate
@@ -310,19 +330,22 @@ module vse_dict (
         end
         for (b = 0; b < 4; b = b + 1) begin : forward
             wire [3:0] select;
+            wire       commit_select = commit_row_hit & (s3_decision_result[D_BANK +: 2] == b);
             for (j = 0; j < 4; j = j + 1) begin : pick
                 assign select[j] = row_hit[j] & (wb_bank[j] == b);
             end
-            assign forward_valid[b] = |select;
-            assign forward_match[b] = |(select & name_same);
+            assign forward_valid[b] = (|select) | commit_select;
+            assign forward_match[b] = (|(select & name_same)) | (commit_select & commit_name_same);
             assign forward_pointer[13*b +: 13] = ({13{select[0]}} & wb_word[0][22:10])
                                                | ({13{select[1]}} & wb_word[1][22:10])
                                                | ({13{select[2]}} & wb_word[2][22:10])
-                                               | ({13{select[3]}} & wb_word[3][22:10]);
+                                               | ({13{select[3]}} & wb_word[3][22:10])
+                                               | ({13{commit_select}} & bytes[12:0]);
             assign forward_id[10*b +: 10] = ({10{select[0]}} & wb_word[0][9:0])
                                           | ({10{select[1]}} & wb_word[1][9:0])
                                           | ({10{select[2]}} & wb_word[2][9:0])
-                                          | ({10{select[3]}} & wb_word[3][9:0]);
+                                          | ({10{select[3]}} & wb_word[3][9:0])
+                                          | ({10{commit_select}} & names);
         end
     endgenerate
 
@@ -330,11 +353,14 @@ module vse_dict (
     wire s1_same_row = s1_row == s2_entry[E_ROW +: 8];
     wire s1_same_name = s1_same_row & (s1_tag == s2_entry[E_TAG +: 24]) & (s1_length == s2_entry[E_LENGTH +: 8]);
 
-    // Capacity for the next decision, with and without an insert now
+    // Count the insert in commit, then work out capacity for the next
+    // decision, with and without an insert by the key deciding now
     wire [9:0]  names_limit = wide ? 10'd768 : 10'd256;
-    wire [14:0] s1_bytes_after = {1'b0, bytes} + {7'd0, s1_length};
+    wire [7:0]  commit_length = commit_insert ? s3_decision_entry[E_LENGTH +: 8] : 8'd0;
+    wire [10:0] s1_names = {1'b0, names} + {10'd0, commit_insert};
+    wire [10:0] s1_names_plus_one = s1_names + 11'd1;
+    wire [14:0] s1_bytes_after = {1'b0, bytes} + {7'd0, commit_length} + {7'd0, s1_length};
     wire [14:0] s1_bytes_after_insert = s1_bytes_after + {7'd0, s2_entry[E_LENGTH +: 8]};
-    wire [10:0] names_next = {1'b0, names} + 11'd1;
 
     // Load stage 2
     always @(posedge clk) begin
@@ -364,8 +390,8 @@ module vse_dict (
         s2_same_name <= s1_same_name;
         s2_bytes_room <= s1_bytes_after <= 15'd8192;
         s2_bytes_room_after <= s1_bytes_after_insert <= 15'd8192;
-        s2_names_room <= names < names_limit;
-        s2_names_room_after <= names_next < {1'b0, names_limit};
+        s2_names_room <= s1_names < {1'b0, names_limit};
+        s2_names_room_after <= s1_names_plus_one < {1'b0, names_limit};
     end
 
     // Register the bank data in the cycle after the read
@@ -393,7 +419,8 @@ module vse_dict (
     wire [1:0]   key_probes = s2_entry[E_PROBES +: 2];
     wire [2:0]   key_seq = s2_entry[E_SEQ +: 3];
 
-    // Merge in-flight inserts into the slots
+    // Merge in-flight inserts into the slots. The insert in commit takes
+    // the committed counts as its ID and pointer.
     wire [3:0]   occupied;
     wire [3:0]   named;
     wire [51:0]  slot_pointer;
@@ -402,13 +429,14 @@ module vse_dict (
     generate
         for (b = 0; b < 4; b = b + 1) begin : slot
             wire [63:0] word = s2_bank[64*b +: 64];
-            wire stored_match = word[63] & (word[62:39] == key_tag) & (word[38:31] == key_length);
-            wire previous = s2_same_row & s3_valid & s3_insert & (s3_decision[D_BANK +: 2] == b);
+            wire previous = s2_same_row & commit_insert & (s3_decision_result[D_BANK +: 2] == b);
             wire forwarded = s2_forward_valid[b];
+            wire stored_open = ~key_mask[b] & ~previous & ~forwarded & word[63];
+            wire side_match = ~key_mask[b] & (previous ? s2_same_name : (forwarded & s2_forward_match[b]));
             assign occupied[b] = previous | forwarded | word[63];
-            assign named[b] = ~key_mask[b] & (previous ? s2_same_name : (forwarded ? s2_forward_match[b] : stored_match));
-            assign slot_pointer[13*b +: 13] = previous ? s3_decision[D_POINTER +: 13] : (forwarded ? s2_forward_pointer[13*b +: 13] : word[30:18]);
-            assign slot_id[10*b +: 10] = previous ? s3_decision[D_ID +: 10] : (forwarded ? s2_forward_id[10*b +: 10] : word[17:8]);
+            assign named[b] = side_match | (stored_open & (word[62:39] == key_tag) & (word[38:31] == key_length));
+            assign slot_pointer[13*b +: 13] = previous ? bytes[12:0] : (forwarded ? s2_forward_pointer[13*b +: 13] : word[30:18]);
+            assign slot_id[10*b +: 10] = previous ? names : (forwarded ? s2_forward_id[10*b +: 10] : word[17:8]);
         end
     endgenerate
 
@@ -421,56 +449,59 @@ module vse_dict (
     wire [9:0] named_id = slot_id[10*named_bank +: 10];
 
     // Pick the capacity by the insert that the last decision made
-    wire        room_names = s3_insert ? s2_names_room_after : s2_names_room;
-    wire        room_bytes = s3_insert ? s2_bytes_room_after : s2_bytes_room;
-    wire [14:0] bytes_after = {1'b0, bytes} + {7'd0, key_length};
-    wire        mark_reached = (names_next >= {1'b0, name_mark}) | (bytes_after >= {1'b0, byte_mark});
+    wire        room_names = s3_decision_insert ? s2_names_room_after : s2_names_room;
+    wire        room_bytes = s3_decision_insert ? s2_bytes_room_after : s2_bytes_room;
 
     // Hold every insert while an older key waits for its name compare,
     // because that key may still miss and must take the earlier ID
-    wire older_pending = (s3_valid & s3_pend) | (s4_valid & s4_pend) | (s5_valid & s5_pend);
-    wire ahead_idle = ~(s3_valid & ~s3_loop) & ~(s4_valid & ~s4_loop) & ~(s5_valid & ~s5_loop) & ~(s6_valid & ~s6_loop) & ~restore_busy & (long_state == LONG_IDLE);
+    wire older_pending = (s3_decision_valid & s3_decision_pend) | (s4_valid & s4_pend) | (s5_valid & s5_pend);
+    wire ahead_idle = ~(s3_decision_valid & ~s3_decision_loop) & ~(s4_valid & ~s4_loop) & ~(s5_valid & ~s5_loop) & ~(s6_valid & ~s6_loop) & ~restore_busy & (long_state == LONG_IDLE);
 
     // Decide only the oldest undecided entry. Younger entries go round the
     // ring and come back, so IDs and results keep request order.
-    wire turn = s2_valid & (key_seq == next_seq) & ~mismatch_event & (batch_state == BATCH_OPEN);
+    wire turn = s2_valid & (key_seq == decision_seq) & ~mismatch_event & (batch_state == BATCH_OPEN) & ~commit_take;
     wire is_probe = (key_kind == KIND_KEY) & key_last;
     wire is_beat = (key_kind == KIND_KEY) & ~key_last;
     wire is_mark = key_kind != KIND_KEY;
 
-    // Classify the probe
+    // Settle what does not wait for the compare
     wire probe_go = turn & is_probe & s2_read;
-    wire skip = probe_go & dropping;
-    wire found = probe_go & ~dropping & any_named;
-    wire vacant = probe_go & ~dropping & ~any_named & any_free;
-    wire spill = probe_go & ~dropping & ~any_named & ~any_free;
     wire can_insert = room_names & room_bytes;
-    wire tail_busy = s3_abandon | restore_busy;
-    wire insert = vacant & can_insert & ~older_pending & ~wb_full & ~tail_busy;
-    wire nospace = vacant & ~can_insert & ~older_pending;
+    wire tail_busy = s3_decision_abandon | restore_busy;
+    wire insert_ready = can_insert & ~older_pending & ~wb_full & ~tail_busy;
+    wire nospace_ready = ~can_insert & ~older_pending;
+    wire free_done = any_free & (insert_ready | nospace_ready);
+
+    // Classify the probe
+    wire skip = probe_go & decision_dropping;
+    wire found = probe_go & ~decision_dropping & any_named;
+    wire vacant = probe_go & ~decision_dropping & ~any_named & any_free;
+    wire spill = probe_go & ~decision_dropping & ~any_named & ~any_free;
+    wire insert = vacant & insert_ready;
+    wire nospace = vacant & nospace_ready;
     wire short_pend = found & ~key_long;
     wire long_pend = found & key_long & room_bytes;
     wire blind_hit = found & key_long & ~room_bytes;
-    wire probe_done = insert | nospace | found | skip;
+    wire probe_done = probe_go & (decision_dropping | any_named | free_done);
 
     // Append long-name beats at the store tail
     wire        beat_turn = turn & is_beat;
-    wire        beat_open = long_active | ahead_idle;
-    wire        beat_done = beat_turn & (dropping | beat_open);
-    wire        beat_write = beat_turn & ~dropping & beat_open;
-    wire        last_write = turn & is_probe & key_long & ~key_written & ~dropping;
-    wire [13:0] spec_start = long_active ? spec_pointer : bytes;
+    wire        beat_open = decision_long_active | ahead_idle;
+    wire        beat_done = beat_turn & (decision_dropping | beat_open);
+    wire        beat_write = beat_turn & ~decision_dropping & beat_open;
+    wire        last_write = turn & is_probe & key_long & ~key_written & ~decision_dropping;
+    wire [13:0] spec_start = decision_long_active ? decision_spec_pointer : bytes;
     wire [14:0] spec_end = {1'b0, spec_start} + {10'd0, key_count};
     wire        spec_write = (beat_write | last_write) & (spec_end <= 15'd8192);
     wire [12:0] spec_write_pointer = spec_start[12:0];
 
     // Take batch ends at record ends and flushes
     wire mark_turn = turn & is_mark;
-    wire take = mark_turn & ((key_kind == KIND_FLUSH) | ((key_kind == KIND_END) & armed));
-    wire abandon = mark_turn & long_active;
+    wire take = mark_turn & ((key_kind == KIND_FLUSH) | ((key_kind == KIND_END) & (armed | commit_arm)));
+    wire abandon = mark_turn & decision_long_active;
 
     wire decided = probe_done | beat_done | mark_turn;
-    wire restore_later = key_long & long_active & (skip | nospace | blind_hit);
+    wire restore_later = key_long & decision_long_active & (skip | nospace | blind_hit);
 
     // Update the entry for its next lap
     wire [EW-1:0] decided_entry;
@@ -479,45 +510,49 @@ module vse_dict (
     assign decided_entry[E_LAST] = key_last;
     assign decided_entry[E_LONG] = key_long;
     assign decided_entry[E_WRITTEN] = key_written | last_write;
-    assign decided_entry[E_ROW +: 8] = spill ? key_row + 8'd1 : key_row;
+    assign decided_entry[E_ROW +: 8] = key_row;
     assign decided_entry[E_TAG +: 24] = key_tag;
     assign decided_entry[E_LENGTH +: 8] = key_length;
     assign decided_entry[E_COUNT +: 5] = key_count;
-    assign decided_entry[E_MASK +: 4] = spill ? 4'd0 : key_mask;
-    assign decided_entry[E_PROBES +: 2] = (spill & (key_probes != 2'd3)) ? key_probes + 2'd1 : key_probes;
+    assign decided_entry[E_MASK +: 4] = key_mask;
+    assign decided_entry[E_PROBES +: 2] = key_probes;
     assign decided_entry[E_SEQ +: 3] = key_seq;
 
     wire [DW-1:0] decision;
     assign decision[D_BANK +: 2] = found ? named_bank : free_bank;
-    assign decision[D_POINTER +: 13] = found ? named_pointer : bytes[12:0];
-    assign decision[D_ID +: 10] = found ? named_id : (insert ? names : 10'd0);
+    assign decision[D_POINTER +: 13] = named_pointer;
+    assign decision[D_ID +: 10] = {10{found}} & named_id;
     assign decision[D_NEW] = insert;
     assign decision[D_NOSPACE] = nospace | skip;
 
     // Load stage 3
     always @(posedge clk) begin
         if (rst) begin
-            s3_valid <= 1'b0;
-            s3_loop <= 1'b0;
-            s3_pend <= 1'b0;
-            s3_long_pend <= 1'b0;
-            s3_restore <= 1'b0;
-            s3_insert <= 1'b0;
-            s3_take <= 1'b0;
-            s3_beat <= 1'b0;
-            s3_spec <= 1'b0;
-            s3_abandon <= 1'b0;
+            s3_decision_valid <= 1'b0;
+            s3_decision_loop <= 1'b0;
+            s3_decision_pend <= 1'b0;
+            s3_decision_long_pend <= 1'b0;
+            s3_decision_restore <= 1'b0;
+            s3_decision_insert <= 1'b0;
+            s3_decision_take <= 1'b0;
+            s3_decision_beat <= 1'b0;
+            s3_decision_spec <= 1'b0;
+            s3_decision_abandon <= 1'b0;
+            s3_decision_nospace <= 1'b0;
+            s3_decision_spill <= 1'b0;
         end else begin
-            s3_valid <= s2_valid;
-            s3_loop <= s2_valid & ~decided;
-            s3_pend <= short_pend;
-            s3_long_pend <= long_pend;
-            s3_restore <= restore_later;
-            s3_insert <= insert;
-            s3_take <= take;
-            s3_beat <= beat_done;
-            s3_spec <= spec_write;
-            s3_abandon <= abandon;
+            s3_decision_valid <= s2_valid;
+            s3_decision_loop <= s2_valid & ~decided;
+            s3_decision_pend <= short_pend;
+            s3_decision_long_pend <= long_pend;
+            s3_decision_restore <= restore_later;
+            s3_decision_insert <= insert;
+            s3_decision_take <= take;
+            s3_decision_beat <= beat_done;
+            s3_decision_spec <= spec_write;
+            s3_decision_abandon <= abandon;
+            s3_decision_nospace <= nospace;
+            s3_decision_spill <= spill;
         end
     end
 
@@ -529,9 +564,9 @@ module vse_dict (
     );
 
     always @(posedge s3_clock) begin
-        s3_entry <= decided_entry;
-        s3_decision <= decision;
-        s3_spec_pointer <= spec_write_pointer;
+        s3_decision_entry <= decided_entry;
+        s3_decision_result <= decision;
+        s3_decision_spec_pointer <= spec_write_pointer;
     end
 
     // Load stage 4, squashing behind a failed compare
@@ -544,25 +579,37 @@ module vse_dict (
             s4_restore <= 1'b0;
             s4_take <= 1'b0;
         end else begin
-            s4_valid <= s3_valid & ~s3_beat;
-            s4_loop <= s3_loop | mismatch_event;
-            s4_pend <= s3_pend & ~mismatch_event;
-            s4_long_pend <= s3_long_pend & ~mismatch_event;
-            s4_restore <= s3_restore & ~mismatch_event;
-            s4_take <= s3_take & ~mismatch_event;
+            s4_valid <= s3_decision_valid & ~s3_decision_beat;
+            s4_loop <= s3_decision_loop | mismatch_event;
+            s4_pend <= s3_decision_pend & ~mismatch_event;
+            s4_long_pend <= s3_decision_long_pend & ~mismatch_event;
+            s4_restore <= s3_decision_restore & ~mismatch_event;
+            s4_take <= s3_decision_take & ~mismatch_event;
         end
     end
 
     vse_clock_gate s4_gate (
         .clk       (clk),
-        .enable    (s3_valid),
+        .enable    (s3_decision_valid),
         .scan_en   (scan_en),
         .gated_clk (s4_clock)
     );
 
+    // Move a spilled key to the next row for its next lap, and fill in the
+    // ID and pointer of an insert from the committed counts
     always @(posedge s4_clock) begin
-        s4_entry <= s3_entry;
-        s4_decision <= s3_decision;
+        s4_entry <= s3_decision_entry;
+        if (s3_decision_spill) begin
+            s4_entry[E_ROW +: 8] <= s3_decision_entry[E_ROW +: 8] + 8'd1;
+            s4_entry[E_MASK +: 4] <= 4'd0;
+            if (s3_decision_entry[E_PROBES +: 2] != 2'd3)
+                s4_entry[E_PROBES +: 2] <= s3_decision_entry[E_PROBES +: 2] + 2'd1;
+        end
+        s4_decision <= s3_decision_result;
+        if (s3_decision_insert) begin
+            s4_decision[D_POINTER +: 13] <= bytes[12:0];
+            s4_decision[D_ID +: 10] <= names;
+        end
     end
 
     // Load stage 5
@@ -694,7 +741,7 @@ module vse_dict (
     wire batch_sent = transfer & dres_batch;
     wire buffer_flush = ((batch_state == BATCH_MARK) | (batch_state == BATCH_SENT)) & batch_sent;
 
-    // Push inserts, drain in free cycles
+    // Push committed inserts, drain in free cycles
 
     always @(posedge clk) begin
         if (rst | buffer_flush) begin
@@ -703,12 +750,12 @@ module vse_dict (
             wb_tail <= 2'd0;
             wb_count <= 3'd0;
         end else begin
-            if (insert)
+            if (commit_insert)
                 wb_tail <= wb_tail + 2'd1;
             if (drain)
                 wb_head <= wb_head + 2'd1;
-            wb_count <= wb_count + {2'd0, insert} - {2'd0, drain};
-            wb_valid <= (wb_valid & ~({3'd0, drain} << wb_head)) | ({3'd0, insert} << wb_tail);
+            wb_count <= wb_count + {2'd0, commit_insert} - {2'd0, drain};
+            wb_valid <= (wb_valid & ~({3'd0, drain} << wb_head)) | ({3'd0, commit_insert} << wb_tail);
         end
     end
 
@@ -717,14 +764,14 @@ module vse_dict (
             wire entry_clock;
             vse_clock_gate entry_gate (
                 .clk       (clk),
-                .enable    (insert & (wb_tail == j)),
+                .enable    (commit_insert & (wb_tail == j)),
                 .scan_en   (scan_en),
                 .gated_clk (entry_clock)
             );
             always @(posedge entry_clock) begin
-                wb_row[j] <= key_row;
-                wb_bank[j] <= free_bank;
-                wb_word[j] <= {key_tag, key_length, bytes[12:0], names};
+                wb_row[j] <= s3_decision_entry[E_ROW +: 8];
+                wb_bank[j] <= s3_decision_result[D_BANK +: 2];
+                wb_word[j] <= {s3_decision_entry[E_TAG +: 24], s3_decision_entry[E_LENGTH +: 8], bytes[12:0], names};
             end
         end
     endgenerate
@@ -732,17 +779,17 @@ module vse_dict (
     // Advance the decision order
     always @(posedge clk) begin
         if (rst) begin
-            next_seq <= 3'd0;
-            dropping <= 1'b0;
+            decision_seq <= 3'd0;
+            decision_dropping <= 1'b0;
         end else begin
             if (mismatch_event)
-                next_seq <= s6_entry[E_SEQ +: 3];
+                decision_seq <= s6_entry[E_SEQ +: 3];
             else if (decided)
-                next_seq <= next_seq + 3'd1;
+                decision_seq <= decision_seq + 3'd1;
             if (nospace)
-                dropping <= 1'b1;
+                decision_dropping <= 1'b1;
             else if (mark_turn & (key_kind != KIND_FLUSH))
-                dropping <= 1'b0;
+                decision_dropping <= 1'b0;
         end
     end
 
@@ -764,18 +811,18 @@ module vse_dict (
     // Track the long-name bytes at the tail
     always @(posedge clk) begin
         if (rst) begin
-            long_active <= 1'b0;
+            decision_long_active <= 1'b0;
         end else begin
             if (beat_write)
-                long_active <= 1'b1;
+                decision_long_active <= 1'b1;
             else if ((insert & key_long) | abandon | (long_state == LONG_LOAD_TAIL))
-                long_active <= 1'b0;
+                decision_long_active <= 1'b0;
         end
     end
 
     always @(posedge clk) begin
         if (beat_write | last_write)
-            spec_pointer <= spec_end[13:0];
+            decision_spec_pointer <= spec_end[13:0];
     end
 
     // Restore the tail line after an abandoned name
@@ -784,7 +831,7 @@ module vse_dict (
             restore_first <= 1'b0;
             restore_second <= 1'b0;
         end else begin
-            restore_first <= s3_abandon;
+            restore_first <= s3_decision_abandon;
             restore_second <= restore_first;
         end
     end
@@ -856,19 +903,19 @@ module vse_dict (
     assign sort_name_window_valid = sort_third;
 
     // Drive the name store port
-    wire        s3_lookup = s3_valid & s3_pend;
-    wire        s3_store = s3_valid & s3_insert & ~s3_entry[E_LONG];
+    wire        s3_lookup = s3_decision_valid & s3_decision_pend;
+    wire        s3_store = s3_decision_valid & s3_decision_insert & ~s3_decision_entry[E_LONG];
     wire        long_read = (long_state == LONG_SPEC) | (long_state == LONG_CANDIDATE) | (long_state == LONG_READ_TAIL);
     wire [12:0] window_step = {5'd0, long_window, 4'd0};
     wire [12:0] long_pointer = (long_state == LONG_CANDIDATE) ? s6_decision[D_POINTER +: 13] + window_step : bytes[12:0] + ((long_state == LONG_SPEC) ? window_step : 13'd0);
-    wire        s3_reload = s3_valid & s3_abandon;
-    wire        s3_append = s3_valid & s3_spec;
+    wire        s3_reload = s3_decision_valid & s3_decision_abandon;
+    wire        s3_append = s3_decision_valid & s3_decision_spec;
     wire        store_read = sort_name_read | s3_reload | s3_lookup | long_read;
-    wire [12:0] store_read_pointer = sort_name_read ? sort_name_pointer : (long_read ? long_pointer : (s3_reload ? bytes[12:0] : s3_decision[D_POINTER +: 13]));
+    wire [12:0] store_read_pointer = sort_name_read ? sort_name_pointer : (long_read ? long_pointer : (s3_reload ? bytes[12:0] : s3_decision_result[D_POINTER +: 13]));
     wire        store_write = s3_append | s3_store;
-    wire [12:0] store_write_pointer = s3_append ? s3_spec_pointer : s3_decision[D_POINTER +: 13];
-    wire [127:0] store_write_data = s3_entry[E_DATA +: 128];
-    wire [4:0]  store_write_count = s3_append ? s3_entry[E_COUNT +: 5] : s3_entry[E_LENGTH +: 5];
+    wire [12:0] store_write_pointer = s3_append ? s3_decision_spec_pointer : bytes[12:0];
+    wire [127:0] store_write_data = s3_decision_entry[E_DATA +: 128];
+    wire [4:0]  store_write_count = s3_append ? s3_decision_entry[E_COUNT +: 5] : s3_decision_entry[E_LENGTH +: 5];
     // Give the compare reference as the window data arrives, a cycle
     // before the compare. A long name's candidate window is compared with
     // the held window of its own bytes.
@@ -893,13 +940,28 @@ module vse_dict (
         .hold_window      (sort_name_window)
     );
 
-    // Write the remap word of each insert
-    assign remap_we = s3_valid & s3_insert;
-    assign remap_id = s3_decision[D_ID +: 10];
-    assign remap_pointer = s3_decision[D_POINTER +: 13];
-    assign remap_length = s3_entry[E_LENGTH +: 8];
+    // Write the remap word of each insert a cycle after its commit
+    always @(posedge clk) begin
+        if (rst)
+            remap_write <= 1'b0;
+        else
+            remap_write <= commit_insert;
+    end
 
-    // Count names and bytes
+    always @(posedge clk) begin
+        if (commit_insert) begin
+            remap_write_id <= names;
+            remap_write_pointer <= bytes[12:0];
+            remap_write_length <= s3_decision_entry[E_LENGTH +: 8];
+        end
+    end
+
+    assign remap_we = remap_write;
+    assign remap_id = remap_write_id;
+    assign remap_pointer = remap_write_pointer;
+    assign remap_length = remap_write_length;
+
+    // Count names and bytes as inserts commit
     wire batch_restart = (batch_state == BATCH_CLEAR) & ~clear_active & (done_seen | batch_done);
     wire reset_restart = reset_clear & (clear_row == 8'd255);
 
@@ -911,9 +973,9 @@ module vse_dict (
             if (batch_restart) begin
                 names <= 10'd0;
                 bytes <= 14'd0;
-            end else if (insert) begin
-                names <= names + 10'd1;
-                bytes <= bytes_after[13:0];
+            end else if (commit_insert) begin
+                names <= commit_names[9:0];
+                bytes <= commit_bytes[13:0];
             end
         end
     end
@@ -930,7 +992,7 @@ module vse_dict (
     end
 
     // Step the batch end
-    wire idle_take = (batch_state == BATCH_OPEN) & armed & ~in_record & ~s1_valid & ~s2_valid & ~s3_valid & ~s4_valid & ~s5_valid & ~s6_valid & ~long_active & ~restore_busy & ~clear_active;
+    wire idle_take = (batch_state == BATCH_OPEN) & armed & ~in_record & ~s1_valid & ~s2_valid & ~s3_decision_valid & ~s4_valid & ~s5_valid & ~s6_valid & ~decision_long_active & ~restore_busy & ~clear_active;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -941,12 +1003,20 @@ module vse_dict (
             done_seen <= 1'b0;
         end else begin
             case (batch_state)
+                // Take the end as its record end commits, unless an older
+                // key's failed compare sends that record end round again
                 BATCH_OPEN: begin
-                    if (take)
+                    if (commit_take & ~mismatch_event) begin
                         batch_state <= BATCH_TAKEN;
-                    else if (idle_take)
-                        batch_state <= BATCH_MARK;
-                    if (flush_pulse | nospace | (insert & mark_reached))
+                        if (flush_pulse)
+                            armed_later <= 1'b1;
+                    end else begin
+                        if (idle_take)
+                            batch_state <= BATCH_MARK;
+                        if (flush_pulse)
+                            armed <= 1'b1;
+                    end
+                    if (commit_arm)
                         armed <= 1'b1;
                 end
                 BATCH_TAKEN: begin

@@ -115,6 +115,7 @@ module tb_dict;
     integer seen_spill = 0;
     integer seen_defer = 0;
     integer seen_forward = 0;
+    integer seen_commit_forward = 0;
     integer seen_long_compare = 0;
     integer seen_blind_hit = 0;
     integer seen_abandon = 0;
@@ -406,8 +407,8 @@ module tb_dict;
             fail("remap writes missing");
         if (batch_index != counts[4])
             fail("batches missing");
-        $display("reached: %0d name mismatches, %0d spills, %0d deferred inserts, %0d forwarded hits, %0d long compares, %0d blind hits, %0d abandoned names, %0d nospace",
-                 seen_mismatch, seen_spill, seen_defer, seen_forward, seen_long_compare, seen_blind_hit, seen_abandon, seen_nospace);
+        $display("reached: %0d name mismatches, %0d spills, %0d deferred inserts, %0d forwarded hits, %0d names forwarded from commit, %0d long compares, %0d blind hits, %0d abandoned names, %0d nospace",
+                 seen_mismatch, seen_spill, seen_defer, seen_forward, seen_commit_forward, seen_long_compare, seen_blind_hit, seen_abandon, seen_nospace);
         $display("checked %0d results, %0d remap writes, %0d batches in %0d cycles",
                  result_index, remap_index, batch_index, cycle);
         if (errors == 0)
@@ -423,7 +424,8 @@ module tb_dict;
             seen_mismatch = seen_mismatch + (dut.mismatch_event === 1'b1);
             seen_spill = seen_spill + (dut.spill === 1'b1);
             seen_defer = seen_defer + (dut.vacant === 1'b1 && dut.insert === 1'b0 && dut.nospace === 1'b0);
-            seen_forward = seen_forward + (dut.found === 1'b1 && dut.s2_same_name === 1'b1 && dut.s3_insert === 1'b1);
+            seen_forward = seen_forward + (dut.found === 1'b1 && dut.s2_same_name === 1'b1 && dut.s3_decision_insert === 1'b1);
+            seen_commit_forward = seen_commit_forward + (dut.s1_valid === 1'b1 && dut.commit_row_hit === 1'b1 && dut.commit_name_same === 1'b1);
             seen_long_compare = seen_long_compare + (dut.long_start === 1'b1);
             seen_blind_hit = seen_blind_hit + (dut.blind_hit === 1'b1);
             seen_abandon = seen_abandon + (dut.abandon === 1'b1);
