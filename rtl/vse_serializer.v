@@ -267,100 +267,66 @@ module vse_serializer (
 
     // Event register
 
-    reg         p_valid;
-    reg [3:0]   p_kind;
-    reg [4:0]   p_len;
-    reg [135:0] p_bytes;
-    reg         p_first;
-    reg         p_str_start;
-    reg         p_str_cont;
-    reg         p_more;
-    reg [4:0]   p_blen;
-    reg [9:0]   p_id;
-    reg         p_keyed;
-    reg [2:0]   p_reason;
+    wire        p_valid;
+    wire [3:0]  p_kind;
+    wire [4:0]  p_len;
+    wire [135:0] p_bytes;
+    wire        p_first;
+    wire        p_str_start;
+    wire        p_str_cont;
+    wire        p_more;
+    wire [4:0]  p_blen;
+    wire [9:0]  p_id;
+    wire        p_keyed;
+    wire [2:0]  p_reason;
+    wire [4:0]  p_gap17;
+    wire [5:0]  p_gap32;
+    wire [5:0]  p_gap48;
     reg [1:0]   p_phase;
     wire        p_done;
 
-    // Spare event register
-    reg         sk_valid;
-    reg [3:0]   sk_kind;
-    reg [4:0]   sk_len;
-    reg [135:0] sk_bytes;
-    reg         sk_first;
-    reg         sk_str_start;
-    reg         sk_str_cont;
-    reg         sk_more;
-    reg [4:0]   sk_blen;
-    reg [9:0]   sk_id;
-    reg         sk_keyed;
-    reg [2:0]   sk_reason;
+    // Two event slots used in turn. An event is written into the free slot as it leaves the in
+    // register, and the outcome only moves the read pointer, so no slot waits for the outcome.
+    reg [184:0] event_slot [0:1];
+    reg         event_write;
+    reg         event_read;
+    reg [1:0]   event_count;
 
-    // An event leaves the in register whenever the spare register is free. The event register
-    // reloads from the spare register first, so only the event register waits for the outcome.
-    assign in_take = in_valid && !sk_valid;
-    wire   p_load  = !p_valid || p_done;
+    // Keep the room left beside the length, so the space checks compare instead of adding
+    wire [4:0]  in_gap17 = 5'd17 - in_len;
+    wire [5:0]  in_gap32 = 6'd32 - {1'b0, in_len};
+    wire [5:0]  in_gap48 = 6'd48 - {1'b0, in_len};
+    wire [184:0] in_event = {in_kind, in_len, in_bytes, in_is_scalar || in_is_open || in_first, in_first && in_more,
+                             in_is_string && string_open, in_more, in_length, in_id, in_keyed, in_data[2:0],
+                             in_gap17, in_gap32, in_gap48};
+
+    assign in_take = in_valid && (event_count != 2'd2);
+    assign p_valid = event_count != 2'd0;
+    assign {p_kind, p_len, p_bytes, p_first, p_str_start, p_str_cont, p_more, p_blen, p_id, p_keyed, p_reason,
+            p_gap17, p_gap32, p_gap48} = event_slot[event_read];
+
+    wire p_leave = p_valid && p_done;
 
     always @(posedge clk) begin
         if (rst) begin
-            p_valid     <= 1'b0;
-            sk_valid    <= 1'b0;
+            event_write <= 1'b0;
+            event_read  <= 1'b0;
+            event_count <= 2'd0;
             string_open <= 1'b0;
         end else begin
-            if (p_load)
-                p_valid <= sk_valid || in_take;
-            if (sk_valid)
-                sk_valid <= !p_load;
-            else
-                sk_valid <= in_take && !p_load;
+            if (in_take)
+                event_write <= ~event_write;
+            if (p_leave)
+                event_read <= ~event_read;
+            event_count <= event_count + {1'b0, in_take} - {1'b0, p_leave};
             if (in_take)
                 string_open <= in_is_string && in_more;
         end
     end
 
-    always @(posedge clk) begin
-        if (in_take) begin
-            sk_kind      <= in_kind;
-            sk_len       <= in_len;
-            sk_bytes     <= in_bytes;
-            sk_first     <= in_is_scalar || in_is_open || in_first;
-            sk_str_start <= in_first && in_more;
-            sk_str_cont  <= in_is_string && string_open;
-            sk_more      <= in_more;
-            sk_blen      <= in_length;
-            sk_id        <= in_id;
-            sk_keyed     <= in_keyed;
-            sk_reason    <= in_data[2:0];
-        end
-    end
-
-    always @(posedge clk) begin
-        if (p_load && sk_valid) begin
-            p_kind      <= sk_kind;
-            p_len       <= sk_len;
-            p_bytes     <= sk_bytes;
-            p_first     <= sk_first;
-            p_str_start <= sk_str_start;
-            p_str_cont  <= sk_str_cont;
-            p_more      <= sk_more;
-            p_blen      <= sk_blen;
-            p_id        <= sk_id;
-            p_keyed     <= sk_keyed;
-            p_reason    <= sk_reason;
-        end else if (p_load && in_take) begin
-            p_kind      <= in_kind;
-            p_len       <= in_len;
-            p_bytes     <= in_bytes;
-            p_first     <= in_is_scalar || in_is_open || in_first;
-            p_str_start <= in_first && in_more;
-            p_str_cont  <= in_is_string && string_open;
-            p_more      <= in_more;
-            p_blen      <= in_length;
-            p_id        <= in_id;
-            p_keyed     <= in_keyed;
-            p_reason    <= in_data[2:0];
-        end
-    end
+    always @(posedge clk)
+        if (in_take)
+            event_slot[event_write] <= in_event;
 
     // Record state
 
@@ -453,23 +419,25 @@ module vse_serializer (
     wire [12:0] str_total  = str_length + {8'b0, p_blen};
     wire [4:0]  hole_len   = str_short ? 5'd1 : 5'd5;
     wire        hole_phase = p_hole && (p_phase == 2'd1);
-    wire [4:0]  app_len    = hole_phase ? hole_len : p_len;
 
     // Space checks, with the line crossing taken apart from the ring distance
-    wire [13:0] pos_after  = pos + {9'b0, app_len};
-    wire        cross_value = ({2'b0, pos[3:0]} + {1'b0, p_len}) > 6'd16;
+    wire        cross_value = {1'b0, pos[3:0]} >= p_gap17;
     wire        cross_hole  = ({2'b0, pos[3:0]} + {1'b0, hole_len}) > 6'd16;
     wire [9:0]  window      = pos[13:4] - free_line;
     wire [9:0]  window_next = pos[13:4] + 10'd1 - free_line;
     wire        ring_value  = cross_value ? ~window_next[9] : ~window[9];
     wire        ring_hole   = cross_hole ? ~window_next[9] : ~window[9];
-    wire [13:0] size_after = size + {9'b0, app_len};
-    wire        over_value = (size + {9'b0, p_len}) > 14'd8192;
-    wire        over_hole  = (size + {9'b0, hole_len}) > 14'd8192;
-    wire [10:0] slots_used = next_slot - free_slot;
-    wire        slot_ok    = ~slots_used[10];
-    wire [10:0] rec_slots  = next_slot - rec_slot;
-    wire        slot_limit = rec_slots[10];
+    wire [13:0] size_value = size + {9'b0, p_len};
+    wire [13:0] size_hole  = size + {9'b0, hole_len};
+
+    // A record never holds more than 8,192 bytes, so an append can break the limit only from the
+    // last 32 bytes, and a registered flag for that range leaves a short sum on the path
+    reg         size_high;
+    wire [5:0]  size_rest  = size[13] ? 6'd32 : {1'b0, size[4:0]};
+    wire        over_value = size_high && (size_rest > p_gap32);
+    wire        over_hole  = size_high && (({1'b0, size_rest} + {2'b0, hole_len}) > 7'd32);
+    reg         slot_ok;
+    reg         slot_limit;
 
     // Packer room after this cycle's line emission
     wire        pk_full = pk_fill >= 6'd16;
@@ -477,7 +445,7 @@ module vse_serializer (
     wire [5:0]  pk_base = pk_emit ? pk_fill - 6'd16 : pk_fill;
     wire [6:0]  pk_sum_value = {1'b0, pk_fill} + {2'b0, p_len};
     wire [6:0]  pk_sum_hole  = {1'b0, pk_fill} + {2'b0, hole_len};
-    wire        room_value   = pk_emit ? (pk_sum_value <= 7'd48) : (pk_sum_value <= 7'd32);
+    wire        room_value   = pk_emit ? (pk_fill <= p_gap48) : (pk_fill <= p_gap32);
     wire        room_hole    = pk_emit ? (pk_sum_hole <= 7'd48) : (pk_sum_hole <= 7'd32);
 
     // Limits, lowest code first
@@ -578,7 +546,6 @@ module vse_serializer (
     wire do_drop      = ev_drop && drop_ready;
     wire do_rewind    = do_drop;
     wire do_close0    = ev_close0;
-    wire do_close1    = ev_close1;
     wire do_jump      = ev_close2 && !close_over && jump_ok && close_ready;
     wire do_hole      = hole_ok;
     wire do_push      = plain_ok && p_push;
@@ -599,16 +566,59 @@ module vse_serializer (
 
     wire push_write = do_push && sp[0];
 
+    // Position, size and slot, each outcome picking a sum made ahead
+    wire [13:0] pos_value   = pos + {9'b0, p_len};
+    wire [13:0] pos_hole    = pos + {9'b0, hole_len};
+    wire [13:0] pos_jump    = p_root_end ? root_end : jump_end;
+    wire [10:0] slot_step   = next_slot + 11'd1;
+    wire        pos_back    = do_rewind && in_record;
+    wire        pos_keep    = !pos_back && !do_jump && !hole_ok && !plain_ok;
+    wire        size_keep   = !do_record && !do_jump && !hole_ok && !plain_ok;
+    wire        slot_take   = do_record || do_open || do_string;
+
+    wire [13:0] size_next = ({14{do_jump}} & close_total) | ({14{hole_ok}} & size_hole) | ({14{plain_ok}} & size_value) |
+                            ({14{size_keep}} & size);
+
+    // Slot checks for the next cycle. The free slot is taken a cycle late, which can only be
+    // pessimistic because it only grows.
+    wire [10:0] used_same  = next_slot - free_slot;
+    wire [10:0] used_step  = slot_step - free_slot;
+    wire [10:0] used_back  = rec_slot - free_slot;
+    wire [10:0] owned_same = next_slot - rec_slot;
+    wire [10:0] owned_step = slot_step - rec_slot;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            slot_ok    <= 1'b1;
+            slot_limit <= 1'b0;
+        end else begin
+            slot_ok    <= ~(slot_take ? used_step[10] : (pos_back ? used_back[10] : used_same[10]));
+            slot_limit <= !do_record && !pos_back && (slot_take ? owned_step[10] : owned_same[10]);
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            pos       <= 14'd0;
+            size      <= 14'd0;
+            size_high <= 1'b0;
+            next_slot <= 11'd0;
+        end else begin
+            pos <= ({14{pos_back}} & rec_pos) | ({14{do_jump}} & pos_jump) | ({14{hole_ok}} & pos_hole) |
+                   ({14{plain_ok}} & pos_value) | ({14{pos_keep}} & pos);
+            size <= size_next;
+            size_high <= size_next[13] || (&size_next[12:5]);
+            next_slot <= ({11{slot_take}} & slot_step) | ({11{pos_back}} & rec_slot) | ({11{!slot_take && !pos_back}} & next_slot);
+        end
+    end
+
     // Record, level and stack pointer registers
 
     always @(posedge clk) begin
         if (rst) begin
             p_phase       <= 2'd0;
-            pos           <= 14'd0;
-            next_slot     <= 11'd0;
             rec_pos       <= 14'd0;
             rec_slot      <= 11'd0;
-            size          <= 14'd0;
             containers    <= 10'd0;
             sp            <= 11'd0;
             depth         <= 6'd0;
@@ -633,11 +643,9 @@ module vse_serializer (
                 rec_half   <= ~rec_half;
                 rec_pos    <= pos;
                 rec_slot   <= next_slot;
-                size       <= 14'd0;
                 containers <= 10'd1;
                 sp         <= 11'd0;
                 depth      <= 6'd1;
-                next_slot  <= next_slot + 11'd1;
                 in_record  <= 1'b1;
                 dropping   <= 1'b0;
                 low_valid  <= 1'b0;
@@ -658,27 +666,14 @@ module vse_serializer (
                     low_valid <= 1'b0;
             end
 
-            // Append bytes
-            if (do_append) begin
-                pos  <= pos_after;
-                size <= size_after;
-            end
-
             // Open a container
             if (do_open) begin
                 depth      <= depth + 6'd1;
                 containers <= containers + 10'd1;
-                next_slot  <= next_slot + 11'd1;
             end
-
-            // Open a multi-beat string
-            if (do_string)
-                next_slot <= next_slot + 11'd1;
 
             // Jump over the header and pop the level
             if (do_jump) begin
-                pos   <= p_root_end ? root_end : jump_end;
-                size  <= close_total;
                 depth <= depth - 6'd1;
                 sp    <= close_base;
                 if (close_count != 11'd0)
@@ -696,10 +691,6 @@ module vse_serializer (
 
             // Drop the record and reuse its space
             if (do_rewind) begin
-                if (in_record) begin
-                    pos       <= rec_pos;
-                    next_slot <= rec_slot;
-                end
                 in_record      <= 1'b0;
                 dropping       <= 1'b0;
                 sp             <= 11'd0;
@@ -1094,8 +1085,24 @@ module vse_serializer (
     wire        acc_emit  = acc_full && (!o_valid || o_go);
     wire        acc_part  = (cstate == C_FLUSH) && !acc_full && (acc_fill != 6'd0) && (!o_valid || o_go);
     wire [5:0]  acc_base  = acc_emit ? acc_fill - 6'd16 : acc_fill;
-    wire [6:0]  acc_sum   = {1'b0, acc_fill} + {2'b0, chunk_len};
-    wire        acc_room  = acc_emit ? (acc_sum <= 7'd48) : (acc_sum <= 7'd32);
+
+    // Check the room for every chunk kind in parallel, and let the state pick one
+    wire [6:0]  acc_limit = acc_emit ? 7'd48 : 7'd32;
+    wire [6:0]  sum_hdr   = {1'b0, acc_fill} + (job_count4 ? 7'd5 : 7'd2);
+    wire [6:0]  sum_ids   = {1'b0, acc_fill} + {2'b0, group_ids_len};
+    wire [6:0]  sum_offs  = {1'b0, acc_fill} + {2'b0, group_offs_len};
+    wire [6:0]  sum_last  = {1'b0, acc_fill} + (job_offs2 ? 7'd2 : 7'd1);
+    reg         acc_room;
+
+    always @* begin
+        case (cstate)
+            C_HDR:   acc_room = sum_hdr <= acc_limit;
+            C_IDS:   acc_room = sum_ids <= acc_limit;
+            C_OFFS:  acc_room = sum_offs <= acc_limit;
+            C_LAST:  acc_room = sum_last <= acc_limit;
+            default: acc_room = 1'b1;
+        endcase
+    end
     wire        chunk_go  = chunk_valid && acc_room;
     wire [255:0] acc_shift = acc_emit ? {128'b0, acc_data[255:128]} : acc_data;
     wire [31:0]  acc_mshift = acc_emit ? {16'b0, acc_mask[31:16]} : acc_mask;
@@ -1194,11 +1201,25 @@ module vse_serializer (
         end
     end
 
+    // Compare the builder's line with the packer and hold lines a cycle ahead. Every line they can
+    // take next is compared in parallel, and the outcome only picks a result.
+    reg         o_at_pk;
+    reg         o_at_a;
+    reg         o_at_b;
+    wire [9:0]  o_line_next  = (acc_emit || acc_part) ? acc_line : o_line;
+    wire        o_eq_pk      = o_line_next == pk_line;
+    wire        o_eq_pk_step = o_line_next == (pk_line + 10'd1);
+    wire        o_eq_rec     = o_line_next == rec_pos[13:4];
+    wire        o_eq_root    = o_line_next == root_end[13:4];
+    wire        o_eq_jump    = o_line_next == jump_end[13:4];
+    wire        o_eq_a       = o_line_next == hold_a_line;
+    wire        o_eq_b       = o_line_next == hold_b_line;
+
     // Route the line into the packer, a hold or the write queue
     wire        wq_space = wq_count != 3'd4;
-    assign      o_route_pk = o_valid && (o_line == pk_line);
-    wire        o_route_a  = o_valid && !o_route_pk && hold_a_valid && (o_line == hold_a_line);
-    wire        o_route_b  = o_valid && !o_route_pk && !o_route_a && hold_b_valid && (o_line == hold_b_line);
+    assign      o_route_pk = o_valid && o_at_pk;
+    wire        o_route_a  = o_valid && !o_route_pk && hold_a_valid && o_at_a;
+    wire        o_route_b  = o_valid && !o_route_pk && !o_route_a && hold_b_valid && o_at_b;
     wire        o_route_q  = o_valid && !o_route_pk && !o_route_a && !o_route_b;
     wire        enq_builder = o_route_q && wq_space;
     assign      o_go = o_route_pk || o_route_a || o_route_b || enq_builder;
@@ -1206,22 +1227,87 @@ module vse_serializer (
 
     // Packer and holds
 
-    wire enq_hold_a  = !enq_builder && hold_a_valid && (hold_a_pend == 16'd0) && wq_space;
-    wire enq_hold_b  = !enq_builder && !enq_hold_a && hold_b_valid && (hold_b_pend == 16'd0) && wq_space;
-    wire pk_to_queue = !enq_builder && !enq_hold_a && !enq_hold_b && pk_full && (pk_pend == 16'd0) && !o_route_pk && wq_space;
-    wire pk_to_a     = pk_full && (pk_pend != 16'd0) && !o_route_pk && !hold_a_valid;
-    wire pk_to_b     = pk_full && (pk_pend != 16'd0) && !o_route_pk && hold_a_valid && !hold_b_valid;
+    // Flags for lines with no header bytes still to come, kept beside the pending masks
+    reg  pk_clear;
+    reg  hold_a_clear;
+    reg  hold_b_clear;
+
+    wire enq_hold_a  = !enq_builder && hold_a_valid && hold_a_clear && wq_space;
+    wire enq_hold_b  = !enq_builder && !enq_hold_a && hold_b_valid && hold_b_clear && wq_space;
+    wire hold_a_ready = hold_a_valid && hold_a_clear;
+    wire hold_b_ready = hold_b_valid && hold_b_clear;
+    wire pk_to_queue = wq_space && !o_route_q && !hold_a_ready && !hold_b_ready && pk_full && pk_clear && !o_route_pk;
+    wire pk_to_a     = pk_full && !pk_clear && !o_route_pk && !hold_a_valid;
+    wire pk_to_b     = pk_full && !pk_clear && !o_route_pk && hold_a_valid && !hold_b_valid;
 
     assign pk_emit = pk_to_queue || pk_to_a || pk_to_b;
+
+    // Track the builder line's matches
+    always @(posedge clk) begin
+        if (rst)
+            o_at_pk <= o_line_next == 10'd0;
+        else if (do_rewind)
+            o_at_pk <= in_record ? o_eq_rec : o_eq_pk;
+        else if (do_jump)
+            o_at_pk <= (one_line && !p_root_end) ? o_eq_pk : (one_line ? o_eq_pk_step : (p_root_end ? o_eq_root : o_eq_jump));
+        else if (pk_emit)
+            o_at_pk <= o_eq_pk_step;
+        else
+            o_at_pk <= o_eq_pk;
+
+        if (do_jump || pk_to_a)
+            o_at_a <= o_eq_pk;
+        else
+            o_at_a <= o_eq_a;
+
+        if (do_jump)
+            o_at_b <= o_eq_jump;
+        else if (pk_to_b)
+            o_at_b <= o_eq_pk;
+        else
+            o_at_b <= o_eq_b;
+    end
 
     wire [255:0] pk_shift  = pk_emit ? {128'b0, pk_data[255:128]} : pk_data;
 
     // Shift by the fill before the emit is known, and take the upper window when a line leaves
-    wire [519:0] app_shift      = {384'b0, p_bytes} << {pk_fill, 3'b000};
-    wire [63:0]  app_mask_shift = (~(64'hFFFFFFFFFFFFFFFF << p_len)) << pk_fill;
+    wire [383:0] app_shift      = {248'b0, p_bytes} << {pk_fill, 3'b000};
+    wire [47:0]  app_mask_shift = (~(48'hFFFFFFFFFFFF << p_len)) << pk_fill;
     wire [255:0] app_wide       = pk_emit ? app_shift[383:128] : app_shift[255:0];
     wire [31:0]  app_place      = pk_emit ? app_mask_shift[47:16] : app_mask_shift[31:0];
     wire [31:0]  app_mask       = (do_data && do_append) ? app_place : 32'b0;
+
+    wire [5:0] fill_value = pk_emit ? pk_sum_value[5:0] - 6'd16 : pk_sum_value[5:0];
+    wire [5:0] fill_hole  = pk_emit ? pk_sum_hole[5:0] - 6'd16 : pk_sum_hole[5:0];
+    wire head_clear = head_pend == 16'd0;
+    wire tail_clear = tail_pend == 16'd0;
+
+    always @(posedge clk) begin
+        if (rst)
+            pk_clear <= 1'b1;
+        else if (do_rewind)
+            pk_clear <= 1'b1;
+        else if (do_jump)
+            pk_clear <= (one_line && !p_root_end) ? (pk_clear && head_clear) : (one_line || p_root_end || tail_clear);
+        else if (pk_emit)
+            pk_clear <= 1'b1;
+        else if (o_route_pk)
+            pk_clear <= (pk_pend & ~o_mask) == 16'd0;
+
+        if (do_jump)
+            hold_a_clear <= head_clear;
+        else if (pk_to_a)
+            hold_a_clear <= 1'b0;
+        else if (o_route_a)
+            hold_a_clear <= (hold_a_pend & ~o_mask) == 16'd0;
+
+        if (do_jump)
+            hold_b_clear <= tail_clear;
+        else if (pk_to_b)
+            hold_b_clear <= 1'b0;
+        else if (o_route_b)
+            hold_b_clear <= (hold_b_pend & ~o_mask) == 16'd0;
+    end
 
     integer pb;
     always @(posedge clk) begin
@@ -1253,7 +1339,7 @@ module vse_serializer (
         end else begin
             if (pk_emit)
                 pk_line <= pk_line + 10'd1;
-            pk_fill <= pk_base + (do_append ? {1'b0, app_len} : 6'd0);
+            pk_fill <= ({6{plain_ok}} & fill_value) | ({6{hole_ok}} & fill_hole) | ({6{!plain_ok && !hole_ok}} & pk_base);
             if (pk_emit)
                 pk_pend <= 16'd0;
             else if (o_route_pk)

@@ -259,14 +259,47 @@ module vse_var_out (
     wire        desc_in     = s2_valid && (s2_kind == I_DESC);
     wire [12:0] start_line  = n[0] ? s2_line[76:64] : s2_line[12:0];
     wire [12:0] start_step  = n_step[0] ? dl_data[76:64] : dl_data[12:0];
-    wire [12:0] start_next  = desc_in ? start_line : ((push_hdr || gen_item) ? start_step : d_start);
-    wire [12:0] end_next    = (push_hdr || gen_item) ? d_at : (pop_item ? level_at[depth[4:0] - 5'd2] : top_at);
-    wire [13:0] p_other     = pop_item ? skip_end : (end_item ? rec_next : p);
+    wire [12:0] level_end   = level_at[depth[4:0] - 5'd2];
     wire        copy_go     = read_copy && stage_read_grant;
+    wire        step        = push_hdr || gen_item;
+
+    // Compare every pair that the next cycle can hold, then pick one
+    wire        start_line_eq = p[12:0] == start_line;
+    wire        start_step_eq = p[12:0] == start_step;
+    wire        start_pop_eq  = skip_end[12:0] == d_start;
+    wire        start_end_eq  = rec_next[12:0] == d_start;
+    wire        start_copy_eq = copy_end[12:0] == d_start;
+    wire        start_same_eq = p[12:0] == d_start;
+    wire        end_step_eq   = p[12:0] == d_at;
+    wire        end_pop_eq    = skip_end[12:0] == level_end;
+    wire        end_end_eq    = rec_next[12:0] == top_at;
+    wire        end_copy_eq   = copy_end[12:0] == top_at;
+    wire        end_same_eq   = p[12:0] == top_at;
 
     always @(posedge clk) begin
-        at_start <= copy_go ? (copy_end[12:0] == d_start) : (p_other[12:0] == start_next);
-        at_end   <= copy_go ? (copy_end[12:0] == top_at) : (p_other[12:0] == end_next);
+        if (copy_go)
+            at_start <= start_copy_eq;
+        else if (desc_in)
+            at_start <= start_line_eq;
+        else if (step)
+            at_start <= start_step_eq;
+        else if (pop_item)
+            at_start <= start_pop_eq;
+        else if (end_item)
+            at_start <= start_end_eq;
+        else
+            at_start <= start_same_eq;
+
+        if (copy_go)
+            at_end <= end_copy_eq;
+        else if (step)
+            at_end <= end_step_eq;
+        else if (pop_item)
+            at_end <= end_pop_eq;
+        else if (end_item)
+            at_end <= end_end_eq;
+        else
+            at_end <= end_same_eq;
     end
 
     always @(posedge clk) begin
