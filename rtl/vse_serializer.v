@@ -436,8 +436,8 @@ module vse_serializer (
     wire [5:0]  size_rest  = size[13] ? 6'd32 : {1'b0, size[4:0]};
     wire        over_value = size_high && (size_rest > p_gap32);
     wire        over_hole  = size_high && (({1'b0, size_rest} + {2'b0, hole_len}) > 7'd32);
-    reg         slot_ok;
-    reg         slot_limit;
+    wire        slot_ok;
+    wire        slot_limit;
 
     // Packer room after this cycle's line emission
     wire        pk_full = pk_fill >= 6'd16;
@@ -579,23 +579,41 @@ module vse_serializer (
     wire [13:0] size_next = ({14{do_jump}} & close_total) | ({14{hole_ok}} & size_hole) | ({14{plain_ok}} & size_value) |
                             ({14{size_keep}} & size);
 
-    // Slot checks for the next cycle. The free slot is taken a cycle late, which can only be
-    // pessimistic because it only grows.
+    // Slot checks for the next cycle, made for each way the slot can move and picked after the
+    // register. The free slot is taken a cycle late, which can only be pessimistic because it only grows.
     wire [10:0] used_same  = next_slot - free_slot;
     wire [10:0] used_step  = slot_step - free_slot;
     wire [10:0] used_back  = rec_slot - free_slot;
     wire [10:0] owned_same = next_slot - rec_slot;
     wire [10:0] owned_step = slot_step - rec_slot;
+    reg         slot_moved;
+    reg         slot_back;
+    reg         slot_new;
+    reg         ok_same;
+    reg         ok_step;
+    reg         ok_back;
+    reg         over_same;
+    reg         over_step;
 
     always @(posedge clk) begin
         if (rst) begin
-            slot_ok    <= 1'b1;
-            slot_limit <= 1'b0;
+            slot_moved <= 1'b0;
+            slot_back  <= 1'b0;
+            slot_new   <= 1'b1;
         end else begin
-            slot_ok    <= ~(slot_take ? used_step[10] : (pos_back ? used_back[10] : used_same[10]));
-            slot_limit <= !do_record && !pos_back && (slot_take ? owned_step[10] : owned_same[10]);
+            slot_moved <= slot_take;
+            slot_back  <= pos_back;
+            slot_new   <= do_record || pos_back;
         end
+        ok_same   <= ~used_same[10];
+        ok_step   <= ~used_step[10];
+        ok_back   <= ~used_back[10];
+        over_same <= owned_same[10];
+        over_step <= owned_step[10];
     end
+
+    assign slot_ok    = slot_moved ? ok_step : (slot_back ? ok_back : ok_same);
+    assign slot_limit = !slot_new && (slot_moved ? over_step : over_same);
 
     always @(posedge clk) begin
         if (rst) begin
@@ -1275,7 +1293,11 @@ module vse_serializer (
     wire [47:0]  app_mask_shift = (~(48'hFFFFFFFFFFFF << p_len)) << pk_fill;
     wire [255:0] app_wide       = pk_emit ? app_shift[383:128] : app_shift[255:0];
     wire [31:0]  app_place      = pk_emit ? app_mask_shift[47:16] : app_mask_shift[31:0];
-    wire [31:0]  app_mask       = (do_data && do_append) ? app_place : 32'b0;
+
+    // Write the event's bytes past the fill whether or not it goes ahead. Bytes past the fill are
+    // never read, and a stalled event writes the same bytes again, so the outcome stays off the
+    // packer's data path.
+    wire [31:0]  app_mask       = p_valid ? app_place : 32'b0;
 
     wire [5:0] fill_value = pk_emit ? pk_sum_value[5:0] - 6'd16 : pk_sum_value[5:0];
     wire [5:0] fill_hole  = pk_emit ? pk_sum_hole[5:0] - 6'd16 : pk_sum_hole[5:0];
