@@ -305,7 +305,9 @@ module vse_serializer (
     assign {p_kind, p_len, p_bytes, p_first, p_str_start, p_str_cont, p_more, p_blen, p_id, p_keyed, p_reason,
             p_gap17, p_gap32, p_gap48} = event_slot[event_read];
 
-    wire p_leave = p_valid && p_done;
+    wire       p_leave     = p_valid && p_done;
+    wire [1:0] count_stay  = event_count + {1'b0, in_take};
+    wire [1:0] count_leave = count_stay - 2'd1;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -318,7 +320,7 @@ module vse_serializer (
                 event_write <= ~event_write;
             if (p_leave)
                 event_read <= ~event_read;
-            event_count <= event_count + {1'b0, in_take} - {1'b0, p_leave};
+            event_count <= p_leave ? count_leave : count_stay;
             if (in_take)
                 string_open <= in_is_string && in_more;
         end
@@ -576,6 +578,9 @@ module vse_serializer (
     wire        size_keep   = !do_record && !do_jump && !hole_ok && !plain_ok;
     wire        slot_take   = do_record || do_open || do_string;
 
+    wire        high_jump  = close_total[13] || (&close_total[12:5]);
+    wire        high_hole  = size_hole[13] || (&size_hole[12:5]);
+    wire        high_value = size_value[13] || (&size_value[12:5]);
     wire [13:0] size_next = ({14{do_jump}} & close_total) | ({14{hole_ok}} & size_hole) | ({14{plain_ok}} & size_value) |
                             ({14{size_keep}} & size);
 
@@ -625,7 +630,8 @@ module vse_serializer (
             pos <= ({14{pos_back}} & rec_pos) | ({14{do_jump}} & pos_jump) | ({14{hole_ok}} & pos_hole) |
                    ({14{plain_ok}} & pos_value) | ({14{pos_keep}} & pos);
             size <= size_next;
-            size_high <= size_next[13] || (&size_next[12:5]);
+            size_high <= (do_jump && high_jump) || (hole_ok && high_hole) || (plain_ok && high_value) ||
+                         (size_keep && size_high);
             next_slot <= ({11{slot_take}} & slot_step) | ({11{pos_back}} & rec_slot) | ({11{!slot_take && !pos_back}} & next_slot);
         end
     end
