@@ -222,7 +222,7 @@ module vse_col_out #(
     reg [8*6-1:0]      group_ids;
     reg [3:0]          group_count;
 
-    always @(*) begin : step
+    always @(*) begin : pick_group
         integer k;
         rest_padded = {8*GROUPS{1'b0}};
         rest_padded[N-1:0] = pack_rest;
@@ -262,7 +262,7 @@ module vse_col_out #(
     reg            pack_hold;
     reg            pack_done;
 
-    always @(*) begin : step_2
+    always @(*) begin : merge_window
         integer k;
         merged = {14*6{1'b0}};
         for (k = 0; k < 14; k = k + 1) begin
@@ -311,8 +311,9 @@ module vse_col_out #(
     reg [11:0]  candidate_user;
     reg         candidate_last;
 
-    always @(*) begin : step_3
+    always @(*) begin : choose_beat
         integer k;
+        k = 0;
         candidate_valid = 1'b0;
         candidate_data = 128'd0;
         candidate_keep = 16'h0001;

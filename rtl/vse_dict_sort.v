@@ -291,7 +291,7 @@ module vse_dict_sort (
     end
 
     // Compare the head windows bytewise
-    always @(*) begin : compare_the_head_windows
+    always @(*) begin : compare_windows
         integer j;
         offset_next = {1'b0, compare_offset} + 5'd1;
         for (j = 0; j < 16; j = j + 1) begin
@@ -303,7 +303,7 @@ module vse_dict_sort (
     end
 
     // Decide from the first differing byte
-    always @(*) begin : decide_from_the_first
+    always @(*) begin : decide_order
         integer j;
         for (j = 0; j < 16; j = j + 1)
             stage_mask[j] = (stage_above_a | (stage_at_a & (stage_low_a > j[3:0])))
@@ -385,7 +385,7 @@ module vse_dict_sort (
     end
 
     // Pick the next name to fetch
-    always @(*) begin : pick_the_next_name
+    always @(*) begin : pick_fetch
         integer r;
         pipeline_idle = ~tag0_fetch & ~d1_fetch & ~d2_fetch;
         for (r = 0; r < 2; r = r + 1) begin
@@ -522,7 +522,7 @@ module vse_dict_sort (
     end
 
     // Align the chunk behind the packed bytes
-    always @(*) begin : align_the_chunk_behind
+    always @(*) begin : align_chunk
         integer j;
         for (j = 0; j < 16; j = j + 1)
             chunk_masked[8*j +: 8] = (j < chunk_count) ? chunk_data[8*j +: 8] : 8'd0;
@@ -701,7 +701,7 @@ module vse_dict_sort (
     endgenerate
 
     // Walk the runs
-    always @(posedge clk) begin : walk_the_runs
+    always @(posedge clk) begin : walk_runs
         integer r;
         if (rst) begin
             word_valid <= 2'b00;
@@ -804,7 +804,7 @@ module vse_dict_sort (
     endgenerate
 
     // Compare two heads over two cycles
-    always @(posedge clk) begin : compare_two_heads_over
+    always @(posedge clk) begin : compare_heads
         integer r;
         if (rst) begin
             compare_stage <= 1'b0;
@@ -858,7 +858,7 @@ module vse_dict_sort (
     end
 
     // Keep the run queues
-    always @(posedge clk) begin : keep_the_run_queues
+    always @(posedge clk) begin : run_queues
         integer r;
         if (rst) begin
             for (r = 0; r < 2; r = r + 1) begin

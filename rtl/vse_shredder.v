@@ -130,7 +130,7 @@ module vse_shredder #(
     // Read back a schema word
     reg [31:0] schema_read_word;
 
-    always @(*) begin : read_back_a_schema
+    always @(*) begin : read_schema
         integer i;
         schema_read_word = 32'd0;
         for (i = 0; i < N; i = i + 1) begin
@@ -170,7 +170,7 @@ module vse_shredder #(
     wire [N*N-1:0] closure;
     wire [N-1:0]   rooted;
 
-    always @(*) begin : step
+    always @(*) begin : walk_table
         integer i;
         walk_node_valid = 1'b0;
         walk_node_container = 1'b0;
@@ -216,7 +216,7 @@ module vse_shredder #(
     end
 
     // Collect the chain
-    always @(posedge clk) begin : collect_the_chain
+    always @(posedge clk) begin : collect_chain
         integer i;
         if (walk_first)
             walk_chain <= {N{1'b0}};
@@ -304,7 +304,7 @@ module vse_shredder #(
     wire [7:0]   source_length = held_valid ? held_length : mev_length;
     reg  [N-1:0] source_hits;
 
-    always @(*) begin : step_2
+    always @(*) begin : compare_name
         integer i;
         for (i = 0; i < N; i = i + 1)
             source_hits[i] = schema_valid[i] & (schema_length[8*i +: 8] == source_length) & (schema_hash[32*i +: 32] == source_crc32c);
@@ -407,7 +407,7 @@ module vse_shredder #(
     reg [1:0]   key_kind_next;
     reg [1:0]   key_type_next;
 
-    always @(*) begin : step_3
+    always @(*) begin : match_key
         integer i;
         key_hits = event_hits & children & ~(named & {N{~fresh}});
         for (i = 0; i < N; i = i + 1)
@@ -487,7 +487,7 @@ module vse_shredder #(
     reg [N-1:0] below;
     reg [N-1:0] null_mask;
 
-    always @(*) begin : step_4
+    always @(*) begin : null_columns
         integer i;
         for (i = 0; i < N; i = i + 1)
             node_hot[i] = top_node == i;
@@ -507,7 +507,7 @@ module vse_shredder #(
     // exactly when its level is at least k.
     reg [6*N-1:0] level_seen_next;
 
-    always @(*) begin : exactly_when_its_level
+    always @(*) begin : update_levels
         integer i;
         level_seen_next = level_seen;
         for (i = 0; i < N; i = i + 1) begin
@@ -570,7 +570,7 @@ module vse_shredder #(
     // Pop a container
     reg [LEVEL_BITS-1:0] level_parent;
 
-    always @(*) begin : pop_a_container
+    always @(*) begin : pop_container
         integer i;
         level_parent = {LEVEL_BITS{1'b0}};
         for (i = 1; i < 32; i = i + 1)
@@ -614,7 +614,7 @@ module vse_shredder #(
     end
 
     // Find the fields that the next key may match
-    always @(posedge clk) begin : find_the_fields_that
+    always @(posedge clk) begin : find_fields
         integer i;
         for (i = 0; i < N; i = i + 1)
             children[i] <= schema_valid[i] & (schema_parent[6*i +: 6] == next_node) & next_matched & ~next_array;
