@@ -370,7 +370,7 @@ module vse_serializer (
     reg        close_wide_count;
 
     // Packer, holds, queues and builder state used below
-    reg [255:0] pk_data;
+    reg [383:0] pk_data;
     reg [9:0]   pk_line;
     reg [5:0]   pk_fill;
     reg [15:0]  pk_pend;
@@ -441,14 +441,15 @@ module vse_serializer (
     wire        slot_ok;
     wire        slot_limit;
 
-    // Packer room after this cycle's line emission
+    // Packer room against its full 48 bytes. The room never waits for this cycle's line emission,
+    // because the packer holds a third line for an event that arrives while a line cannot leave.
     wire        pk_full = pk_fill >= 6'd16;
     wire        pk_emit;
     wire [5:0]  pk_base = pk_emit ? pk_fill - 6'd16 : pk_fill;
     wire [6:0]  pk_sum_value = {1'b0, pk_fill} + {2'b0, p_len};
     wire [6:0]  pk_sum_hole  = {1'b0, pk_fill} + {2'b0, hole_len};
-    wire        room_value   = pk_emit ? (pk_fill <= p_gap48) : (pk_fill <= p_gap32);
-    wire        room_hole    = pk_emit ? (pk_sum_hole <= 7'd48) : (pk_sum_hole <= 7'd32);
+    wire        room_value   = pk_fill <= p_gap48;
+    wire        room_hole    = pk_sum_hole <= 7'd48;
 
     // Limits, lowest code first
     wire lim3 = p_push && sp[10];
@@ -1292,18 +1293,18 @@ module vse_serializer (
             o_at_b <= o_eq_b;
     end
 
-    wire [255:0] pk_shift  = pk_emit ? {128'b0, pk_data[255:128]} : pk_data;
+    wire [383:0] pk_shift  = pk_emit ? {128'b0, pk_data[383:128]} : pk_data;
 
     // Shift by the fill before the emit is known, and take the upper window when a line leaves
-    wire [383:0] app_shift      = {248'b0, p_bytes} << {pk_fill, 3'b000};
-    wire [47:0]  app_mask_shift = (~(48'hFFFFFFFFFFFF << p_len)) << pk_fill;
-    wire [255:0] app_wide       = pk_emit ? app_shift[383:128] : app_shift[255:0];
-    wire [31:0]  app_place      = pk_emit ? app_mask_shift[47:16] : app_mask_shift[31:0];
+    wire [511:0] app_shift      = {376'b0, p_bytes} << {pk_fill, 3'b000};
+    wire [63:0]  app_mask_shift = (~(64'hFFFFFFFFFFFFFFFF << p_len)) << pk_fill;
+    wire [383:0] app_wide       = pk_emit ? app_shift[511:128] : app_shift[383:0];
+    wire [47:0]  app_place      = pk_emit ? app_mask_shift[63:16] : app_mask_shift[47:0];
 
     // Write the event's bytes past the fill whether or not it goes ahead. Bytes past the fill are
     // never read, and a stalled event writes the same bytes again, so the outcome stays off the
     // packer's data path.
-    wire [31:0]  app_mask       = p_valid ? app_place : 32'b0;
+    wire [47:0]  app_mask       = p_valid ? app_place : 48'b0;
 
     wire [5:0] fill_value = pk_emit ? pk_sum_value[5:0] - 6'd16 : pk_sum_value[5:0];
     wire [5:0] fill_hole  = pk_emit ? pk_sum_hole[5:0] - 6'd16 : pk_sum_hole[5:0];
@@ -1376,7 +1377,7 @@ module vse_serializer (
     end
 
     always @(posedge clk) begin
-        for (pb = 0; pb < 32; pb = pb + 1) begin
+        for (pb = 0; pb < 48; pb = pb + 1) begin
             if (app_mask[pb])
                 pk_data[8 * pb +: 8] <= app_wide[8 * pb +: 8];
             else if ((pb < 16) && o_route_pk && o_mask[pb % 16])
