@@ -6,7 +6,8 @@ JSON-like records from the tokenizer as tokens, encodes each record as a
 variant value against a field dictionary that it builds for each batch of
 records, and shreds the same record into typed columns with repetition and
 definition levels for the columnar table writer. The block is hardened flat
-in ASAP7 at 1.0 GHz, with about 52,000 standard cells and 22 SRAM macros.
+in ASAP7 at 1.0 GHz, with 22 SRAM macros. The plan called for about 52,000
+standard cells, and synthesis gives about 101,000.
 Revision A is the frozen design. Revision B adds one functional ECO on the
 routed revision A database.
 
@@ -474,7 +475,11 @@ plus the macro area, over the core area, and starts at 52%. With about
 
 The core is therefore 176 um wide and 264 um tall, with the long edges west
 and east. The outline is fixed at RTL freeze from the measured cell area with
-the same formula.
+the same formula, and the floorplan script applies it to the synthesized
+netlist. The full design measured 13,672 um2 of cells, 15,113 um2 with the
+scan flops that replace its 19,759 flops, which gives a core of 203.04 um by
+306.72 um at 51.4%. The strips below keep their widths in proportion, so the
+channels and bands grow with the core.
 
 Columns and channels
 ~~~~~~~~~~~~~~~~~~~~

@@ -34,9 +34,18 @@ repair_design
 detailed_placement
 
 # Setup repair by sizing and buffering, capped so that a far miss cannot run
-# for hours, then legal rows again
+# for hours, then legal rows again. The probe decision is repaired against a
+# bound 90 ps inside the period, so that it keeps the 80 ps that revision B
+# needs with 10 ps left for the clock tree. The bound lives in this session
+# only and never reaches the sign-off constraints.
 estimate_parasitics -placement
+set decision_cells {}
+foreach name $decision_registers {
+    lappend decision_cells [sta::find_instance $name]
+}
+set_max_delay 910 -to $decision_cells
 repair_timing -setup -repair_tns 20 -max_utilization 70
+unset_path_exceptions -to $decision_cells
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -59,10 +68,6 @@ set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "place: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $setup_wns $setup_tns $hold_wns]
 
 # Probe decision path on its own, for the slack that revision B needs
-set decision_cells {}
-foreach name $decision_registers {
-    lappend decision_cells [sta::find_instance $name]
-}
 report_checks -path_delay max -to $decision_cells -digits 1 > $report_dir/place_probe.txt
 set probe_path [find_timing_paths -path_delay max -to $decision_cells]
 puts [format "place: probe decision slack %.1f ps" [get_property $probe_path slack]]

@@ -35,3 +35,12 @@ Figures that rest on the memories' typical-only views are estimates.
      - 0
      - not run
      - core 200.88 x 302.40 um, 12,976 um2 of cells
+   * - :doc:`placement_2`
+     - 3efbab1
+     - placement
+     - -14.8
+     - -721
+     - -7.6
+     - 0
+     - not run
+     - core 203.04 x 306.72 um, 13,671 um2 of cells
