@@ -28,12 +28,13 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# M6 and M8 both run east to west, so narrow M7 straps join them. The core
-# grid's M6 stops at each macro halo, so every channel needs M7 straps of
-# both nets, and a 10.8 um pitch puts one of each in the narrowest channel.
+# M6 and M8 both run east to west, so M7 straps join them. The core grid's
+# M6 stops at each macro halo, so every channel needs M7 straps of both nets.
 # Without them a channel's cells hang on the thin M5 straps alone, which
-# dropped 17% at placement. The straps take about 4% of the M7 tracks.
-add_pdn_stripe -grid core -layer M7 -width 0.16 -spacing 1.2 -pitch 10.8 -offset 2.7
+# dropped 17% at placement. Straps of 0.16 um every 10.8 um carried the whole
+# current between the mesh and M6 and still dropped 5.2%, so they are 0.544 um
+# every 5.4 um, about 10% of the M7 tracks.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.4 -pitch 5.4 -offset 2.7
 
 # Space the cuts to the deck's V6, V7 and V8 rules, which the default
 # arrays break
