@@ -44,3 +44,12 @@ Figures that rest on the memories' typical-only views are estimates.
      - 0
      - not run
      - core 203.04 x 306.72 um, 13,671 um2 of cells
+   * - :doc:`placement_3`
+     - bcf2fd2
+     - placement
+     - +8.8
+     - 0
+     - -7.6
+     - 0
+     - not run
+     - core 205.20 x 308.88 um, 13,823 um2 of cells

@@ -122,6 +122,7 @@ def main():
             max(r[2] for r in design["rows"]), 0.0]
     row_height = sizes.get(settings["tap_cell"], (0, 0.27))[1]
     core[3] = max(r[1] for r in design["rows"]) + row_height
+    core = [round(value, 4) for value in core]
     width, height = core[2] - core[0], core[3] - core[1]
     ratio = height / width
     print(f"check_floorplan: core {width:.2f} x {height:.2f} um, height over width {ratio:.2f}")
@@ -145,7 +146,8 @@ def main():
         w, h = sizes[master]
         if orient in ("E", "W", "FE", "FW"):
             w, h = h, w
-        box = (x, y, x + w, y + h)
+        # Round to the database grid, so that a macro flush with the core edge is not counted outside it
+        box = tuple(round(value, 4) for value in (x, y, x + w, y + h))
         if master.startswith("fakeram"):
             macros.append((name, master, box, orient))
             macro_area += w * h

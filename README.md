@@ -15,25 +15,27 @@ off: the figures below are from placement, and the table says what is open.
 
 Figures at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps of
 setup uncertainty. Memory figures rest on typical-only views and are
-estimates. Each figure names the commit and run that gave it (runs/).
+estimates. Each figure names the commit and run that gave it (runs/). The
+RTL of commits 519c96a and bcf2fd2 is the same.
 
 | Target | Required | Measured | Commit, run |
 | --- | --- | --- | --- |
-| Core clock | 1.0 GHz | placement WNS -14.8 ps, TNS -0.72 ns (ideal clocks) | 3efbab1, runs/placement_2 |
-| Probe decision setup slack | 80 ps kept for revision B | 78.9 ps | 3efbab1, runs/placement_2 |
-| Sustained input rate, workload run | 800 beats per 1,000 cycles | 999 | 3649001, `make ci-bench` |
-| Bench runs | all pass | 11 of 11 | 3649001, `tb/run.sh` |
-| Mutants caught | 85% of 30, 70% of 20 control | 27 of 30, 17 of 20 | 0675e30, `signoff run --only coverage,mutants` |
-| Line and branch coverage | 90% | passes | 0675e30, same run |
-| Cells | about 52,000 (ceiling 104,000) | 101,462 | 3efbab1, runs/placement_2 |
-| Utilization at floorplan | 52% | 51.4% | 3efbab1, runs/placement_2 |
-| Outline | about 1.5:1, long edges west and east | 203.04 x 306.72 um | 3efbab1, runs/placement_2 |
-| SLVT share | at most 35% of cells | 0% (LVT only) | 3efbab1, runs/placement_2 |
-| Static IR drop per rail | 3% | 5.2% VDD, 5.3% VSS (own estimate, not sign-off's) | 3efbab1, runs/placement_2 |
+| Core clock | 1.0 GHz | placement WNS +8.8 ps, TNS 0 (ideal clocks) | bcf2fd2, runs/placement_3 |
+| Probe decision setup slack | 80 ps kept for revision B | 121.7 ps | bcf2fd2, runs/placement_3 |
+| Sustained input rate, workload run | 800 beats per 1,000 cycles | 999 | 519c96a, `make ci-bench` |
+| Bench runs | all pass | 11 of 11 | 519c96a, `make ci-bench` |
+| Mutants caught | 85% of 30, 70% of 20 control | 90% (27 of 30), 85% (17 of 20) | 519c96a, `make ci-bench` |
+| Line and branch coverage | 90% | 97.9% of lines, 97.4% of branches | 519c96a, `make ci-bench` |
+| Cells | about 52,000 (ceiling 104,000) | 102,594 | bcf2fd2, runs/placement_3 |
+| Utilization at floorplan | 52% | 50.8% | bcf2fd2, runs/placement_3 |
+| Outline | about 1.5:1, long edges west and east | 205.20 x 308.88 um core | bcf2fd2, runs/placement_3 |
+| SLVT share | at most 35% of cells | 0% (LVT only) | bcf2fd2, runs/placement_3 |
+| Static IR drop per rail | 3% | 1.9% VDD, 1.8% VSS (own estimate, not sign-off's) | bcf2fd2, runs/placement_3 |
 | Hold, scan, clock tree, routing, DRC, LVS, sign-off | SIGNOFF PASS | not run yet | |
 
-Open items: timing at placement, the static drop, and every stage after
-placement (scan stitching, clock tree, routing, sign-off) are not done. The
+Open items: every stage after placement (scan stitching, the clock tree,
+hold repair, routing, GDS and a whole sign-off run) is not done, so nothing
+here is signed off. The
 cell count is about 1.8 times the plan's, mostly registers in the serializer,
 dictionary and shredder, so the core grew from the plan's 176 by 264 um. The
 schema table was set to 16 entries, the smallest the plan allows, because of
