@@ -77,17 +77,17 @@ Review of the plan
      - Two half-width stacks of ID remap side by side in column 3 left the western pair's pins against a macro edge.
      - Serious
      - ID remap 0 and 1 stand in column 3, and 2 and 3 stand back to back south of it, with both pin edges facing open area.
-     - Placement run (planned)
+     - placement_3 run, floorplan check
    * - B2
      - The static drop was worked at 0.7 V. At 0.63 V, 3% is 18.9 mV, and at 0.23 A a rail of 0.1 ohm drops 3.6%.
      - Serious
      - Each rail is sized to about 0.08 ohm, and the drop is judged at the slow corner.
-     - Sign-off run (planned)
+     - placement_3 run (own estimate, 1.9%), sign-off run (planned)
    * - B3
      - Six columns, three 18 um channels and two bands came to 182 um against a 176 um core.
      - Minor
      - Column staging leaves the north columns, so five columns, two 21 um channels and the bands fill 176 um. F1 corrects where it goes.
-     - Placement run (planned)
+     - placement_3 run, floorplan check
    * - B4
      - Registering every SRAM output put the name window at cycle 5 and the compare at cycle 6, one cycle later than the stage table showed.
      - Minor
@@ -228,7 +228,7 @@ Review of the specification
      - Schema edge case: ``{"a":1,"a":2}`` with ``a`` a leaf. The second entry has no array that started a new element, so it has no repetition level, and the column gets two entries in one row.
      - Serious
      - Only the first occurrence of a matched name in an object is shredded. Later ones and their contents are skipped, and the variant value keeps them all.
-     - Shredding case planned
+     - Shredder unit bench (duplicate names), dictionary run (variant value)
    * - F11
      - Throughput: a record that repeats a 200-byte key hits a name of 13 beats, whose compare takes 13 windows after the decision, about 12 cycles more than the delay line hides.
      - Minor
