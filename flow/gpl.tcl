@@ -24,24 +24,9 @@ puts "gpl: global placement done"
 # Spare gates for the revision B change stand in channel A level with the
 # probe decision registers. Their inputs are tied low, ten to a tie cell,
 # and repair leaves them alone.
-set dictionary_prefix {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "fakeram_256x64" && [string match -nocase *dict* [$inst getName]]} {
-        set dictionary_prefix [lindex [split [$inst getName] .] 0].
-        break
-    }
-}
 set decision_y {}
-set decision_registers {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[string first $dictionary_prefix $name] == 0 && [regexp -nocase {decision|probe|s3_} $name] && [[$inst getMaster] isSequential]} {
-        lappend decision_y [lindex [$inst getLocation] 1]
-        lappend decision_registers [$inst getName]
-    }
-}
-if {[llength $decision_y] == 0} {
-    error "gpl: no probe decision registers found in the dictionary"
+foreach inst [probe_decision_instances $block] {
+    lappend decision_y [lindex [$inst getLocation] 1]
 }
 set channel_west 0
 set channel_east [$block getDieArea]

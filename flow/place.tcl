@@ -11,19 +11,9 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M4-$max_si
 set block [ord::get_db_block]
 
 # Probe decision registers, as the global placement stage found them
-set dictionary_prefix {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "fakeram_256x64" && [string match -nocase *dict* [$inst getName]]} {
-        set dictionary_prefix [lindex [split [$inst getName] .] 0].
-        break
-    }
-}
 set decision_registers {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[string first $dictionary_prefix $name] == 0 && [regexp -nocase {decision|probe|s3_} $name] && [[$inst getMaster] isSequential]} {
-        lappend decision_registers $name
-    }
+foreach inst [probe_decision_instances $block] {
+    lappend decision_registers [$inst getName]
 }
 set_dont_touch [get_cells {spare_*}]
 set_dont_touch [get_nets {spare_tie_*}]

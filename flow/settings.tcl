@@ -127,3 +127,26 @@ proc check_constraints {} {
         error "check_setup found unconstrained or unclocked logic"
     }
 }
+
+# Probe decision registers: the sequential cells under the dictionary's
+# instance whose names mark the decision stage
+proc probe_decision_instances {block} {
+    set prefix {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "fakeram_256x64" && [string match -nocase *dict* [$inst getName]]} {
+            set prefix [lindex [split [$inst getName] .] 0].
+            break
+        }
+    }
+    set found {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[string first $prefix $name] == 0 && [regexp -nocase {decision|probe|s3_} $name] && [[$inst getMaster] isSequential]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] == 0} {
+        error "no probe decision registers found in the dictionary"
+    }
+    return $found
+}
