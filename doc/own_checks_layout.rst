@@ -1,11 +1,12 @@
 Layout checks
 =============
 
-Three targets of the specification are not measured by the sign-off
-command: the share of SLVT cells, the utilization and outline of the block,
-and the clock skew at the registers. Two OpenROAD scripts measure them on
-the final database, print each figure with its limit and its verdict, and
-exit with an error when a check fails. You run them with::
+The sign-off command does not measure the share of SLVT cells or the
+outline of the block, and it judges the clock tree only at the registers on
+port paths. Two OpenROAD scripts measure these on the final database,
+together with the utilization and the insertion delay and skew of every
+clock. Each figure is printed with its limit and its verdict, and a script
+exits with an error when a check fails. You run them with::
 
     make layout-checks
 
