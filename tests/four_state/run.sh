@@ -1,0 +1,17 @@
+#!/usr/bin/env bash
+# Four-state reset check
+set -euo pipefail
+cd "$(dirname "$0")/../.."
+
+# Take the RTL from a folder, the project's own by default
+RTL_DIR=${1:-rtl}
+BUILD=${2:-build/simchecks/four_state}
+mkdir -p "$BUILD"
+
+echo "four_state: compiling $RTL_DIR with Icarus"
+iverilog -g2012 -o "$BUILD/tb_four_state.vvp" -s tb_four_state \
+    tests/four_state/tb_four_state.v "$RTL_DIR"/*.v tests/models/*.v
+
+echo "four_state: simulating"
+vvp -n "$BUILD/tb_four_state.vvp" | tee "$BUILD/four_state.log"
+[ "$(tail -n 1 "$BUILD/four_state.log")" = "FOUR_STATE PASS" ]
