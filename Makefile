@@ -9,15 +9,25 @@ STAMPS := $(BUILD)/stamps
 THREADS := 4
 RTL := $(sort $(wildcard rtl/*.v))
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
-PROGRESS := { grep --line-buffered -E '^(synth|floorplan|pdn|gpl|place):|ERROR|Error' || true; }
+PROGRESS := { grep --line-buffered -E '^(synth|floorplan|pdn|scan|gpl|stitch|place|cts|postcts|grt|drt|final|views):|ERROR|Error' || true; }
 
-.PHONY: synth floorplan pdn gpl place ci ci-bench ci-flow ci-early check-floorplan test-check-floorplan FORCE
+.PHONY: synth floorplan pdn scan gpl stitch place cts postcts grt drt final gds views layout ci ci-bench ci-flow ci-early check-floorplan test-check-floorplan FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
 pdn: $(BUILD)/pdn.odb
+scan: $(BUILD)/scan.odb
 gpl: $(BUILD)/gpl.odb
+stitch: $(BUILD)/stitch.odb
 place: $(BUILD)/place.odb
+cts: $(BUILD)/cts.odb
+postcts: $(BUILD)/postcts.odb
+grt: $(BUILD)/grt.odb
+drt: $(BUILD)/drt.odb
+final: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
+views: $(BUILD)/views/vse.spef $(foreach corner,slow typical fast,$(BUILD)/views/vse_$(corner).lib)
+layout: gds views
 
 # Stamps change only with the content behind them, so a rewritten file with
 # the same content does not start the next stage again
@@ -39,7 +49,28 @@ $(STAMPS)/floorplan.md5: $(BUILD)/floorplan.odb
 $(STAMPS)/pdn.md5: $(BUILD)/pdn.odb
 	$(call content_stamp,$<)
 
+$(STAMPS)/scan.md5: $(BUILD)/scan.odb
+	$(call content_stamp,$<)
+
 $(STAMPS)/gpl.md5: $(BUILD)/gpl.odb
+	$(call content_stamp,$<)
+
+$(STAMPS)/stitch.md5: $(BUILD)/stitch.odb
+	$(call content_stamp,$<)
+
+$(STAMPS)/place.md5: $(BUILD)/place.odb
+	$(call content_stamp,$<)
+
+$(STAMPS)/cts.md5: $(BUILD)/cts.odb
+	$(call content_stamp,$<)
+
+$(STAMPS)/postcts.md5: $(BUILD)/postcts.odb
+	$(call content_stamp,$<)
+
+$(STAMPS)/grt.md5: $(BUILD)/grt.odb
+	$(call content_stamp,$<)
+
+$(STAMPS)/drt.md5: $(BUILD)/drt.odb
 	$(call content_stamp,$<)
 
 # Stages
@@ -53,11 +84,70 @@ $(BUILD)/floorplan.odb: $(STAMPS)/synth.md5 flow/floorplan.tcl flow/settings.tcl
 $(BUILD)/pdn.odb: $(STAMPS)/floorplan.md5 flow/pdn.tcl flow/settings.tcl
 	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(BUILD)/pdn.log | $(PROGRESS)
 
-$(BUILD)/gpl.odb: $(STAMPS)/pdn.md5 flow/gpl.tcl flow/settings.tcl constraints/func.sdc
+$(BUILD)/scan.odb: $(STAMPS)/pdn.md5 flow/scan.tcl flow/settings.tcl
+	$(OPENROAD) flow/scan.tcl 2>&1 | tee $(BUILD)/scan.log | $(PROGRESS)
+
+$(BUILD)/gpl.odb: $(STAMPS)/scan.md5 flow/gpl.tcl flow/settings.tcl constraints/func.sdc
 	$(OPENROAD) flow/gpl.tcl 2>&1 | tee $(BUILD)/gpl.log | $(PROGRESS)
 
-$(BUILD)/place.odb: $(STAMPS)/gpl.md5 flow/place.tcl flow/settings.tcl constraints/func.sdc
+$(BUILD)/stitch.odb: $(STAMPS)/gpl.md5 flow/stitch.tcl flow/settings.tcl
+	$(OPENROAD) flow/stitch.tcl 2>&1 | tee $(BUILD)/stitch.log | $(PROGRESS)
+
+$(BUILD)/place.odb: $(STAMPS)/stitch.md5 flow/place.tcl flow/settings.tcl constraints/func.sdc
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD)/place.log | $(PROGRESS)
+
+$(BUILD)/cts.odb: $(STAMPS)/place.md5 flow/cts.tcl flow/settings.tcl constraints/func.sdc
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/cts.log | $(PROGRESS)
+
+$(BUILD)/postcts.odb: $(STAMPS)/cts.md5 flow/postcts.tcl flow/settings.tcl constraints/func.sdc
+	$(OPENROAD) flow/postcts.tcl 2>&1 | tee $(BUILD)/postcts.log | $(PROGRESS)
+
+$(BUILD)/grt.odb: $(STAMPS)/postcts.md5 flow/grt.tcl flow/settings.tcl constraints/func.sdc
+	$(OPENROAD) flow/grt.tcl 2>&1 | tee $(BUILD)/grt.log | $(PROGRESS)
+
+# Detailed routing takes its own thread count from the settings
+$(BUILD)/drt.odb: $(STAMPS)/grt.md5 flow/drt.tcl flow/settings.tcl
+	$(OPENROAD) flow/drt.tcl 2>&1 | tee $(BUILD)/drt.log | $(PROGRESS)
+
+$(BUILD)/final.odb: $(STAMPS)/drt.md5 flow/final.tcl flow/settings.tcl
+	$(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/final.log | $(PROGRESS)
+
+# GDS from the final DEF and the kit's cell layouts. The memories are
+# abstract in the kit, so their cells stay empty.
+KIT := $(FLOW_HOME)/platforms/asap7
+$(BUILD)/klayout.lyt: $(KIT)/KLayout/asap7.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+		--lef-files $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+		$(KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(wildcard $(KIT)/lef/fakeram*.lef) \
+		--reference-dir $(BUILD)
+
+$(BUILD)/final.gds: $(BUILD)/final.odb $(BUILD)/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=vse -rd in_def=$(BUILD)/final.def \
+		-rd in_files="$(KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT)/gds/asap7sc7p5t_28_R_220121a.gds" \
+		-rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/gds.log | grep -E 'ERROR|Error|Writing' || true
+	test -s $@
+
+# Views for the parent: abstract, parasitics, constraints and netlist in
+# one session, then a timing model per corner, each in a session of its own
+$(BUILD)/views/vse.spef: $(BUILD)/final.odb flow/views.tcl constraints/func.sdc
+	@mkdir -p $(@D)
+	$(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/views.log | $(PROGRESS)
+
+$(BUILD)/views/vse_%.lib: $(BUILD)/views/vse.spef flow/views_lib.tcl
+	VIEW_CORNER=$* $(OPENROAD) flow/views_lib.tcl 2>&1 | tee $(BUILD)/views_$*.log | $(PROGRESS)
+
+# Whole sign-off of revision A: rebuild to GDS and views, then run the
+# sign-off command and the project's own checks. Every step runs, and the
+# target fails at the end if any of them failed.
+OWN_CHECKS := scan-shift four-state layout-checks
+.PHONY: signoff
+signoff: layout
+	@failed=""; \
+	signoff run signoff/vse.toml -j 8 --out build/signoff/vse || failed="$$failed signoff"; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: the command and the own checks passed"
 
 # Floorplan targets on the globally placed design
 check-floorplan: $(BUILD)/gpl.odb
@@ -87,3 +177,6 @@ ci-bench:
 ci: ci-bench ci-flow ci-early
 
 FORCE:
+
+# Own checks
+include $(wildcard mk/*.mk)

@@ -12,7 +12,11 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
 # Port drive and load
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# Leave the drive out of timing views for a parent, whose own driver
+# would otherwise be counted twice
+if {![info exists ::env(VSE_VIEW)]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5 [all_inputs]
 set_load 5 [all_outputs]
 
@@ -54,6 +58,19 @@ set_input_delay {*}$apb_outside -min 0 $apb_inputs
 set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 set_output_delay {*}$apb_outside -max 5000 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
+
+# Scan ports. They are quiet in functional use, but keep budgets so
+# that a path through them is never left untimed.
+set core_scan_inputs [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
+set_input_delay {*}$core_outside -max 450 $core_scan_inputs
+set_input_delay {*}$core_outside -min 0 $core_scan_inputs
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
+set_output_delay {*}$core_outside -max 450 $core_scan_outputs
+set_output_delay {*}$core_outside -min 0 $core_scan_outputs
+set_input_delay {*}$apb_outside -max 5000 [get_ports {scan_in[16]}]
+set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[16]}]
+set_output_delay {*}$apb_outside -max 5000 [get_ports {scan_out[16]}]
+set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[16]}]
 
 # Resets
 set_input_delay {*}$core_outside 0 [get_ports rst_n]

@@ -3,7 +3,7 @@ source flow/settings.tcl
 set_thread_count $threads
 
 read_views
-read_db $build_dir/pdn.odb
+read_db $build_dir/scan.odb
 apply_dont_use
 read_constraints constraints/func.sdc
 check_constraints

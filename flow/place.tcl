@@ -3,7 +3,7 @@ source flow/settings.tcl
 set_thread_count $threads
 
 read_views
-read_db $build_dir/gpl.odb
+read_db $build_dir/stitch.odb
 apply_dont_use
 read_constraints constraints/func.sdc
 source $platform_dir/setRC.tcl

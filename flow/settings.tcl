@@ -6,6 +6,7 @@ set lib_dir $platform_dir/lib/NLDM
 set lef_dir $platform_dir/lef
 set site asap7sc7p5t
 set threads 4
+set route_threads 12
 
 # Build folder and top
 set top vse
@@ -18,15 +19,20 @@ set vt_extra {}
 set vt_all [concat $vt_base $vt_extra]
 set slvt_cell_limit_pct 35
 
-# Liberty at the slow corner, per flavour
-proc slow_libs {vt} {
+# Liberty per flavour at the slow (SS) or fast (FF) corner
+set corner_names {slow SS typical TT fast FF}
+proc corner_libs {vt corner} {
     set name [dict get {L LVT R RVT SL SLVT} $vt]
+    set suffix [dict get $::corner_names $corner]
     set libs {}
     foreach group {AO INVBUF OA SIMPLE} {
-        lappend libs {*}[glob $::lib_dir/asap7sc7p5t_${group}_${name}_SS_nldm_*.lib.gz]
+        lappend libs {*}[lindex [lsort [glob $::lib_dir/asap7sc7p5t_${group}_${name}_${suffix}_nldm_*.lib.gz]] 0]
     }
-    lappend libs $::lib_dir/asap7sc7p5t_SEQ_${name}_SS_nldm_220123.lib
+    lappend libs $::lib_dir/asap7sc7p5t_SEQ_${name}_${suffix}_nldm_220123.lib
     return $libs
+}
+proc slow_libs {vt} {
+    return [corner_libs $vt slow]
 }
 
 # Memories, by group
@@ -70,8 +76,10 @@ set tap_reach 30
 set min_signal_layer M2
 set max_signal_layer M7
 
-# Load the kit's views into an OpenROAD session
-proc read_views {} {
+# Load the kit's views into an OpenROAD session, at the slow corner alone
+# or at several corners. The memories have a typical view only, which
+# serves every corner under the SDC's wider derate.
+proc read_views {{corners slow}} {
     source $::platform_dir/liberty_suppressions.tcl
     read_lef $::tech_lef
     foreach lef $::cell_lefs {
@@ -80,14 +88,23 @@ proc read_views {} {
     foreach lef $::macro_lefs {
         read_lef $lef
     }
-    foreach vt $::vt_all {
-        foreach lib [slow_libs $vt] {
-            read_liberty $lib
-        }
+    set flags {}
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
     }
-    read_liberty $::gate_lib
-    foreach lib $::macro_libs {
-        read_liberty $lib
+    foreach corner $corners {
+        if {[llength $corners] > 1} {
+            set flags [list -corner $corner]
+        }
+        foreach vt $::vt_all {
+            foreach lib [corner_libs $vt $corner] {
+                read_liberty {*}$flags $lib
+            }
+        }
+        read_liberty {*}$flags [string map [list _SS_ _[dict get $::corner_names $corner]_] $::gate_lib]
+        foreach lib $::macro_libs {
+            read_liberty {*}$flags $lib
+        }
     }
 }
 

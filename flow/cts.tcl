@@ -1,0 +1,105 @@
+# Clock tree
+source flow/settings.tcl
+set_thread_count $threads
+
+read_views
+read_db $build_dir/place.odb
+apply_dont_use
+read_constraints constraints/func.sdc
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M4-$max_signal_layer
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# Estimate clock wires on M5 rather than at the kit's 51 ohm/um average,
+# since the tree is routed on M4 and above
+set_wire_rc -clock -layer M5
+
+# Take the memories' clock pins off the clock net for the tree builder,
+# which would otherwise give them a macro tree of their own that arrives
+# far from the registers' tree
+set memory_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set iterm [$inst findITerm clk]
+        lappend memory_pins $iterm
+        $iterm disconnect
+    }
+}
+puts "cts: [llength $memory_pins] memory clock pins set aside"
+
+# Tree from BUFx12 with balanced levels, so that gated branches are built
+# to the depth of the free ones
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+    -sink_clustering_enable -balance_levels -repair_clock_nets
+puts "cts: tree built"
+
+# Find whether a leaf net comes from the clk port with no clock gate ahead
+proc free_leaf {net} {
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            return [expr {[$bterm getName] eq "clk"}]
+        }
+        set driver {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || [string match ICG* [[$driver getMaster] getName]]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
+}
+
+# Hang each memory clock pin on the leaf net of the nearest register on an
+# ungated branch, so that the memories see the registers' arrival
+set leaves {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $scan_flop_cell} {
+        continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    if {[dict exists $leaves [$net getName]]} {
+        continue
+    }
+    if {[free_leaf $net]} {
+        dict set leaves [$net getName] [list $net {*}[$inst getLocation]]
+    }
+}
+foreach iterm $memory_pins {
+    lassign [$iterm getAvgXY] found x y
+    set best {}
+    set best_distance {}
+    dict for {name entry} $leaves {
+        lassign $entry net leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    $iterm connect $best
+    puts [format "cts: %s clock on %s, %.1f um away" [[$iterm getInst] getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+}
+
+# Legal rows for the tree's buffers
+detailed_placement
+check_placement -verbose
+
+# Tree figures from placement parasitics
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set report_dir $build_dir/reports
+file mkdir $report_dir
+report_clock_skew -digits 1 > $report_dir/cts_skew.txt
+report_clock_min_period > $report_dir/cts_period.txt
+set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "cts: setup WNS %.1f ps, hold WNS %.1f ps before repair" $setup_wns $hold_wns]
+
+# Database
+write_db $build_dir/cts.odb
+puts "cts: wrote $build_dir/cts.odb"

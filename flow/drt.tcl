@@ -1,0 +1,21 @@
+# Detailed routing
+source flow/settings.tcl
+set_thread_count $route_threads
+
+read_views
+read_db $build_dir/grt.odb
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+# Route with the guides that global routing saved
+detailed_route -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer \
+    -output_drc $report_dir/drt_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1
+puts "drt: routed"
+
+# Antennas, by the kit's rules
+set antenna_violations [check_antennas -report_file $report_dir/drt_antennas.txt]
+puts "drt: antenna check returned $antenna_violations"
+
+# Database
+write_db $build_dir/drt.odb
+puts "drt: wrote $build_dir/drt.odb"

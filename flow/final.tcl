@@ -1,0 +1,19 @@
+# Fill and final views
+source flow/settings.tcl
+set_thread_count $threads
+
+read_views
+read_db $build_dir/drt.odb
+set block [ord::get_db_block]
+
+# Fill the empty sites
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+global_connect
+check_placement -verbose
+puts "final: filled"
+
+# Database, DEF and netlist without the physical cells
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L} $build_dir/final.v
+puts "final: wrote $build_dir/final.odb, final.def and final.v"

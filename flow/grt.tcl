@@ -1,0 +1,61 @@
+# Global routing and repair
+source flow/settings.tcl
+set_thread_count $threads
+
+read_views {slow fast}
+read_db $build_dir/postcts.odb
+apply_dont_use
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M4-$max_signal_layer
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+set_dont_touch [get_cells {spare_*}]
+set_dont_touch [get_nets {spare_tie_*}]
+
+# Route with a quarter of each layer held back, as the kit's flow does
+set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer 0.25
+pin_access
+set report_dir $build_dir/reports
+file mkdir $report_dir
+global_route -congestion_iterations 50 -congestion_report_file $report_dir/grt_congestion.rpt -verbose
+puts "grt: routed"
+
+# Repair on routed parasitics, then route the changed nets again
+estimate_parasitics -global_routing
+set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "grt: before repair setup WNS %.1f ps, hold WNS %.1f ps" $setup_before $hold_before]
+set decision_cells {}
+foreach inst [probe_decision_instances $block] {
+    lappend decision_cells [sta::find_instance [$inst getName]]
+}
+global_route -start_incremental
+repair_design
+set_max_delay 910 -to $decision_cells
+repair_timing -setup -repair_tns 100 -max_utilization 72
+unset_path_exceptions -to $decision_cells
+repair_timing -hold -hold_margin 10 -max_utilization 72 -max_buffer_percent 20
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_repair.rpt
+puts "grt: repaired and routed again"
+
+# Timing at both corners from global route parasitics
+estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $report_dir/grt_setup.txt
+report_checks -path_delay min -group_path_count 20 -digits 1 > $report_dir/grt_hold.txt
+foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts [format "grt: %s corner setup WNS %.1f ps, hold WNS %.1f ps" $corner \
+        [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+}
+puts [format "grt: setup TNS %.1f ps" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+puts [format "grt: probe decision slack %.1f ps" [get_property [find_timing_paths -path_delay max -to $decision_cells] slack]]
+
+# Database
+write_db $build_dir/grt.odb
+puts "grt: wrote $build_dir/grt.odb"

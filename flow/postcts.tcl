@@ -1,0 +1,61 @@
+# Timing repair after the clock tree
+source flow/settings.tcl
+set_thread_count $threads
+
+read_views {slow fast}
+read_db $build_dir/cts.odb
+apply_dont_use
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M4-$max_signal_layer
+set block [ord::get_db_block]
+
+# Read the constraints again with the tree in place, so that the port
+# budgets count from the registers' mean arrival
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+set_propagated_clock [all_clocks]
+
+# Free the scan enable, so that the shift paths from each register to the
+# next one's scan input get hold repair
+unset_case_analysis [get_ports scan_en]
+
+set_dont_touch [get_cells {spare_*}]
+set_dont_touch [get_nets {spare_tie_*}]
+
+# Probe decision registers keep their bound, as at placement
+set decision_cells {}
+foreach inst [probe_decision_instances $block] {
+    lappend decision_cells [sta::find_instance [$inst getName]]
+}
+
+# Electrical repair, setup and then hold at both corners
+estimate_parasitics -placement
+repair_design
+set_max_delay 910 -to $decision_cells
+repair_timing -setup -repair_tns 100 -max_utilization 70
+unset_path_exceptions -to $decision_cells
+repair_timing -hold -hold_margin 10 -max_utilization 70 -max_buffer_percent 20
+detailed_placement
+check_placement -verbose
+puts "postcts: repaired"
+
+# Timing at both corners from placement parasitics
+estimate_parasitics -placement
+set report_dir $build_dir/reports
+file mkdir $report_dir
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $report_dir/postcts_setup.txt
+report_checks -path_delay min -group_path_count 20 -digits 1 > $report_dir/postcts_hold.txt
+report_clock_skew -digits 1 > $report_dir/postcts_skew.txt
+foreach corner {slow fast} {
+    set setup_wns [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] max]]
+    set hold_wns [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]]
+    puts [format "postcts: %s corner setup WNS %.1f ps, hold WNS %.1f ps" $corner $setup_wns $hold_wns]
+}
+puts [format "postcts: setup TNS %.1f ps" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+report_checks -path_delay max -to $decision_cells -digits 1 > $report_dir/postcts_probe.txt
+puts [format "postcts: probe decision slack %.1f ps" [get_property [find_timing_paths -path_delay max -to $decision_cells] slack]]
+
+# Database
+write_db $build_dir/postcts.odb
+puts "postcts: wrote $build_dir/postcts.odb"

@@ -1,0 +1,24 @@
+# Hand-off views
+source flow/settings.tcl
+set_thread_count $threads
+
+read_views
+read_db $build_dir/final.odb
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+set view_dir $build_dir/views
+file mkdir $view_dir
+
+# Abstract for the parent's floorplan
+write_abstract_lef -bloat_occupied_layers $view_dir/vse.lef
+
+# Parasitics from the kit's extraction rules
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $view_dir/vse.spef
+
+# Constraints as the tools read them, with the tree in place
+read_spef $view_dir/vse.spef
+write_sdc -no_timestamp $view_dir/vse.sdc
+file copy -force $build_dir/final.v $view_dir/vse.v
+puts "views: wrote vse.lef, vse.spef, vse.sdc and vse.v in $view_dir"
