@@ -451,8 +451,17 @@ module vse_var_out (
             fifo_user[fifo_tail] <= push_user;
             fifo_last[fifo_tail] <= push_last;
         end
-        if (out_load) begin
+        if (out_load)
             var_tdata <= fifo_data[fifo_head];
+    end
+
+    // Reset the sideband, so that the table writer never sees it unknown
+    always @(posedge clk) begin
+        if (rst) begin
+            var_tkeep <= 16'd0;
+            var_tuser <= 2'd0;
+            var_tlast <= 1'b0;
+        end else if (out_load) begin
             var_tkeep <= fifo_keep[fifo_head];
             var_tuser <= fifo_user[fifo_head];
             var_tlast <= fifo_last[fifo_head];
