@@ -11,7 +11,8 @@ CHAINS ?= $(BUILD)/reports/scan_chains.txt
 scan-shift: $(NETLIST) $(CHAINS)
 	python3 scripts/scan_shift.py --netlist $(NETLIST) --chains $(CHAINS) --build $(SIMCHECKS)/scan_shift
 
-# The shift check must fail on a copy with a skipped register and two crossed chains
+# The shift check must fail on a copy with a skipped register, two crossed
+# chains and an output gate without scan_en
 test-scan-shift: $(NETLIST) $(CHAINS)
 	tests/scan/test_damaged.sh $(NETLIST) $(CHAINS) $(SIMCHECKS)/scan_damaged
 

@@ -130,10 +130,10 @@ def write_cell_library(masters, path):
 
 
 # Build each chain's input from runs of random length, which toggles the
-# registers far less often than random bits and so simulates several times
-# faster. Every run is at most LONGEST_RUN bits, so the observed part of
+# registers far less often than random bits and so simulates more than twice
+# as fast. Every run is at most LONGEST_RUN bits, so the observed part of
 # each chain's output still holds many edges that fix its length.
-def write_pattern(path, cycles, seed):
+def write_pattern(path, cycles, seed, lengths):
     generator = random.Random(seed)
     columns = []
     for chain in range(CHAIN_COUNT):
@@ -142,7 +142,12 @@ def write_pattern(path, cycles, seed):
         while len(bits) < cycles:
             bits.extend([value] * generator.randint(1, LONGEST_RUN))
             value ^= 1
-        columns.append(bits[:cycles])
+        bits = bits[:cycles]
+
+        # End with a one at the output, so that an output gate that ignores
+        # scan_en shows in the first sample after the shift
+        bits[cycles - lengths[chain]] = 1 ^ (lengths[chain] % 2)
+        columns.append(bits)
     rows = [[columns[chain][cycle] for chain in range(CHAIN_COUNT)] for cycle in range(cycles)]
     with open(path, "w") as handle:
         for row in rows:
@@ -204,7 +209,7 @@ def main():
 
     pattern_file = os.path.join(args.build, "pattern.txt")
     sample_file = os.path.join(args.build, "samples.txt")
-    inputs = write_pattern(pattern_file, cycles, args.seed)
+    inputs = write_pattern(pattern_file, cycles, args.seed, lengths)
 
     say("compiling with Icarus")
     binary = os.path.join(args.build, "tb_scan_shift.vvp")

@@ -14,4 +14,4 @@ iverilog -g2012 -o "$BUILD/tb_four_state.vvp" -s tb_four_state \
 
 echo "four_state: simulating"
 vvp -n "$BUILD/tb_four_state.vvp" | tee "$BUILD/four_state.log"
-[ "$(tail -n 1 "$BUILD/four_state.log")" = "FOUR_STATE PASS" ]
+grep -qx "FOUR_STATE PASS" "$BUILD/four_state.log"

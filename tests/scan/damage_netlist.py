@@ -7,6 +7,8 @@ import sys
 
 INSTANCE = re.compile(r"^ (\w+) (\\\S+ |\w+) \((.*?)\);$", re.S | re.M)
 SCAN_INPUT = re.compile(r"\.SI\((\\\S+ |[^()\s]+)\)")
+CONNECTION = re.compile(r"\.(\w+)\((\\\S+ |[^(){}\s]+)\)")
+OUTPUT_PINS = ("Y", "QN")
 
 
 def say(message):
@@ -34,14 +36,17 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--skip-chain", type=int, default=3)
     parser.add_argument("--cross-chains", type=int, nargs=2, default=[5, 6])
+    parser.add_argument("--gate-chain", type=int, default=16)
     args = parser.parse_args()
 
     chains = read_chains(args.chains)
     text = open(args.netlist).read()
 
-    # Find each register's scan input in the text
+    # Find each register's scan input in the text, and each net's driver
     spans = {}
     nets = {}
+    drivers = {}
+    pins = {}
     for match in INSTANCE.finditer(text):
         name = plain(match.group(2))
         scan_input = SCAN_INPUT.search(match.group(3))
@@ -49,6 +54,23 @@ def main():
             start = match.start(3) + scan_input.start(1)
             spans[name] = (start, match.start(3) + scan_input.end(1))
             nets[name] = scan_input.group(1)
+        pins[name] = {}
+        for connection in CONNECTION.finditer(match.group(3)):
+            pin, net = connection.group(1), connection.group(2)
+            pins[name][pin] = (net, match.start(3) + connection.start(2), match.start(3) + connection.end(2))
+            if pin in OUTPUT_PINS:
+                drivers[net.strip()] = (match.group(1), name)
+
+    # Follow buffers back from a net, and tell whether a register drives it
+    def from_register(net):
+        while net.strip() in drivers:
+            master, name = drivers[net.strip()]
+            if master.startswith("SDF"):
+                return True
+            if not master.startswith("BUF"):
+                return False
+            net = pins[name]["A"][0]
+        return False
 
     def register(chain, position):
         name = chains[chain][position]
@@ -59,7 +81,7 @@ def main():
     rewired = {}
 
     # Skip one register: the next one takes the same scan input, so the
-    # chain is one register shorter and the skipped register feeds nothing
+    # chain is one register shorter and the skipped register feeds no scan input
     middle = len(chains[args.skip_chain]) // 2
     skipped = register(args.skip_chain, middle)
     following = register(args.skip_chain, middle + 1)
@@ -75,10 +97,25 @@ def main():
     rewired[second] = nets[first]
     say(f"chains {first_chain} and {second_chain}: scan inputs of position {position} swapped")
 
+    edits = [(spans[name], net) for name, net in rewired.items()]
+
+    # Feed the last chain's output gate from the chain on both inputs, so that
+    # scan_out follows the chain with scan_en low and shifts as before with it high
+    output_port = f"scan_out[{args.gate_chain}]"
+    if output_port not in drivers:
+        raise SystemExit(f"{output_port} has no driving gate in {args.netlist}")
+    gate = drivers[output_port][1]
+    inputs = [pin for pin in pins[gate] if pin not in OUTPUT_PINS]
+    chain_side = [pin for pin in inputs if from_register(pins[gate][pin][0])]
+    if len(inputs) != 2 or len(chain_side) != 1:
+        raise SystemExit(f"{gate} driving {output_port} is not a gate of one chain net and scan_en")
+    enable_side = [pin for pin in inputs if pin not in chain_side][0]
+    edits.append((pins[gate][enable_side][1:], pins[gate][chain_side[0]][0]))
+    say(f"{output_port}: gate {gate} now takes the chain on pin {enable_side} in place of scan_en")
+
     # Apply the edits from the end of the text, so earlier offsets hold
-    for name in sorted(rewired, key=lambda name: spans[name][0], reverse=True):
-        start, end = spans[name]
-        text = text[:start] + rewired[name] + text[end:]
+    for (start, end), net in sorted(edits, reverse=True):
+        text = text[:start] + net + text[end:]
     with open(args.out, "w") as handle:
         handle.write(text)
     say(f"wrote {args.out}")

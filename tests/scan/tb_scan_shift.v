@@ -130,11 +130,11 @@ module tb_scan_shift;
         apb_done = 1'b1;
     end
 
-    // Leave shift and sample every output in functional mode
+    // Leave shift right after the last sample, with no further edge, and
+    // sample every output in functional mode
     integer off_cycle;
     initial begin
         wait (core_done && apb_done);
-        @(negedge clk);
         scan_en = 1'b0;
         #0.1;
         $fwrite(samples, "off 0 %b\n", scan_out);

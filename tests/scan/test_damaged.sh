@@ -8,12 +8,14 @@ CHAINS=${2:?chain list}
 BUILD=${3:-build/simchecks/scan_damaged}
 SKIP_CHAIN=3
 CROSS_CHAINS="5 6"
+GATE_CHAIN=16
 mkdir -p "$BUILD"
 
-# Break one chain by a skipped register and two by crossed links
+# Break one chain by a skipped register, two by crossed links, and one
+# output gate by taking scan_en off it
 echo "test_scan_shift: damaging $NETLIST"
 python3 tests/scan/damage_netlist.py --netlist "$NETLIST" --chains "$CHAINS" --out "$BUILD/damaged.v" \
-    --skip-chain "$SKIP_CHAIN" --cross-chains $CROSS_CHAINS || exit 1
+    --skip-chain "$SKIP_CHAIN" --cross-chains $CROSS_CHAINS --gate-chain "$GATE_CHAIN" || exit 1
 
 # Run the check, which must fail
 python3 scripts/scan_shift.py --netlist "$BUILD/damaged.v" --chains "$CHAINS" --build "$BUILD" | tee "$BUILD/scan_shift.log"
@@ -34,4 +36,8 @@ for chain in $CROSS_CHAINS; do
         exit 1
     fi
 done
-echo "test_scan_shift: PASS, the check caught the skipped register in chain $SKIP_CHAIN and the crossed chains $CROSS_CHAINS"
+if ! grep -q "scan_out is not zero with scan_en low" "$BUILD/scan_shift.log"; then
+    echo "test_scan_shift: FAIL, the output gate of chain $GATE_CHAIN without scan_en was not caught"
+    exit 1
+fi
+echo "test_scan_shift: PASS, the check caught the skipped register in chain $SKIP_CHAIN, the crossed chains $CROSS_CHAINS and the output gate of chain $GATE_CHAIN"
