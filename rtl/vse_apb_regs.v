@@ -104,9 +104,25 @@ module vse_apb_regs #(
     reg  [31:0] core_read_data;
     reg         core_error;
 
+    // Mark the access on the bus as fresh once its setup phase is seen.
+    // The mark clears on an idle bus and in the first cycle of an APB reset,
+    // so an access phase held through the reset stays stale.
+    reg prst_last;
+    reg fresh;
+
+    always @(posedge pclk) begin
+        prst_last <= prst;
+        if (apb_psel & ~apb_penable)
+            fresh <= 1'b1;
+        else if (~apb_psel | (prst & ~prst_last))
+            fresh <= 1'b0;
+    end
+
     // Start on the setup phase, or on an access phase whose setup phase fell
-    // in the last cycles of an APB reset
+    // in the last cycles of an APB reset. A stale access phase completes
+    // with an error and no effect.
     wire start = apb_psel & (apb_state == APB_IDLE);
+    wire leftover = start & apb_penable & ~fresh;
 
     // End an access at once when the APB reset asserts
     assign apb_pready = (apb_state == APB_DONE) & presetn_sync;
@@ -121,7 +137,10 @@ module vse_apb_regs #(
         end else begin
             case (apb_state)
                 APB_IDLE: begin
-                    if (start) begin
+                    if (leftover) begin
+                        apb_state <= APB_DONE;
+                        slave_error <= 1'b1;
+                    end else if (start) begin
                         if (apb_paddr == ADDR_ID) begin
                             apb_state <= APB_DONE;
                             slave_error <= 1'b0;
@@ -176,7 +195,7 @@ module vse_apb_regs #(
     // Return the read data
     always @(posedge pclk) begin
         if (start)
-            read_data <= (apb_paddr == ADDR_ID) ? BLOCK_ID : 32'd0;
+            read_data <= (apb_paddr == ADDR_ID && !leftover) ? BLOCK_ID : 32'd0;
         else if ((apb_state == APB_REQUEST) & acknowledge_apb)
             read_data <= core_read_data;
         else if (apb_state != APB_DONE)

@@ -501,6 +501,38 @@ module tb_regs;
             read_expect(12'h100, 32'h2222_0000 + step);
         end
 
+        $display("regs: access phase held through an APB reset");
+        write_ok(12'h00C, 32'd500);
+        @(posedge pclk);
+        #0.1;
+        apb_psel = 1'b1;
+        apb_penable = 1'b0;
+        apb_pwrite = 1'b1;
+        apb_paddr = 12'h00C;
+        apb_pwdata = 32'd321;
+        @(posedge pclk);
+        #0.1;
+        apb_penable = 1'b1;
+        presetn = 1'b0;
+        #45;
+        presetn = 1'b1;
+        outcome_done = 1'b0;
+        for (i = 0; i < 40 && !outcome_done; i = i + 1) begin
+            @(negedge pclk);
+            if (apb_pready) begin
+                outcome_done = 1'b1;
+                outcome_error = apb_pslverr;
+            end
+        end
+        @(posedge pclk);
+        #0.1;
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+        expect_value("leftover access phase completes", {31'd0, outcome_done}, 32'd1);
+        expect_value("leftover access phase error", {31'd0, outcome_error}, 32'd1);
+        #40;
+        read_expect(12'h00C, 32'd500);
+
         expect_value("pready while the APB reset is asserted", ready_in_reset, 32'd0);
         expect_value("schema writes out of range or in reset", schema_bad_writes, 32'd0);
         expect_value("flush pulses longer than a cycle", long_flushes, 32'd0);
