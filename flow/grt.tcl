@@ -13,6 +13,7 @@ set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
 set_dont_touch [get_cells {spare_*}]
 set_dont_touch [get_nets {spare_tie_*}]
 

@@ -17,8 +17,10 @@ read_constraints constraints/func.sdc
 set_propagated_clock [all_clocks]
 
 # Free the scan enable, so that the shift paths from each register to the
-# next one's scan input get hold repair
+# next one's scan input get hold repair. The enable itself is static in
+# functional use and slow in shift, so its own paths are left out here.
 unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
 
 set_dont_touch [get_cells {spare_*}]
 set_dont_touch [get_nets {spare_tie_*}]
