@@ -14,3 +14,5 @@ table writer.
    microarchitecture
    integration
    design_review
+   own_checks_sim
+   own_checks_layout
