@@ -8,8 +8,8 @@ set report_dir $build_dir/reports
 file mkdir $report_dir
 
 # Route with the guides that global routing saved
-detailed_route -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer \
-    -output_drc $report_dir/drt_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M4-$max_signal_layer
+detailed_route -output_drc $report_dir/drt_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1
 puts "drt: routed"
 
 # Antennas, by the kit's rules

@@ -6,8 +6,9 @@ read_views
 read_db $build_dir/drt.odb
 set block [ord::get_db_block]
 
-# Fill the empty sites
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Fill the empty sites, in both flavours, since each implant needs its own
+set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 puts "final: filled"
@@ -15,5 +16,5 @@ puts "final: filled"
 # Database, DEF and netlist without the physical cells
 write_db $build_dir/final.odb
 write_def $build_dir/final.def
-write_verilog -remove_cells {TAPCELL_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L} $build_dir/final.v
+write_verilog -remove_cells [concat $tap_cell $fillers] $build_dir/final.v
 puts "final: wrote $build_dir/final.odb, final.def and final.v"
