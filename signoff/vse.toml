@@ -77,3 +77,17 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "The back end swaps every plain flop for a scan flop and stitches the chains after placement. With scan_en at 0 each register takes its D input and every scan_out is 0, as in the RTL."
+
+# Scan ports in functional mode. They are quiet there, with scan_en held at
+# 0, and keep the budgets of the interface on their own clock.
+[[timing.port]]
+name = ["scan_in[16]", "scan_out[16]"]
+modes = ["func"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
