@@ -1,8 +1,10 @@
 Runs
 ====
 
-Each row is one flow run. Slack is at the slow corner with placement
-parasitics, 5% derates and the constraints' uncertainty, with ideal clocks.
+Each row is one flow run. Slack is at the slow corner with 5% derates and
+the constraints' uncertainty: with placement parasitics and ideal clocks up
+to placement, and with global route parasitics and the built clock tree in
+the first full pass.
 Figures that rest on the memories' typical-only views are estimates.
 
 .. list-table::
@@ -53,3 +55,12 @@ Figures that rest on the memories' typical-only views are estimates.
      - 0
      - not run
      - core 205.20 x 308.88 um, 13,823 um2 of cells
+   * - :doc:`first_pass_1`
+     - 35fb210
+     - global route (detailed routing stopped at its 16th iteration with 10 markers)
+     - -4.3
+     - -7.8
+     - +10.1 (SS), -3.6 (FF)
+     - 0
+     - 10 router markers
+     - core 205.20 x 308.88 um, 54.4% with 17,574 um2 of cells
