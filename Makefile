@@ -9,9 +9,9 @@ STAMPS := $(BUILD)/stamps
 THREADS := 4
 RTL := $(sort $(wildcard rtl/*.v))
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
-PROGRESS := { grep --line-buffered -E '^(synth|floorplan|pdn|scan|gpl|stitch|place|cts|postcts|grt|drt|final|views):|ERROR|Error' || true; }
+PROGRESS := { grep --line-buffered -E '^(synth|floorplan|pdn|scan|gpl|stitch|place|cts|restitch|postcts|grt|drt|final|views):|ERROR|Error' || true; }
 
-.PHONY: synth floorplan pdn scan gpl stitch place cts postcts grt drt final gds views layout ci ci-bench ci-flow ci-early check-floorplan test-check-floorplan FORCE
+.PHONY: synth floorplan pdn scan gpl stitch place cts restitch postcts grt drt final gds views layout ci ci-bench ci-flow ci-early check-floorplan test-check-floorplan FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -21,6 +21,7 @@ gpl: $(BUILD)/gpl.odb
 stitch: $(BUILD)/stitch.odb
 place: $(BUILD)/place.odb
 cts: $(BUILD)/cts.odb
+restitch: $(BUILD)/restitch.odb
 postcts: $(BUILD)/postcts.odb
 grt: $(BUILD)/grt.odb
 drt: $(BUILD)/drt.odb
@@ -64,6 +65,9 @@ $(STAMPS)/place.md5: $(BUILD)/place.odb
 $(STAMPS)/cts.md5: $(BUILD)/cts.odb
 	$(call content_stamp,$<)
 
+$(STAMPS)/restitch.md5: $(BUILD)/restitch.odb
+	$(call content_stamp,$<)
+
 $(STAMPS)/postcts.md5: $(BUILD)/postcts.odb
 	$(call content_stamp,$<)
 
@@ -99,7 +103,10 @@ $(BUILD)/place.odb: $(STAMPS)/stitch.md5 flow/place.tcl flow/settings.tcl constr
 $(BUILD)/cts.odb: $(STAMPS)/place.md5 flow/cts.tcl flow/settings.tcl constraints/func.sdc
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/cts.log | $(PROGRESS)
 
-$(BUILD)/postcts.odb: $(STAMPS)/cts.md5 flow/postcts.tcl flow/settings.tcl constraints/func.sdc
+$(BUILD)/restitch.odb: $(STAMPS)/cts.md5 flow/restitch.tcl flow/settings.tcl constraints/func.sdc
+	$(OPENROAD) flow/restitch.tcl 2>&1 | tee $(BUILD)/restitch.log | $(PROGRESS)
+
+$(BUILD)/postcts.odb: $(STAMPS)/restitch.md5 flow/postcts.tcl flow/settings.tcl constraints/func.sdc
 	$(OPENROAD) flow/postcts.tcl 2>&1 | tee $(BUILD)/postcts.log | $(PROGRESS)
 
 $(BUILD)/grt.odb: $(STAMPS)/postcts.md5 flow/grt.tcl flow/settings.tcl constraints/func.sdc

@@ -3,7 +3,7 @@ source flow/settings.tcl
 set_thread_count $threads
 
 read_views {slow fast}
-read_db $build_dir/cts.odb
+read_db $build_dir/restitch.odb
 apply_dont_use
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5

@@ -80,8 +80,18 @@ drive a scan input directly and 9,295 drive another hold buffer, most of
 them in chains that end on a scan input. The chains were stitched by
 placement before the tree, so neighbours on a chain often sit on different
 leaves that arrive up to 67 ps apart, more than the SDFHx1's clock-to-output
-at the fast corner. Stitching the chains again after the tree, in the order
-of each register's leaf, is the next fix.
+at the fast corner. Stitching the chains again after the tree is the next
+fix. A restitch stage between the tree and its repair (flow/restitch.tcl)
+now keeps each chain's course but orders it, inside windows 10.8 um tall,
+from the latest clock arrival at FF to the earliest. On the tree of the
+trial run it cut the steps into a later clock by more than 2 ps from 2,359
+to 311, for 85 mm of chain wire in place of 41 mm, and the shift simulation
+passed on all 17 chains of the result. Windows of 43.2 um left 86 steps but
+needed 167 mm of wire. The stage has not yet run in a full pass, so its
+effect on the hold buffer count is not measured::
+
+    restitch: scan steps into a later clock, before 2359, after 311
+    restitch: wire between registers, before 41277 um, after 85229 um
 
 Detailed routing at 12 threads grew to 47 GB on this 48 GB machine in its
 second iteration and went on only because a 24 GB swap file was added by
