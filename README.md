@@ -75,7 +75,7 @@ memories at 52% or less, so these figures can join the limits as a goal.
 | `bash .ci/run` | The test command: `make -j 2 ci` |
 | `make ci-bench` | Case check, model tests, and `signoff run --only lock,design,bench,coverage,mutants` |
 | `make ci-flow ci-early` | Synthesis through global placement with scan flops, the floorplan check, and the sign-off tool's early run |
-| `make place`, `cts`, `postcts`, `grt`, `drt` | One stage each, restarted from the stage whose inputs changed; reports in `build/flow/reports/` |
+| `make place`, `cts`, `restitch`, `postcts`, `grt`, `drt` | One stage each, restarted from the stage whose inputs changed; reports in `build/flow/reports/` |
 | `make layout` | Fill, GDS (`build/flow/final.gds`) and the hand-off views in `build/flow/views/`: LEF abstract, Liberty at SS, TT and FF (one session a corner), netlist, SPEF and SDC |
 | `make signoff` | Rebuilds revision A to GDS and views, then runs `signoff run signoff/vse.toml` and the own checks; takes hours, outside CI |
 | `make scan-shift four-state layout-checks` | The own checks: scan shift simulation of every chain, the four-state reset run, SLVT share, utilization, outline and clock skew |
