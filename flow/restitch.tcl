@@ -32,6 +32,14 @@ proc next_register {net} {
     return {}
 }
 
+# Walk back from a driver pin through buffers to the cell that drives them
+proc driver_through_buffers {driver} {
+    while {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+    }
+    return $driver
+}
+
 # Follow a chain from its scan_in port, and find the input of the gate in
 # front of its scan_out port that the chain's last register drives
 proc trace_chain {index} {
@@ -42,18 +50,12 @@ proc trace_chain {index} {
         lappend chain $next
         set net [[$next findITerm QN] getNet]
     }
-    set gate [[[$block findBTerm "scan_out\[$index\]"] getNet] getFirstOutput]
-    while {[string match BUF* [[[$gate getInst] getMaster] getName]]} {
-        set gate [[[[$gate getInst] findITerm A] getNet] getFirstOutput]
-    }
+    set gate [driver_through_buffers [[[$block findBTerm "scan_out\[$index\]"] getNet] getFirstOutput]]
     foreach iterm [[$gate getInst] getITerms] {
         if {![$iterm isInputSignal]} {
             continue
         }
-        set driver [[$iterm getNet] getFirstOutput]
-        while {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-            set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
-        }
+        set driver [driver_through_buffers [[$iterm getNet] getFirstOutput]]
         if {$driver ne "NULL" && [$driver getInst] eq [lindex $chain end]} {
             return [list $chain $iterm]
         }
@@ -61,10 +63,14 @@ proc trace_chain {index} {
     error "restitch: no gate input found for the end of chain $index"
 }
 
-# Clock arrival of a register at the fast corner, where hold binds
+# Clock arrival of a register at the fast corner, where hold binds. It is
+# read once per register, since rewiring the scan inputs does not move it.
 proc arrival {inst} {
-    set pin [get_pins [$inst getName]/CLK]
-    return [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+    if {![info exists ::arrivals($inst)]} {
+        set pin [get_pins [$inst getName]/CLK]
+        set ::arrivals($inst) [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+    }
+    return $::arrivals($inst)
 }
 
 # Order each chain window by window, south to north and back as before, and
