@@ -55,6 +55,15 @@ Figures that rest on the memories' typical-only views are estimates.
      - 0
      - not run
      - core 205.20 x 308.88 um, 13,823 um2 of cells
+   * - :doc:`trial_1`
+     - ae40010 to 35fb210 (RTL 107347d)
+     - global route (trial of the scripts)
+     - -8.5
+     - -36.5
+     - +10.6 (SS), +2.8 (FF)
+     - 0
+     - not run
+     - core 205.20 x 308.88 um
    * - :doc:`first_pass_1`
      - 35fb210
      - global route (detailed routing stopped at its 16th iteration with 10 markers)
