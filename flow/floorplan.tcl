@@ -107,9 +107,20 @@ puts [format "floorplan: input band %.2f, channel A %.2f, channel B %.2f, east b
 set core_top [expr {$core_margin + $core_height}]
 set core_bottom $core_margin
 
-# Stack a list of macros downwards from a top edge
-proc stack_down {insts x top orientation} {
+# Stack a list of macros downwards from a top edge, with a gap between
+# neighbours. The memories' lowest signal pins lie 0.048 um above their
+# lower edge, and the M4 obstruction of a macro abutting from below is wide
+# metal, which wants 0.072 um to a minimum-width wire: abutted, the wire
+# into each such pin breaks M4 spacing. Four M4 pitches keep the pins on
+# the track grid. A stack that continues an earlier one starts with a gap.
+set macro_stack_gap 0.192
+proc stack_down {insts x top orientation {continued 0}} {
+    set first [expr {!$continued}]
     foreach inst $insts {
+        if {!$first} {
+            set top [expr {$top - $::macro_stack_gap}]
+        }
+        set first 0
         set height [expr {[[$inst getMaster] getHeight] / double([[ord::get_db_block] getDefUnits])}]
         set top [expr {$top - $height}]
         place_macro -macro_name [$inst getName] -location [list $x $top] -orientation $orientation
@@ -126,7 +137,7 @@ set column2_bottom [stack_down [dict get $groups name_store] $x_column2 $core_to
 # side, all pins east into channel B, back to back with column 2
 set remap [dict get $groups remap]
 set stack_bottom [stack_down [dict get $groups object_stack] $x_column3 $core_top MY]
-set column3_bottom [stack_down [lrange $remap 0 1] [expr {$x_column3 + $half_width}] $stack_bottom MY]
+set column3_bottom [stack_down [lrange $remap 0 1] [expr {$x_column3 + $half_width}] $stack_bottom MY 1]
 
 # Columns 4 and 5: staging 0 and 1 pins west into channel B, staging 2
 # and 3 pins east into the east band
@@ -144,12 +155,12 @@ stack_down [list [lindex $remap 3]] [expr {$x_column3 + $half_width}] [expr {$co
 # between them. Side by side they would need 88 um east of column 3 with
 # their channels, and only 89 um is there, so the pairs stack instead.
 set column_staging [dict get $groups column_staging]
-set pair_gap [expr {$column4_bottom - $core_bottom - 2 * 42.0}]
+set pair_gap [expr {$column4_bottom - $macro_stack_gap - $core_bottom - 2 * 42.0}]
 if {$pair_gap < 0} {
     error "floorplan: the core is [expr {-$pair_gap}] um too short for the column staging pairs"
 }
-stack_down [list [lindex $column_staging 2]] $x_column4 $column4_bottom R0
-stack_down [list [lindex $column_staging 3]] $x_column5 $column5_bottom MY
+stack_down [list [lindex $column_staging 2]] $x_column4 $column4_bottom R0 1
+stack_down [list [lindex $column_staging 3]] $x_column5 $column5_bottom MY 1
 stack_down [list [lindex $column_staging 0]] $x_column4 [expr {$core_bottom + 42.0}] R0
 stack_down [list [lindex $column_staging 1]] $x_column5 [expr {$core_bottom + 42.0}] MY
 puts [format "floorplan: channel between the column staging pairs %.2f um" $pair_gap]

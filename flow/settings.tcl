@@ -6,7 +6,7 @@ set lib_dir $platform_dir/lib/NLDM
 set lef_dir $platform_dir/lef
 set site asap7sc7p5t
 set threads 4
-set route_threads 12
+set route_threads 10
 
 # Build folder and top
 set top vse
