@@ -9,9 +9,9 @@ STAMPS := $(BUILD)/stamps
 THREADS := 4
 RTL := $(sort $(wildcard rtl/*.v))
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
-PROGRESS := { grep --line-buffered -E '^(synth|floorplan|pdn|scan|gpl|stitch|place|cts|restitch|postcts|grt|drt|final|views):|ERROR|Error' || true; }
+PROGRESS := { grep --line-buffered -E '^(synth|floorplan|pdn|scan|gpl|stitch|place|cts|restitch|postcts|grt|drt|eco|final|views):|ERROR|Error' || true; }
 
-.PHONY: synth floorplan pdn scan gpl stitch place cts restitch postcts grt drt final gds views layout ci ci-bench ci-flow ci-early check-floorplan test-check-floorplan FORCE
+.PHONY: synth floorplan pdn scan gpl stitch place cts restitch postcts grt drt eco final gds views layout ci ci-bench ci-flow ci-early check-floorplan test-check-floorplan FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -25,6 +25,7 @@ restitch: $(BUILD)/restitch.odb
 postcts: $(BUILD)/postcts.odb
 grt: $(BUILD)/grt.odb
 drt: $(BUILD)/drt.odb
+eco: $(BUILD)/eco.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 views: $(BUILD)/views/vse.spef $(foreach corner,slow typical fast,$(BUILD)/views/vse_$(corner).lib)
@@ -77,6 +78,9 @@ $(STAMPS)/grt.md5: $(BUILD)/grt.odb
 $(STAMPS)/drt.md5: $(BUILD)/drt.odb
 	$(call content_stamp,$<)
 
+$(STAMPS)/eco.md5: $(BUILD)/eco.odb
+	$(call content_stamp,$<)
+
 # Stages
 $(BUILD)/synth.v: $(STAMPS)/rtl.md5 flow/synth.tcl flow/settings.tcl
 	@mkdir -p $(@D)
@@ -100,7 +104,7 @@ $(BUILD)/stitch.odb: $(STAMPS)/gpl.md5 flow/stitch.tcl flow/settings.tcl
 $(BUILD)/place.odb: $(STAMPS)/stitch.md5 flow/place.tcl flow/settings.tcl constraints/func.sdc
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD)/place.log | $(PROGRESS)
 
-$(BUILD)/cts.odb: $(STAMPS)/place.md5 flow/cts.tcl flow/settings.tcl constraints/func.sdc
+$(BUILD)/cts.odb: $(STAMPS)/place.md5 flow/cts.tcl flow/clock_balance.tcl flow/settings.tcl constraints/func.sdc
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/cts.log | $(PROGRESS)
 
 $(BUILD)/restitch.odb: $(STAMPS)/cts.md5 flow/restitch.tcl flow/settings.tcl constraints/func.sdc
@@ -109,14 +113,18 @@ $(BUILD)/restitch.odb: $(STAMPS)/cts.md5 flow/restitch.tcl flow/settings.tcl con
 $(BUILD)/postcts.odb: $(STAMPS)/restitch.md5 flow/postcts.tcl flow/settings.tcl constraints/func.sdc
 	$(OPENROAD) flow/postcts.tcl 2>&1 | tee $(BUILD)/postcts.log | $(PROGRESS)
 
-$(BUILD)/grt.odb: $(STAMPS)/postcts.md5 flow/grt.tcl flow/settings.tcl constraints/func.sdc
+$(BUILD)/grt.odb: $(STAMPS)/postcts.md5 flow/grt.tcl flow/clock_balance.tcl flow/settings.tcl constraints/func.sdc
 	$(OPENROAD) flow/grt.tcl 2>&1 | tee $(BUILD)/grt.log | $(PROGRESS)
 
 # Detailed routing takes its own thread count from the settings
 $(BUILD)/drt.odb: $(STAMPS)/grt.md5 flow/drt.tcl flow/settings.tcl
 	$(OPENROAD) flow/drt.tcl 2>&1 | tee $(BUILD)/drt.log | $(PROGRESS)
 
-$(BUILD)/final.odb: $(STAMPS)/drt.md5 flow/final.tcl flow/settings.tcl
+# Repair on extracted parasitics, with the changed nets routed again
+$(BUILD)/eco.odb: $(STAMPS)/drt.md5 flow/eco.tcl flow/settings.tcl constraints/func.sdc
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/eco.log | $(PROGRESS)
+
+$(BUILD)/final.odb: $(STAMPS)/eco.md5 flow/final.tcl flow/settings.tcl
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/final.log | $(PROGRESS)
 
 # GDS from the final DEF and the kit's cell layouts. The memories are

@@ -84,104 +84,46 @@ foreach iterm $memory_pins {
     puts [format "cts: %s clock on %s, %.1f um away" [[$iterm getInst] getName] [$best getName] [expr {$best_distance / double($dbu)}]]
 }
 
+# A memory clock pin loads 25 fF, as much as about 50 register clock pins,
+# and on a register leaf it held that leaf's registers up to 65 ps after
+# the mean. Give each memory a buffer of its own, next to its pin, fed from
+# the net that feeds the leaf's driver, so that it stands level with the
+# leaf drivers and its arrival matches theirs.
+source flow/clock_balance.tcl
+set memory_buffer BUFx12_ASAP7_75t_L
+set index 0
+foreach iterm $memory_pins {
+    set leaf_driver [clock_driver [$iterm getNet]]
+    set parent [[$leaf_driver findITerm A] getNet]
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell $memory_buffer -load_pins [get_pins [[$iterm getInst] getName]/clk] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name clkmem_$index -net_name clkmem_net_$index
+    set input [[clock_driver [$iterm getNet]] findITerm A]
+    $input disconnect
+    $input connect $parent
+    incr index
+}
+puts "cts: $index memory clock buffers"
+
 # Legal rows for the tree's buffers
 detailed_placement
 
-# Trace a clock net up to its port, through tree buffers and clock gates
-proc clock_port_of {net} {
-    while {$net ne "NULL"} {
-        foreach bterm [$net getBTerms] {
-            return [$bterm getName]
-        }
-        set driver {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
-        if {$driver eq ""} {
-            return {}
-        }
-        set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
-        set net [[$driver findITerm $input] getNet]
-    }
-    return {}
-}
-
-# Delay the early registers of a clock by one buffer a round, so that they
-# close up on the mean arrival. On each clock net the registers that arrive
-# more than margin ps ahead of the mean get a buffer of their own, placed
-# at their centre.
-proc balance_registers {clock rounds margin} {
-    set block [ord::get_db_block]
-    set dbu [$block getDefUnits]
-    set added 0
-    for {set round 0} {$round < $rounds} {incr round} {
-        estimate_parasitics -placement
-        set groups {}
-        set all {}
-        foreach net [$block getNets] {
-            if {[$net getSigType] ne "CLOCK" && ![string match clk* [$net getName]]} {
-                continue
-            }
-            set sinks {}
-            foreach iterm [$net getITerms] {
-                set master [[$iterm getInst] getMaster]
-                if {[[$iterm getMTerm] getName] ne "CLK" || ![$master isSequential] || [string match ICG* [$master getName]]} {
-                    continue
-                }
-                set name [[$iterm getInst] getName]/CLK
-                set pin [get_pins $name]
-                lassign [[$iterm getInst] getLocation] x y
-                lappend sinks [list [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}] $pin $x $y]
-            }
-            if {[llength $sinks] == 0 || [clock_port_of $net] ne $clock} {
-                continue
-            }
-            lappend groups [list [$net getName] $sinks]
-            lappend all {*}[lmap sink $sinks {lindex $sink 0}]
-        }
-        set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
-        set early 0
-        foreach group $groups {
-            lassign $group net sinks
-            set pins {}
-            set xs {}
-            set ys {}
-            foreach sink $sinks {
-                lassign $sink time pin x y
-                if {$time < $mean - $margin} {
-                    lappend pins $pin
-                    lappend xs $x
-                    lappend ys $y
-                }
-            }
-            if {[llength $pins] == 0} {
-                continue
-            }
-            set centre [list [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}] [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]]
-            insert_buffer -buffer_cell $::balance_buffer -load_pins $pins -location $centre \
-                -buffer_name clkbalance_${round}_$early -net_name clkbalance_net_${round}_$early
-            incr early
-        }
-        puts [format "cts: balance round %d, %d registers, mean %.1f ps, from %.1f to %.1f ps, %d buffers added" \
-            $round [llength $all] $mean [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] $early]
-        incr added $early
-        if {$early == 0} {
-            break
-        }
-        detailed_placement
-    }
-    return $added
-}
-
 # Close the registers of clk up on their mean arrival, which the port
-# budgets count from. The tree builder balances gated branches against free
-# ones only coarsely, and leaves about 110 ps between its earliest and
-# latest registers.
-set balance_buffer BUFx4_ASAP7_75t_L
+# budgets count from (flow/clock_balance.tcl), on placement parasitics.
+# Global routing does it again on routed parasitics.
 set_propagated_clock [all_clocks]
-puts "cts: [balance_registers clk 6 14] balance buffers added"
+set changes 0
+for {set round 0} {$round < 6} {incr round} {
+    estimate_parasitics -placement
+    set changed [balance_round clk $round 14]
+    incr changes $changed
+    if {$changed == 0} {
+        break
+    }
+    detailed_placement
+}
+puts "cts: $changes balance changes"
 check_placement -verbose
 
 # Tree figures from placement parasitics

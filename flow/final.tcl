@@ -3,7 +3,7 @@ source flow/settings.tcl
 set_thread_count $threads
 
 read_views
-read_db $build_dir/drt.odb
+read_db $build_dir/eco.odb
 set block [ord::get_db_block]
 
 # Fill the empty sites, in both flavours, since each implant needs its own

@@ -25,8 +25,30 @@ file mkdir $report_dir
 global_route -congestion_iterations 50 -congestion_report_file $report_dir/grt_congestion.rpt -verbose
 puts "grt: routed"
 
-# Repair on routed parasitics, then route the changed nets again
+# Close the registers of clk up on their mean arrival once more, now on
+# routed parasitics (flow/clock_balance.tcl). The clock tree stage did it
+# on placement parasitics, which put the late tail in other places. Each
+# round routes its changed nets before the next one measures.
+source flow/clock_balance.tcl
 estimate_parasitics -global_routing
+set balance_changes 0
+for {set round 0} {$round < 4} {incr round} {
+    global_route -start_incremental
+    set changed [balance_round clk g$round 12]
+    incr balance_changes $changed
+    if {$changed > 0} {
+        detailed_placement
+    }
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    if {$changed == 0} {
+        break
+    }
+}
+lassign [balance_figures clk] count mean low high
+puts [format "grt: %d balance changes; clk registers from %.1f to %.1f ps, mean %.1f ps" $balance_changes $low $high $mean]
+
+# Repair on routed parasitics, then route the changed nets again
 set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "grt: before repair setup WNS %.1f ps, hold WNS %.1f ps" $setup_before $hold_before]

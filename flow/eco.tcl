@@ -1,0 +1,124 @@
+# ECO on the routed database: time it on extracted parasitics at both
+# corners, repair what is left, and route the changed nets again
+source flow/settings.tcl
+set_thread_count $route_threads
+
+read_views {slow fast}
+read_db $build_dir/drt.odb
+apply_dont_use
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M4-$max_signal_layer
+set block [ord::get_db_block]
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+set_dont_touch [get_cells {spare_*}]
+set_dont_touch [get_nets {spare_tie_*}]
+
+# Parasitics from the kit's extraction rules, one set for both corners
+define_process_corner -ext_model_index 0 X
+proc extract {} {
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+}
+
+# Worst setup and hold slack at each corner, in ps
+proc eco_slacks {label} {
+    set result {}
+    foreach corner {slow fast} {
+        set scene [sta::find_scene $corner]
+        set setup [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
+        set hold [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
+        puts [format "eco: %s, %s corner setup WNS %.1f ps, hold WNS %.1f ps" $label $corner $setup $hold]
+        lappend result $setup $hold
+    }
+    puts [format "eco: %s, setup TNS %.1f ps" $label [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+    return $result
+}
+
+extract
+lassign [eco_slacks "routed"] slow_setup slow_hold fast_setup fast_hold
+set worst [tcl::mathfunc::min $slow_setup $slow_hold $fast_setup $fast_hold]
+
+if {$worst < 0} {
+    # Cells as routed, to tell afterwards which ones the repair touched
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+
+    global_route -start_incremental
+    set decision_cells {}
+    foreach inst [probe_decision_instances $block] {
+        lappend decision_cells [sta::find_instance [$inst getName]]
+    }
+    set_max_delay 910 -to $decision_cells
+    repair_timing -setup -repair_tns 100 -max_utilization 75
+    unset_path_exceptions -to $decision_cells
+    repair_timing -hold -hold_margin 3 -max_utilization 75
+
+    # Legalize new and resized cells only: the routed ones stay put
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+
+    # Route again every net that touches a new, resized or moved cell
+    set dirty {}
+    set changed 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+        if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+            continue
+        }
+        incr changed
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set dirty [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $dirty {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "eco: $changed cells new, resized or moved; [dict size $dirty] nets to route again"
+
+    # Read back from the database, global routing counts the detailed
+    # wires of every other net against its capacity and reports congestion
+    # where the detailed router has room: only the guides of the changed
+    # nets are wanted here, so the congestion is let pass
+    global_route -end_incremental -allow_congestion
+    detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 20 -or_seed 1 -verbose 1
+    extract
+    eco_slacks "after the ECO"
+} else {
+    puts "eco: no slack to repair"
+}
+
+report_checks -path_delay max -group_path_count 10 -digits 1 > $report_dir/eco_setup.txt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $report_dir/eco_hold.txt
+set antenna_violations [check_antennas -report_file $report_dir/eco_antennas.txt]
+puts "eco: antenna check returned $antenna_violations"
+
+# Database
+write_db $build_dir/eco.odb
+puts "eco: wrote $build_dir/eco.odb"
