@@ -31,6 +31,54 @@ foreach inst [probe_decision_instances $block] {
     lappend decision_cells [sta::find_instance [$inst getName]]
 }
 
+# Synthesis gives the design one tie cell of each kind. The low one feeds
+# the unused write data bits of memories all over the die and four
+# register inputs, and its net reached 2.3 ns of slew in the first pass's
+# sign-off. Give each cell that takes a constant a tie cell of its own,
+# at the centre of its tied pins; the spare cells keep theirs.
+set tie_count 0
+foreach tie [$block getInsts] {
+    if {![string match TIE* [[$tie getMaster] getName]] || [string match spare_tie* [$tie getName]]} {
+        continue
+    }
+    set output {}
+    foreach iterm [$tie getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set output $iterm
+        }
+    }
+    set net [$output getNet]
+    set groups {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getInst] ne $tie} {
+            dict lappend groups [[$iterm getInst] getName] $iterm
+        }
+    }
+    dict for {name iterms} $groups {
+        set xs {}
+        set ys {}
+        foreach iterm $iterms {
+            lassign [$iterm getAvgXY] found x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set new_name tie_[incr tie_count]
+        set new_tie [odb::dbInst_create $block [$tie getMaster] $new_name]
+        $new_tie setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+        $new_tie setPlacementStatus PLACED
+        set new_net [odb::dbNet_create $block ${new_name}_net]
+        [$new_tie findITerm [[$output getMTerm] getName]] connect $new_net
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $new_net
+        }
+    }
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $net
+}
+global_connect
+puts "postcts: $tie_count tie cells, one for each cell that takes a constant"
+
 # Electrical repair, setup and then hold at both corners
 estimate_parasitics -placement
 repair_design
