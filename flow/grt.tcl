@@ -14,6 +14,11 @@ read_constraints constraints/func.sdc
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
+
+# The shift constraints time the reset ports' removal from the ports, since
+# test_mode takes the resets straight from them, where the functional ones
+# drop it. Time it here as well, so that hold repair covers both.
+unset_path_exceptions -hold -from [get_ports {rst_n presetn}]
 set_dont_touch [get_cells {spare_*}]
 set_dont_touch [get_nets {spare_tie_*}]
 
