@@ -121,7 +121,8 @@ $(BUILD)/drt.odb: $(STAMPS)/grt.md5 flow/drt.tcl flow/settings.tcl
 	$(OPENROAD) flow/drt.tcl 2>&1 | tee $(BUILD)/drt.log | $(PROGRESS)
 
 # Repair on extracted parasitics, with the changed nets routed again
-$(BUILD)/eco.odb: $(STAMPS)/drt.md5 flow/eco.tcl flow/settings.tcl constraints/func.sdc
+$(BUILD)/eco.odb: $(STAMPS)/drt.md5 flow/eco_extract.tcl flow/eco.tcl flow/extract.tcl flow/settings.tcl constraints/func.sdc
+	$(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(BUILD)/eco_extract.log | $(PROGRESS)
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/eco.log | $(PROGRESS)
 
 $(BUILD)/final.odb: $(STAMPS)/eco.md5 flow/final.tcl flow/settings.tcl
@@ -145,7 +146,7 @@ $(BUILD)/final.gds: $(BUILD)/final.odb $(BUILD)/klayout.lyt
 
 # Views for the parent: abstract, parasitics, constraints and netlist in
 # one session, then a timing model per corner, each in a session of its own
-$(BUILD)/views/vse.spef: $(BUILD)/final.odb flow/views.tcl constraints/func.sdc
+$(BUILD)/views/vse.spef: $(BUILD)/final.odb flow/views.tcl flow/extract.tcl constraints/func.sdc
 	@mkdir -p $(@D)
 	$(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/views.log | $(PROGRESS)
 

@@ -25,11 +25,9 @@ unset_path_exceptions -hold -from [get_ports {rst_n presetn}]
 set_dont_touch [get_cells {spare_*}]
 set_dont_touch [get_nets {spare_tie_*}]
 
-# Parasitics from the kit's extraction rules, one set for both corners
-define_process_corner -ext_model_index 0 X
-proc extract {} {
-    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-}
+# Parasitics of the routed database from the kit's extraction rules, one
+# set for both corners (flow/eco_extract.tcl)
+source flow/extract.tcl
 
 # Worst setup and hold slack at each corner, in ps
 proc eco_slacks {label} {
@@ -45,7 +43,7 @@ proc eco_slacks {label} {
     return $result
 }
 
-extract
+read_spef $build_dir/drt.spef
 lassign [eco_slacks "routed"] slow_setup slow_hold fast_setup fast_hold
 set worst [tcl::mathfunc::min $slow_setup $slow_hold $fast_setup $fast_hold]
 
@@ -113,17 +111,20 @@ if {$worst < 0} {
     # nets are wanted here, so the congestion is let pass
     global_route -end_incremental -allow_congestion
     detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 20 -or_seed 1 -verbose 1
-    extract
-    eco_slacks "after the ECO"
 } else {
     puts "eco: no slack to repair"
 }
-
-report_checks -path_delay max -group_path_count 10 -digits 1 > $report_dir/eco_setup.txt
-report_checks -path_delay min -group_path_count 10 -digits 1 > $report_dir/eco_hold.txt
 set antenna_violations [check_antennas -report_file $report_dir/eco_antennas.txt]
 puts "eco: antenna check returned $antenna_violations"
 
-# Database
+# Database, written before extraction, which drops the router's patches
 write_db $build_dir/eco.odb
 puts "eco: wrote $build_dir/eco.odb"
+
+# Timing of the result on its own extraction
+if {$worst < 0} {
+    extract_routed
+    eco_slacks "after the ECO"
+}
+report_checks -path_delay max -group_path_count 10 -digits 1 > $report_dir/eco_setup.txt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $report_dir/eco_hold.txt

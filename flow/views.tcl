@@ -13,8 +13,8 @@ file mkdir $view_dir
 write_abstract_lef -bloat_occupied_layers $view_dir/vse.lef
 
 # Parasitics from the kit's extraction rules
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+source flow/extract.tcl
+extract_routed
 write_spef $view_dir/vse.spef
 
 # Constraints as the tools read them, with the tree in place
