@@ -68,6 +68,39 @@ foreach inst [$block getInsts] {
         dict set leaves [$net getName] [list $net {*}[$inst getLocation]]
     }
 }
+# The tree builder can leave a clock gate's clock pin unconnected: in one
+# run a shredder slot gate lost it, and its 31 registers went unclocked.
+# Hang such a gate beside the nearest gate that kept its clock, on the same
+# net, where the builder put the gates of like branches.
+set gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend gates $inst
+    }
+}
+foreach gate $gates {
+    if {[[$gate findITerm CLK] getNet] ne "NULL"} {
+        continue
+    }
+    lassign [$gate getLocation] x y
+    set best {}
+    set best_distance {}
+    foreach other $gates {
+        set net [[$other findITerm CLK] getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        lassign [$other getLocation] other_x other_y
+        set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    [$gate findITerm CLK] connect $best
+    puts [format "cts: %s had lost its clock, now on %s beside the nearest gate, %.1f um away" [$gate getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+}
+
 foreach iterm $memory_pins {
     lassign [$iterm getAvgXY] found x y
     set best {}
@@ -135,6 +168,20 @@ report_clock_min_period > $report_dir/cts_period.txt
 set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "cts: setup WNS %.1f ps, hold WNS %.1f ps before repair" $setup_wns $hold_wns]
+
+# Every register, clock gate and memory has its clock
+set unclocked 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set pin [expr {[$master isBlock] ? "clk" : "CLK"}]
+    if {([$master isSequential] || [$master isBlock]) && [$inst findITerm $pin] ne "NULL" && [[$inst findITerm $pin] getNet] eq "NULL"} {
+        puts "cts: [$inst getName] has no clock"
+        incr unclocked
+    }
+}
+if {$unclocked > 0} {
+    error "cts: $unclocked cells have no clock"
+}
 
 # Database
 write_db $build_dir/cts.odb

@@ -44,25 +44,47 @@ proc eco_slacks {label} {
 }
 
 read_spef $build_dir/drt.spef
-lassign [eco_slacks "routed"] slow_setup slow_hold fast_setup fast_hold
-set worst [tcl::mathfunc::min $slow_setup $slow_hold $fast_setup $fast_hold]
+eco_slacks "routed"
+puts "eco: routed, [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
 
-if {$worst < 0} {
-    # Cells as routed, to tell afterwards which ones the repair touched
-    set before {}
-    foreach inst [$block getInsts] {
-        dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+# Cells and nets as routed, to tell afterwards which ones the repair
+# touched: a net whose pins changed in any way is routed again
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+proc net_pins {net} {
+    set pins [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+    lappend pins {*}[lmap bterm [$net getBTerms] {$bterm getName}]
+    return [lsort $pins]
+}
+set pins_before {}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set pins_before [$net getName] [net_pins $net]
     }
+}
 
-    global_route -start_incremental
-    set decision_cells {}
-    foreach inst [probe_decision_instances $block] {
-        lappend decision_cells [sta::find_instance [$inst getName]]
+# Slew and capacitance, setup, then hold, each with a little margin
+global_route -start_incremental
+repair_design -slew_margin 5 -cap_margin 5
+set decision_cells {}
+foreach inst [probe_decision_instances $block] {
+    lappend decision_cells [sta::find_instance [$inst getName]]
+}
+set_max_delay 910 -to $decision_cells
+repair_timing -setup -setup_margin 3 -repair_tns 100 -max_utilization 75
+unset_path_exceptions -to $decision_cells
+repair_timing -hold -hold_margin 3 -max_utilization 75
+set changed [expr {[llength [$block getInsts]] != [dict size $before]}]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+        incr changed
     }
-    set_max_delay 910 -to $decision_cells
-    repair_timing -setup -repair_tns 100 -max_utilization 75
-    unset_path_exceptions -to $decision_cells
-    repair_timing -hold -hold_margin 3 -max_utilization 75
+}
+
+if {$changed > 0} {
 
     # Legalize new and resized cells only: the routed ones stay put
     set locked {}
@@ -80,21 +102,28 @@ if {$worst < 0} {
     }
     check_placement -verbose
 
-    # Route again every net that touches a new, resized or moved cell
+    # Route again every net that touches a new, resized or moved cell, or
+    # whose pins changed
     set dirty {}
-    set changed 0
+    set moved 0
     foreach inst [$block getInsts] {
         set name [$inst getName]
         set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
         if {[dict exists $before $name] && [dict get $before $name] eq $now} {
             continue
         }
-        incr changed
+        incr moved
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && ![$net isSpecial]} {
                 dict set dirty [$net getName] $net
             }
+        }
+    }
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {![$net isSpecial] && (![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net])} {
+            dict set dirty $name $net
         }
     }
     dict for {name net} $dirty {
@@ -103,7 +132,7 @@ if {$worst < 0} {
             odb::dbWire_destroy $wire
         }
     }
-    puts "eco: $changed cells new, resized or moved; [dict size $dirty] nets to route again"
+    puts "eco: $moved cells new, resized or moved; [dict size $dirty] nets to route again"
 
     # Read back from the database, global routing counts the detailed
     # wires of every other net against its capacity and reports congestion
@@ -112,7 +141,8 @@ if {$worst < 0} {
     global_route -end_incremental -allow_congestion
     detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 20 -or_seed 1 -verbose 1
 } else {
-    puts "eco: no slack to repair"
+    global_route -end_incremental -allow_congestion
+    puts "eco: nothing to repair"
 }
 set antenna_violations [check_antennas -report_file $report_dir/eco_antennas.txt]
 puts "eco: antenna check returned $antenna_violations"
@@ -122,9 +152,10 @@ write_db $build_dir/eco.odb
 puts "eco: wrote $build_dir/eco.odb"
 
 # Timing of the result on its own extraction
-if {$worst < 0} {
+if {$changed > 0} {
     extract_routed
     eco_slacks "after the ECO"
+    puts "eco: after the ECO, [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
 }
 report_checks -path_delay max -group_path_count 10 -digits 1 > $report_dir/eco_setup.txt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $report_dir/eco_hold.txt
