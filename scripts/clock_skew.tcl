@@ -29,8 +29,9 @@ set sdc_file $::env(SDC)
 read_sdc $sdc_file
 puts "clock_skew: $corner corner, $odb_file, $sdc_file, flavours [lsort -unique $flavours]"
 
-# Extract parasitics from a routed database, else estimate them from
-# placement with the kit's layer RC
+# Extract parasitics from a routed database as the flow does
+# (flow/extract.tcl), else estimate them from placement with the kit's
+# layer RC
 source $platform_dir/setRC.tcl
 set routed 0
 foreach net [[ord::get_db_block] getNets] {
@@ -40,9 +41,9 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 if {$routed} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    puts "clock_skew: parasitics extracted from the routing"
+    source flow/extract.tcl
+    extract_routed
+    puts "clock_skew: parasitics extracted from the routing, with the kit's via resistance"
 } else {
     estimate_parasitics -placement
     puts "clock_skew: parasitics estimated from placement"
