@@ -24,6 +24,10 @@ set_dont_touch [get_nets {spare_tie_*}]
 
 # Route with a quarter of each layer held back, as the kit's flow does
 set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer 0.25
+# Set up the detailed placer, which the balance pass's buffer insertion
+# calls to legalize each new buffer; on the legal placement that the
+# post-tree stage wrote it moves nothing
+detailed_placement
 pin_access
 set report_dir $build_dir/reports
 file mkdir $report_dir
