@@ -68,8 +68,11 @@ fast corner (FF). It reads the Liberty files of the flavours that the flow
 reads, and of any other flavour that the database uses, at that corner,
 together with the memories' typical views. It then reads
 ``constraints/func.sdc`` and propagates every clock. Parasitics are
-extracted from the routing with the kit's rules when the database is
-routed, and estimated from placement with the kit's layer RC otherwise.
+extracted from the routing with the kit's rules and its via resistance when
+the database is routed (the flow's ``flow/extract.tcl``), written to
+``build/layoutchecks/`` and read back, since the extractor hands nothing to
+the timer by itself; they are estimated from placement with the kit's layer
+RC otherwise.
 
 Every clock pin is sorted by its clock and by kind: registers, memory
 macros and clock gates. The arrival of a pin is taken midway between its

@@ -3,8 +3,9 @@ Runs
 
 Each row is one flow run. Slack is at the slow corner with 5% derates and
 the constraints' uncertainty: with placement parasitics and ideal clocks up
-to placement, and with global route parasitics and the built clock tree in
-the first full pass.
+to placement, with global route parasitics and the built clock tree in
+the first full pass to global route, and from the sign-off command's
+extraction of the routed design in its sign-off run.
 Figures that rest on the memories' typical-only views are estimates.
 
 .. list-table::
@@ -73,3 +74,12 @@ Figures that rest on the memories' typical-only views are estimates.
      - 0
      - 10 router markers
      - core 205.20 x 308.88 um, 54.4% with 17,574 um2 of cells
+   * - :doc:`first_pass_2`
+     - 20255a7, detailed routing of 123e7f2
+     - whole sign-off run of the routed design (SIGNOFF FAIL)
+     - -27.4
+     - -464
+     - -26.2 (SS), -12.4 (FF); removal -57.3 in shift
+     - 0
+     - 10 router markers; DRC 0 on 135 of 672 windows
+     - die 209.52 x 313.20 um, 54.4% with 17,574 um2 of cells

@@ -7,11 +7,12 @@ dictionary (hashed four-bank probe, bytewise sort at the batch end, field-ID
 and offset arrays back-patched at the smallest width), and shreds the same
 record into typed columns with repetition and definition levels. The block
 is hardened flat in ASAP7 at 1.0 GHz with 22 SRAM macros. It is not signed
-off: the layout has reached global routing with scan chains, a clock tree
-and hold repair, detailed routing is the next stage to finish, and no whole
-sign-off run has been made yet.
+off: the first routed design has been through one whole sign-off run, which
+failed on setup by 27 ps, on hold at the scan inputs, on the reset's removal
+in shift, on slew, on clock pin slew at TT and on 10 router markers; the
+flow has fixes for most of these that have not yet been through a whole run.
 
-![Placement of revision A in the first full pass, scan flops placed, before the clock tree: macros dark, cells coloured by unit, pins red](doc/images/placement.png)
+![Routed revision A, first full pass: M1 to M4, macros as white columns](doc/images/routed.png)
 
 ## Targets and results
 
@@ -22,32 +23,36 @@ that gave it (runs/).
 
 | Target | Required | Measured | Commit, run |
 | --- | --- | --- | --- |
-| Core clock | 1.0 GHz | global route WNS -4.3 ps, TNS -7.8 ps (built tree, global route parasitics) | 35fb210, runs/first_pass_1 |
-| Hold at SS and FF | no miss | +10.1 ps at SS, -3.6 ps at FF (global route) | 35fb210, runs/first_pass_1 |
+| Core clock | 1.0 GHz | setup -27.4 ps at SS, TNS -464 ps (sign-off, routed and extracted) | 20255a7, runs/first_pass_2 |
+| Hold, removal | no miss | hold -26.2 ps at SS, -12.4 ps at FF (scan inputs); removal -57.3 ps at SS in shift | 20255a7, runs/first_pass_2 |
 | Probe decision setup slack | 80 ps kept for revision B | 79.7 ps at global route | 35fb210, runs/first_pass_1 |
-| Sustained input rate, workload run | 800 beats per 1,000 cycles | 999 | 35fb210, `make ci-bench` in a clean clone |
-| Bench runs | all pass | 11 of 11 | 35fb210, same |
-| Mutants caught | 85% of 30, 70% of 20 control | 90% (27 of 30), 85% (17 of 20) | 35fb210, same |
-| Line and branch coverage | 90% | 97.9% of lines, 97.4% of branches | 35fb210, same |
-| Cells | about 52,000 (ceiling 104,000) | 102,782 after synthesis, 122,082 at global route | bbac2e5, runs/first_pass_1 |
-| Utilization | 52% at the floorplan | 50.7% at the floorplan, 54.4% at global route | 35fb210, runs/first_pass_1 |
-| Outline | about 1.5:1, long edges west and east | die 209.52 x 313.20 um, core 205.20 x 308.88 um | 35fb210, runs/first_pass_1 |
-| SLVT share | at most 35% of cells | 0% (LVT, RVT clock gates) | 35fb210, runs/first_pass_1 |
-| Scan | 16 chains on clk, 1 on pclk | 17 chains shift in the simulation (stitched netlist) | 35fb210, runs/first_pass_1 |
-| Port registers about the mean clock arrival | within 30 ps | -22.1 to +32.9 ps at SS, -14.7 to +17.6 ps at FF | 35fb210, runs/first_pass_1 |
-| Global route | no overflow | 22.4% usage, no overflow | 35fb210, runs/first_pass_1 |
-| Detailed route, DRC, LVS, drop, power, sign-off | SIGNOFF PASS | not finished | |
+| Sustained input rate, workload run | 800 beats per 1,000 cycles | 999 | 20255a7, runs/first_pass_2 sign-off run |
+| Bench runs | all pass | 11 of 11 (15 of 15 sign-off items) | 20255a7, same |
+| Mutants caught | 85% of 30, 70% of 20 control | 90% (27 of 30), 85% (17 of 20) | 20255a7, same |
+| Line and branch coverage | 90% | 97.9% of lines, 97.4% of branches | 20255a7, same |
+| Cells | about 52,000 (ceiling 104,000) | 102,760 after synthesis, 122,082 placed | 20255a7, same |
+| Utilization | 52% at the floorplan | 50.7% at the floorplan, 54.4% routed | 20255a7, runs/first_pass_2 |
+| Outline | about 1.5:1, long edges west and east | die 209.52 x 313.20 um, core 205.20 x 308.88 um | 20255a7, runs/first_pass_2 |
+| SLVT share | at most 35% of cells | 0% (LVT, RVT clock gates) | 20255a7, runs/first_pass_2 |
+| Scan | 16 chains on clk, 1 on pclk | 17 chains shift in the simulation of the routed netlist | 20255a7, runs/first_pass_2 |
+| Port registers about the mean clock arrival | within 30 ps | -17.6 to +37.4 ps at SS, -13.9 to +37.0 ps at FF (routed, extracted) | 20255a7, runs/first_pass_2 |
+| Routing | no marker | 10 M4 spacing markers at abutted memories; 989,254 um of wire | 20255a7, runs/first_pass_2 |
+| DRC, LVS, antennas | no violation | DRC 0 on 135 of 672 windows; LVS and antenna items pass | 20255a7, runs/first_pass_2 |
+| Static drop | at most 5% | 1.97% | 20255a7, runs/first_pass_2 |
+| Power, workload | | 195.2 mW at TT, 146.5 mW of it in the memories | 20255a7, runs/first_pass_2 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, electrical, clocks, routing open | 20255a7, runs/first_pass_2 |
 
-Open items: detailed routing, fill, the GDS, the hand-off views and a whole
-sign-off run have not finished on this design, so nothing here is signed
-off. signoff/pending lists every check that cannot run yet with its reason.
-The register skew at the slow corner misses the 30 ps rule for port
-registers by 2.9 ps, and 15,818 hold buffers, most of them on scan paths,
-stand in the layout (runs/first_pass_1 gives the causes and the fixes). The
-cell count after synthesis is about twice the plan's, mostly registers in
-the serializer, dictionary and shredder, so the core grew from the plan's
-176 by 264 um, and the schema table was set to 16 entries, the smallest the
-plan allows.
+Open items: signoff/pending lists every miss with its figure. Since that
+run the flow leaves a gap between stacked memories, gives each memory clock
+pin and each constant its own buffer or tie cell, balances the clock again
+at global route, times the reset's removal, extracts with the kit's via
+resistance, and has an ECO stage on the routed database; none of that has
+been through a whole sign-off run yet, and the ECO stage has not finished
+a run (runs/first_pass_2). 15,818 hold buffers stand in the first routed
+layout, most of them on scan paths. The cell count after synthesis is about
+twice the plan's, mostly registers in the serializer, dictionary and
+shredder, so the core grew from the plan's 176 by 264 um, and the schema
+table was set to 16 entries, the smallest the plan allows.
 
 ## RTL freeze
 
@@ -75,7 +80,7 @@ memories at 52% or less, so these figures can join the limits as a goal.
 | `bash .ci/run` | The test command: `make -j 2 ci` |
 | `make ci-bench` | Case check, model tests, and `signoff run --only lock,design,bench,coverage,mutants` |
 | `make ci-flow ci-early` | Synthesis through global placement with scan flops, the floorplan check, and the sign-off tool's early run |
-| `make place`, `cts`, `restitch`, `postcts`, `grt`, `drt` | One stage each, restarted from the stage whose inputs changed; reports in `build/flow/reports/` |
+| `make place`, `cts`, `restitch`, `postcts`, `grt`, `drt`, `eco` | One stage each, restarted from the stage whose inputs changed; reports in `build/flow/reports/`. `eco` repairs the routed database on extracted parasitics and routes the changed nets again; it has not yet finished a run |
 | `make layout` | Fill, GDS (`build/flow/final.gds`) and the hand-off views in `build/flow/views/`: LEF abstract, Liberty at SS, TT and FF (one session a corner), netlist, SPEF and SDC |
 | `make signoff` | Rebuilds revision A to GDS and views, then runs `signoff run signoff/vse.toml` and the own checks; takes hours, outside CI |
 | `make scan-shift four-state layout-checks` | The own checks: scan shift simulation of every chain, the four-state reset run, SLVT share, utilization, outline and clock skew |
@@ -86,8 +91,8 @@ memories at 52% or less, so these figures can join the limits as a goal.
 The flow needs the installed `signoff`, `yosys`, `openroad`, `verilator`,
 `iverilog`, `klayout` and Python 3, and the ASAP7 kit under `$FLOW_HOME`.
 Only SIGNOFF PASS from `signoff` counts as signed off; the own checks cover
-what it does not measure. Detailed routing of the full design peaks at
-about 48 GB with 12 threads.
+what it does not measure. Detailed routing of the full design peaked at
+about 48 GB with 12 threads and 43 GB with 10, which the flow now uses.
 `build/` holds every output and is not committed.
 
 The documents in `doc/` are the Specification, the Interface (ports,
