@@ -83,3 +83,12 @@ Figures that rest on the memories' typical-only views are estimates.
      - 0
      - 10 router markers; DRC 0 on 135 of 672 windows
      - die 209.52 x 313.20 um, 54.4% with 17,574 um2 of cells
+   * - :doc:`second_pass_1`
+     - e55f3b7
+     - detailed route (no ECO, fill or sign-off run)
+     - -15.5 (flow's extraction)
+     - -100.6
+     - -3.4 (SS), -25.4 (FF)
+     - 0
+     - 0 router markers
+     - core 205.20 x 308.88 um

@@ -48,7 +48,9 @@ pin and each constant its own buffer or tie cell, balances the clock again
 at global route, times the reset's removal, extracts with the kit's via
 resistance, and has an ECO stage on the routed database; none of that has
 been through a whole sign-off run yet, and the ECO stage has not finished
-a run (runs/first_pass_2). 15,818 hold buffers stand in the first routed
+a run (runs/first_pass_2). A second pass with them (runs/second_pass_1)
+routed with no marker and reads setup -15.5 ps and hold -25.4 ps at FF on
+the flow's own extraction, before any ECO. 15,818 hold buffers stand in the first routed
 layout, most of them on scan paths. The cell count after synthesis is about
 twice the plan's, mostly registers in the serializer, dictionary and
 shredder, so the core grew from the plan's 176 by 264 um, and the schema
