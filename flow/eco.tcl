@@ -153,7 +153,7 @@ puts "eco: wrote $build_dir/eco.odb"
 
 # Timing of the result on its own extraction
 if {$changed > 0} {
-    extract_routed
+    extract_routed $build_dir/eco.spef
     eco_slacks "after the ECO"
     puts "eco: after the ECO, [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
 }

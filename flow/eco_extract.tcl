@@ -7,6 +7,5 @@ set_thread_count $threads
 read_views
 read_db $build_dir/drt.odb
 source flow/extract.tcl
-extract_routed
-write_spef $build_dir/drt.spef
+extract_routed $build_dir/drt.spef
 puts "eco: wrote $build_dir/drt.spef"

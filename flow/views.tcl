@@ -14,11 +14,9 @@ write_abstract_lef -bloat_occupied_layers $view_dir/vse.lef
 
 # Parasitics from the kit's extraction rules
 source flow/extract.tcl
-extract_routed
-write_spef $view_dir/vse.spef
+extract_routed $view_dir/vse.spef
 
 # Constraints as the tools read them, with the tree in place
-read_spef $view_dir/vse.spef
 write_sdc -no_timestamp $view_dir/vse.sdc
 file copy -force $build_dir/final.v $view_dir/vse.v
 puts "views: wrote vse.lef, vse.spef, vse.sdc and vse.v in $view_dir"

@@ -42,13 +42,7 @@ foreach net [[ord::get_db_block] getNets] {
 }
 if {$routed} {
     source flow/extract.tcl
-    extract_routed
-    # The extractor annotates nothing that the timer reads: write its
-    # result and read it back
-    set spef_file build/layoutchecks/clock_skew_$::env(CORNER).spef
-    file mkdir [file dirname $spef_file]
-    write_spef $spef_file
-    read_spef $spef_file
+    extract_routed build/layoutchecks/clock_skew_$::env(CORNER).spef
     puts "clock_skew: parasitics extracted from the routing, with the kit's via resistance"
 } else {
     estimate_parasitics -placement
