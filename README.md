@@ -25,7 +25,7 @@ that gave it (runs/).
 | --- | --- | --- | --- |
 | Core clock | 1.0 GHz | setup -27.4 ps at SS, TNS -464 ps (sign-off, routed and extracted) | 20255a7, runs/first_pass_2 |
 | Hold, removal | no miss | hold -26.2 ps at SS, -12.4 ps at FF (scan inputs); removal -57.3 ps at SS in shift | 20255a7, runs/first_pass_2 |
-| Probe decision setup slack | 80 ps kept for revision B | 79.7 ps at global route | 35fb210, runs/first_pass_1 |
+| Probe decision setup slack | 80 ps kept for revision B | 79.7 ps at global route (first pass); 70.8 ps routed, flow's extraction (second pass) | 35fb210, runs/first_pass_1; e55f3b7, runs/second_pass_1 |
 | Sustained input rate, workload run | 800 beats per 1,000 cycles | 999 | 20255a7, runs/first_pass_2 sign-off run |
 | Bench runs | all pass | 11 of 11 (15 of 15 sign-off items) | 20255a7, same |
 | Mutants caught | 85% of 30, 70% of 20 control | 90% (27 of 30), 85% (17 of 20) | 20255a7, same |
