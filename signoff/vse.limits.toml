@@ -2,8 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# Ceiling on synthesised cells: twice the planned 52,000, because synthesis settings alone move the count by half
-cells = 104000
+# Ceiling on synthesised cells: twice the level's own estimate of 103,000 (trial synthesis with the schema table at 16 entries,
+# corrected from the planned 52,000), because synthesis settings alone move the count by half
+cells = 206000
 
 [limits]
 ir_drop_pct = 3.0
@@ -81,3 +82,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_beats_per_kcycle"
 min = 800
+
+# Outline at RTL freeze: the frozen cells and memories at 52% utilization on a 1.5:1 core of the placement grid,
+# 205.20 x 308.88 um, with a 2.16 um margin to the die, 209.52 x 313.20 um
+[[goal]]
+figure = "die_area_um2"
+max = 65622

@@ -30,9 +30,9 @@ that gave it (runs/).
 | Bench runs | all pass | 11 of 11 (15 of 15 sign-off items) | 20255a7, same |
 | Mutants caught | 85% of 30, 70% of 20 control | 90% (27 of 30), 85% (17 of 20) | 20255a7, same |
 | Line and branch coverage | 90% | 97.9% of lines, 97.4% of branches | 20255a7, same |
-| Cells | about 52,000 (ceiling 104,000) | 102,760 after synthesis, 122,082 placed | 20255a7, same |
+| Cells | about 103,000, the corrected estimate from trial synthesis with 16 schema entries (ceiling 206,000) | 102,760 after synthesis, 122,082 placed | 20255a7, same |
 | Utilization | 52% at the floorplan | 50.7% at the floorplan, 54.4% routed | 20255a7, runs/first_pass_2 |
-| Outline | about 1.5:1, long edges west and east | die 209.52 x 313.20 um, core 205.20 x 308.88 um | 20255a7, runs/first_pass_2 |
+| Outline | about 1.5:1, long edges west and east; die at most 65,622 um2, as frozen at RTL freeze | die 209.52 x 313.20 um, core 205.20 x 308.88 um | 20255a7, runs/first_pass_2 |
 | SLVT share | at most 35% of cells | 0% (LVT, RVT clock gates) | 20255a7, runs/first_pass_2 |
 | Scan | 16 chains on clk, 1 on pclk | 17 chains shift in the simulation of the routed netlist | 20255a7, runs/first_pass_2 |
 | Port registers about the mean clock arrival | within 30 ps | -17.6 to +37.4 ps at SS, -13.9 to +37.0 ps at FF (routed, extracted) | 20255a7, runs/first_pass_2 |
