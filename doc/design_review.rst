@@ -205,10 +205,10 @@ Review of the specification
      - The block has no input enable. The Integration page requires the tokenizer to be held after a core reset until software has rewritten the schema table and the marks.
      - core_reset run (reset values only)
    * - F6
-     - Record A's root close arrives without ``tok_tlast``. The parser drops A and discards to the next ``tok_tlast``, which ends record B, so B leaves no frame, no marker and no count.
+     - A token error between records (a stray beat, or the tail of record A after its root close came without ``tok_tlast``) made the parser discard to the next ``tok_tlast``, across the ``RECORD`` token of record B, so B left no frame, no marker and no count.
      - Serious
-     - Open. Ending the discard at a ``RECORD`` token as well would keep B, but the token rules of the Interface page must change first.
-     - tokens run (shows the loss as specified)
+     - Closed. The Interface page's token rules now end that discard at a ``RECORD`` token as well, as the discard after a drop already did; the parser and the model follow. A drop inside a record always ended at a ``RECORD`` token.
+     - tokens run: a stray beat, then several, each followed by a good record that is encoded; the run fails on the parser before the change (col packet 78)
    * - F7
      - Batch end racing a flush: ``NAME_MARK`` is reached during record R, and the ``CTRL.FLUSH`` request reaches the dictionary in the cycle that R's end takes the batch end. One design merges the two, another sends a second, empty metadata frame.
      - Minor

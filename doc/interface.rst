@@ -170,7 +170,9 @@ including the next ``tok_tlast``, or up to the next ``RECORD`` token, which
 starts a new record. A root close without ``tok_tlast`` therefore costs
 only its own record.
 A token error between records is counted in ``TOKEN_ERRORS`` and its
-beats are discarded up to the next ``tok_tlast``, with no error frame.
+beats are discarded, with no error frame, up to and including the next
+``tok_tlast``, or up to the next ``RECORD`` token, which starts a new
+record. A stray beat between records therefore costs no record.
 
 After a core reset, beats are discarded until a ``RECORD`` token arrives.
 Discarded beats are accepted at full rate.

@@ -522,9 +522,13 @@ class VseModel:
                 return
             self.mode = "idle"
         if self.mode == "discard":
-            if last:
-                self.mode = "idle"
-            return
+            # A token error between records discards to tok_tlast, or up to a RECORD token, which starts
+            # the next record (design review F6)
+            if kind != RECORD or more or last:
+                if last:
+                    self.mode = "idle"
+                return
+            self.mode = "idle"
         if self.mode == "discard_record":
             if kind != RECORD:
                 if last:

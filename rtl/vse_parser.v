@@ -41,7 +41,6 @@ module vse_parser (
     localparam [2:0] MODE_IDLE = 3'd1;
     localparam [2:0] MODE_RECORD = 3'd2;
     localparam [2:0] MODE_DISCARD = 3'd3;
-    localparam [2:0] MODE_SKIP = 3'd4;
 
     reg  [2:0]  mode;
     reg  [5:0]  depth;
@@ -65,8 +64,9 @@ module vse_parser (
     wire restart_fire = beat_valid & output_free & restart;
 
     // Accept discarded beats at full rate, but a new record only with room for its event.
-    // A token error between records skips to tok_tlast, so a RECORD there is skipped too.
-    assign beat_ready = ((mode == MODE_DISCARD) & ~record_start) | (mode == MODE_SKIP) | (output_free & ~restart);
+    // A discard, after a drop or after a token error between records, ends at tok_tlast
+    // or at a RECORD token, which starts the next record.
+    assign beat_ready = ((mode == MODE_DISCARD) & ~record_start) | (output_free & ~restart);
 
     // Decode the token
     wire is_record = (token == TOKEN_RECORD);
@@ -196,7 +196,7 @@ module vse_parser (
                             key_continues <= 1'b0;
                             string_continues <= 1'b0;
                         end else if (idle_error | resync_error) begin
-                            mode <= beat_last ? MODE_IDLE : MODE_SKIP;
+                            mode <= beat_last ? MODE_IDLE : MODE_DISCARD;
                         end
                     end
                     MODE_RECORD: begin

@@ -1091,9 +1091,17 @@ def case_tokens():
     good_record()
     case.record(Obj(("s", letters(rng, 32)), (letters(rng, 32), 1)))
 
+    # A stray beat between records, then records that must be encoded: the discard ends at the RECORD
+    # token (design review F6), after one stray beat or after several
     case.scalar(vm.INT, 4)
     case.beat(vm.RECORD)
     case.beat(vm.OBJECT_END, last=True)
+    good_record()
+    case.scalar(vm.INT, 4)
+    good_record()
+    case.beat(vm.NULL)
+    case.chunks(vm.KEY, b"stray")
+    case.beat(vm.TRUE)
     good_record()
     case.beat(vm.OBJECT_END, last=True)
     case.beat(14, last=True)

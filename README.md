@@ -64,6 +64,13 @@ freeze came from the first full pass: the variant output's sideband now
 resets (four-state run), and an APB access phase held through an APB reset
 completes with an error and no effect (structure check).
 
+One change after the freeze, from the design review (finding F6): a token
+error between records discarded beats up to the next `tok_tlast`, across
+the `RECORD` token of the next record, so one stray beat cost a whole good
+record. The discard now ends at a `RECORD` token as well, as the discard
+after a drop inside a record already did. The Interface page, the model and
+the tokens run changed with it. The outline stays the frozen one.
+
 | Figure | Frozen value |
 | --- | --- |
 | Cells after synthesis | 102,782 (102,650 LVT, 110 RVT clock gates, 22 memories) |
