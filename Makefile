@@ -134,12 +134,13 @@ KIT := $(FLOW_HOME)/platforms/asap7
 $(BUILD)/klayout.lyt: $(KIT)/KLayout/asap7.lyt
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 		--lef-files $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-		$(KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(wildcard $(KIT)/lef/fakeram*.lef) \
+		$(KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+		$(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(wildcard $(KIT)/lef/fakeram*.lef) \
 		--reference-dir $(BUILD)
 
 $(BUILD)/final.gds: $(BUILD)/final.odb $(BUILD)/klayout.lyt
 	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=vse -rd in_def=$(BUILD)/final.def \
-		-rd in_files="$(KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT)/gds/asap7sc7p5t_28_R_220121a.gds" \
+		-rd in_files="$(KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT)/gds/asap7sc7p5t_28_R_220121a.gds $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds" \
 		-rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map="" \
 		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/gds.log | grep -E 'ERROR|Error|Writing' || true
 	test -s $@

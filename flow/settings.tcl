@@ -12,10 +12,13 @@ set route_threads 10
 set top vse
 set build_dir build/flow
 
-# Threshold flavours: LVT is the base, SLVT may be added by synthesis, and
-# RVT is read only for the clock gate that the vse_clock_gate wrapper names
+# Threshold flavours: synthesis maps to LVT alone; repair may also take
+# SLVT cells (the Specification allows up to 35% of cells) to recover setup
+# on the paths that miss. RVT is read only for the clock gate that the
+# vse_clock_gate wrapper names.
 set vt_base L
-set vt_extra {}
+set vt_synth $vt_base
+set vt_extra {SL}
 set vt_all [concat $vt_base $vt_extra]
 set slvt_cell_limit_pct 35
 

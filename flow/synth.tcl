@@ -5,7 +5,7 @@ file mkdir $build_dir
 
 # Cell views as black boxes
 set base_libs {}
-foreach vt $vt_all {
+foreach vt $vt_synth {
     lappend base_libs {*}[slow_libs $vt]
 }
 foreach lib [concat $base_libs [list $gate_lib] $macro_libs] {
@@ -42,7 +42,7 @@ set flop_args {}
 foreach pattern $flop_dont_use {
     lappend flop_args -dont_use $pattern
 }
-foreach vt $vt_all {
+foreach vt $vt_synth {
     set name [dict get {L LVT R RVT SL SLVT} $vt]
     dfflibmap -liberty $lib_dir/asap7sc7p5t_SEQ_${name}_SS_nldm_220123.lib {*}$flop_args
 }
