@@ -110,20 +110,25 @@ $(BUILD)/cts.odb: $(STAMPS)/place.md5 flow/cts.tcl flow/clock_balance.tcl flow/s
 $(BUILD)/restitch.odb: $(STAMPS)/cts.md5 flow/restitch.tcl flow/settings.tcl constraints/func.sdc
 	$(OPENROAD) flow/restitch.tcl 2>&1 | tee $(BUILD)/restitch.log | $(PROGRESS)
 
-$(BUILD)/postcts.odb: $(STAMPS)/restitch.md5 flow/postcts.tcl flow/settings.tcl constraints/func.sdc
+$(BUILD)/postcts.odb: $(STAMPS)/restitch.md5 flow/postcts.tcl flow/hold_classes.tcl flow/settings.tcl constraints/func.sdc
 	$(OPENROAD) flow/postcts.tcl 2>&1 | tee $(BUILD)/postcts.log | $(PROGRESS)
 
-$(BUILD)/grt.odb: $(STAMPS)/postcts.md5 flow/grt.tcl flow/clock_balance.tcl flow/settings.tcl constraints/func.sdc
+$(BUILD)/grt.odb: $(STAMPS)/postcts.md5 flow/grt.tcl flow/clock_balance.tcl flow/hold_classes.tcl flow/settings.tcl constraints/func.sdc
 	$(OPENROAD) flow/grt.tcl 2>&1 | tee $(BUILD)/grt.log | $(PROGRESS)
 
-# Detailed routing takes its own thread count from the settings
+# Detailed routing takes its own thread count from the settings. Its
+# resident memory rose from 3 GB to 48 GB over the first two iterations at
+# 10 and at 12 threads. Freed memory kept in glibc's per-thread arenas is
+# the suspected cause, so the router and the ECO session run with four
+# arenas; the run records give the peak.
+ROUTE_ENV := MALLOC_ARENA_MAX=4
 $(BUILD)/drt.odb: $(STAMPS)/grt.md5 flow/drt.tcl flow/settings.tcl
-	$(OPENROAD) flow/drt.tcl 2>&1 | tee $(BUILD)/drt.log | $(PROGRESS)
+	$(ROUTE_ENV) $(OPENROAD) flow/drt.tcl 2>&1 | tee $(BUILD)/drt.log | $(PROGRESS)
 
 # Repair on extracted parasitics, with the changed nets routed again
-$(BUILD)/eco.odb: $(STAMPS)/drt.md5 flow/eco_extract.tcl flow/eco.tcl flow/extract.tcl flow/settings.tcl constraints/func.sdc
+$(BUILD)/eco.odb: $(STAMPS)/drt.md5 flow/eco_extract.tcl flow/eco.tcl flow/hold_classes.tcl flow/extract.tcl flow/settings.tcl constraints/func.sdc
 	$(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(BUILD)/eco_extract.log | $(PROGRESS)
-	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/eco.log | $(PROGRESS)
+	$(ROUTE_ENV) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/eco.log | $(PROGRESS)
 
 $(BUILD)/final.odb: $(STAMPS)/eco.md5 flow/final.tcl flow/settings.tcl
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/final.log | $(PROGRESS)

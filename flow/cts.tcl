@@ -139,6 +139,42 @@ foreach iterm $memory_pins {
 }
 puts "cts: $index memory clock buffers"
 
+# Move each tree buffer that stands far from its loads to their centre.
+# The builder places its buffers on the H-tree's points and legalization
+# then pushes those that fall on a memory to the nearest free row: in the
+# second pass a level-7 buffer stood 100 to 118 um east of its 14 leaf
+# buffers, across the dictionary's memories, and its net held the token
+# input and probe decision registers up to 60 ps after the mean.
+set moved_buffers 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+        continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            lassign [$iterm getAvgXY] found x y
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    if {[llength $xs] == 0} {
+        continue
+    }
+    set centre_x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set centre_y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    lassign [$inst getLocation] x y
+    set distance [expr {(abs($centre_x - $x) + abs($centre_y - $y)) / double($dbu)}]
+    if {$distance > $tree_buffer_reach} {
+        $inst setLocation $centre_x $centre_y
+        puts [format "cts: %s moved %.1f um to the centre of its %d loads" [$inst getName] $distance [llength $xs]]
+        incr moved_buffers
+    }
+}
+puts "cts: $moved_buffers tree buffers moved to their loads"
+
 # Legal rows for the tree's buffers
 detailed_placement
 
@@ -186,3 +222,4 @@ if {$unclocked > 0} {
 # Database
 write_db $build_dir/cts.odb
 puts "cts: wrote $build_dir/cts.odb"
+report_resources cts

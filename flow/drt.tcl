@@ -22,3 +22,4 @@ puts "drt: antenna check returned $antenna_violations"
 # Database
 write_db $build_dir/drt.odb
 puts "drt: wrote $build_dir/drt.odb"
+report_resources drt

@@ -22,6 +22,7 @@ set_false_path -from [get_ports scan_en]
 # test_mode takes the resets straight from them, where the functional ones
 # drop it. Time it here as well, so that hold repair covers both.
 unset_path_exceptions -hold -from [get_ports {rst_n presetn}]
+source flow/hold_classes.tcl
 set_dont_touch [get_cells {spare_*}]
 set_dont_touch [get_nets {spare_tie_*}]
 
@@ -75,7 +76,7 @@ foreach inst [probe_decision_instances $block] {
 set_max_delay 910 -to $decision_cells
 repair_timing -setup -setup_margin 3 -repair_tns 100 -max_utilization 75
 unset_path_exceptions -to $decision_cells
-repair_timing -hold -hold_margin 3 -max_utilization 75
+hold_repair eco 3 75
 set changed [expr {[llength [$block getInsts]] != [dict size $before]}]
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -157,5 +158,7 @@ if {$changed > 0} {
     eco_slacks "after the ECO"
     puts "eco: after the ECO, [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
 }
+report_hold_buffers eco $block
 report_checks -path_delay max -group_path_count 10 -digits 1 > $report_dir/eco_setup.txt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $report_dir/eco_hold.txt
+report_resources eco

@@ -18,3 +18,4 @@ write_db $build_dir/final.odb
 write_def $build_dir/final.def
 write_verilog -remove_cells [concat $tap_cell $fillers] $build_dir/final.v
 puts "final: wrote $build_dir/final.odb, final.def and final.v"
+report_resources final

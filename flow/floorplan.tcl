@@ -234,3 +234,4 @@ place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.2
 # Database and picture
 write_db $build_dir/floorplan.odb
 puts "floorplan: wrote $build_dir/floorplan.odb"
+report_resources floorplan

@@ -99,3 +99,4 @@ puts "gpl: legalized"
 write_db $build_dir/gpl.odb
 write_def $build_dir/gpl.def
 puts "gpl: wrote $build_dir/gpl.odb and $build_dir/gpl.def"
+report_resources gpl

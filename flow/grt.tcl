@@ -19,6 +19,7 @@ set_false_path -from [get_ports scan_en]
 # test_mode takes the resets straight from them, where the functional ones
 # drop it. Time it here as well, so that hold repair covers both.
 unset_path_exceptions -hold -from [get_ports {rst_n presetn}]
+source flow/hold_classes.tcl
 set_dont_touch [get_cells {spare_*}]
 set_dont_touch [get_nets {spare_tie_*}]
 
@@ -35,13 +36,16 @@ global_route -congestion_iterations 50 -congestion_report_file $report_dir/grt_c
 puts "grt: routed"
 
 # Close the registers of clk up on their mean arrival once more, now on
-# routed parasitics (flow/clock_balance.tcl). The clock tree stage did it
-# on placement parasitics, which put the late tail in other places. Each
-# round routes its changed nets before the next one measures.
+# routed parasitics (flow/clock_balance.tcl). Each round routes its changed
+# nets before the next one measures. In the second pass global route
+# parasitics put the late end of the tree elsewhere than the extraction of
+# the routed design did, where placement parasitics had agreed with it, and
+# these rounds made 1,018 changes towards the wrong end. They are left out
+# (grt_balance_rounds in the settings) and the tree stage's balance stands.
 source flow/clock_balance.tcl
 estimate_parasitics -global_routing
 set balance_changes 0
-for {set round 0} {$round < 4} {incr round} {
+for {set round 0} {$round < $grt_balance_rounds} {incr round} {
     global_route -start_incremental
     set changed [balance_round clk g$round 12]
     incr balance_changes $changed
@@ -65,16 +69,20 @@ set decision_cells {}
 foreach inst [probe_decision_instances $block] {
     lappend decision_cells [sta::find_instance [$inst getName]]
 }
+# Setup keeps 20 ps in hand, since the second pass lost 16 ps between
+# global route and the extraction of the routed design, and slew and load
+# keep a margin for the same reason.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 15 -cap_margin 15
 set_max_delay 910 -to $decision_cells
-repair_timing -setup -repair_tns 100 -max_utilization 72
+repair_timing -setup -setup_margin 20 -repair_tns 100 -max_utilization 72
 unset_path_exceptions -to $decision_cells
-repair_timing -hold -hold_margin 10 -max_utilization 72 -max_buffer_percent 20
+hold_repair grt 10 72
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_repair.rpt
 puts "grt: repaired and routed again"
+report_hold_buffers grt $block
 
 # Timing at both corners from global route parasitics
 estimate_parasitics -global_routing
@@ -91,3 +99,4 @@ puts [format "grt: probe decision slack %.1f ps" [get_property [find_timing_path
 # Database
 write_db $build_dir/grt.odb
 puts "grt: wrote $build_dir/grt.odb"
+report_resources grt

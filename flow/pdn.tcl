@@ -67,3 +67,4 @@ foreach inst [$block getInsts] {
 
 write_db $build_dir/pdn.odb
 puts "pdn: wrote $build_dir/pdn.odb"
+report_resources pdn

@@ -118,3 +118,4 @@ foreach inst [$block getInsts] {
 foreach net {VDD VSS} {
     analyze_power_grid -net $net -source_type FULL
 }
+report_resources place

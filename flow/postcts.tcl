@@ -27,6 +27,7 @@ set_false_path -from [get_ports scan_en]
 # drop it. Time it here as well, so that hold repair covers both.
 unset_path_exceptions -hold -from [get_ports {rst_n presetn}]
 
+source flow/hold_classes.tcl
 set_dont_touch [get_cells {spare_*}]
 set_dont_touch [get_nets {spare_tie_*}]
 
@@ -84,16 +85,19 @@ foreach tie [$block getInsts] {
 global_connect
 puts "postcts: $tie_count tie cells, one for each cell that takes a constant"
 
-# Electrical repair, setup and then hold at both corners
+# Electrical repair, setup and then hold at both corners. Slew and load
+# keep a margin, since 336 pins of the second pass went over their limit
+# once routed and extracted.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 15 -cap_margin 15
 set_max_delay 910 -to $decision_cells
 repair_timing -setup -repair_tns 100 -max_utilization 70
 unset_path_exceptions -to $decision_cells
-repair_timing -hold -hold_margin 10 -max_utilization 70 -max_buffer_percent 20
+hold_repair postcts 10 70
 detailed_placement
 check_placement -verbose
 puts "postcts: repaired"
+report_hold_buffers postcts $block
 
 # Timing at both corners from placement parasitics
 estimate_parasitics -placement
@@ -114,3 +118,4 @@ puts [format "postcts: probe decision slack %.1f ps" [get_property [find_timing_
 # Database
 write_db $build_dir/postcts.odb
 puts "postcts: wrote $build_dir/postcts.odb"
+report_resources postcts

@@ -201,3 +201,4 @@ close $handle
 # Database
 write_db $build_dir/restitch.odb
 puts "restitch: wrote $build_dir/restitch.odb"
+report_resources restitch

@@ -48,3 +48,4 @@ puts "scan: $swapped flops swapped for $scan_flop_cell"
 # Database
 write_db $build_dir/scan.odb
 puts "scan: wrote $build_dir/scan.odb"
+report_resources scan

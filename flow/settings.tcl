@@ -68,6 +68,13 @@ set flop_cell DFFHQNx1_ASAP7_75t_L
 set scan_flop_cell SDFHx1_ASAP7_75t_L
 set tap_cell TAPCELL_ASAP7_75t_L
 
+# Farthest that a clock tree buffer may stand from the centre of its
+# loads, in um, before the tree stage moves it there
+set tree_buffer_reach 40.0
+
+# Clock balance rounds at global route (flow/grt.tcl)
+set grt_balance_rounds 0
+
 # Floorplan targets, checked again by scripts/check_floorplan.py
 set target_utilization 0.52
 set utilization_tolerance 0.03
@@ -169,4 +176,19 @@ proc probe_decision_instances {block} {
         error "no probe decision registers found in the dictionary"
     }
     return $found
+}
+
+# Peak resident memory and wall time of this session, for the run records
+set session_start [clock milliseconds]
+proc report_resources {stage} {
+    set peak_kb 0
+    set status [open /proc/[pid]/status]
+    foreach line [split [read $status] \n] {
+        if {[regexp {^VmHWM:\s+(\d+)\s+kB} $line -> peak_kb]} {
+            break
+        }
+    }
+    close $status
+    puts [format "%s: peak memory %.1f GB, %.1f min" $stage [expr {$peak_kb / 1048576.0}] \
+        [expr {([clock milliseconds] - $::session_start) / 60000.0}]]
 }

@@ -208,3 +208,4 @@ close $handle
 # Database
 write_db $build_dir/stitch.odb
 puts "stitch: wrote $build_dir/stitch.odb"
+report_resources stitch
