@@ -232,7 +232,16 @@ module vse_dict (
     wire [10:0] commit_names = {1'b0, names} + 11'd1;
     wire [14:0] commit_bytes = {1'b0, bytes} + {7'd0, s3_decision_entry[E_LENGTH +: 8]};
     wire        commit_mark = (commit_names >= {1'b0, name_mark}) | (commit_bytes >= {1'b0, byte_mark});
+`ifdef VSE_REVISION_B
+    // Revision B also arms it on an insert at the fourth probe or later.
+    // The insert arms it, not the spill from the third probe, because a
+    // spill may pass an older key that still waits for its name compare,
+    // whose failure would take the end at that older record's end.
+    wire        commit_far = s3_decision_entry[E_PROBES +: 2] == 2'd3;
+    wire        commit_arm = s3_decision_valid & (s3_decision_nospace | (s3_decision_insert & (commit_mark | commit_far)));
+`else
     wire        commit_arm = s3_decision_valid & (s3_decision_nospace | (s3_decision_insert & commit_mark));
+`endif
     assign dreq_ready = (batch_state == BATCH_OPEN) & ~commit_take & ~clear_active & ~reinject & room_results & room_buffer & ~long_wait & ~restore_busy;
 
     wire       dreq_fire = dreq_valid & dreq_ready;
