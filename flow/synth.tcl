@@ -1,6 +1,20 @@
 # Synthesis
 yosys -import
 source flow/settings.tcl
+
+# Revision A, or B where REVISION names it, into its own build folder
+set revision A
+if {[info exists ::env(REVISION)]} {
+    set revision $::env(REVISION)
+}
+set define_args {}
+if {$revision eq "B"} {
+    lappend define_args -DVSE_REVISION_B
+    set build_dir build/flow_b
+} elseif {$revision ne "A"} {
+    error "synth: REVISION is $revision, not A or B"
+}
+puts "synth: revision $revision"
 file mkdir $build_dir
 
 # Cell views as black boxes
@@ -18,7 +32,7 @@ if {[info exists ::env(RTL_FILES)]} {
     set rtl_files $::env(RTL_FILES)
 }
 foreach file $rtl_files {
-    read_verilog -defer $file
+    read_verilog -defer {*}$define_args $file
 }
 puts "synth: reading [llength $rtl_files] RTL files"
 hierarchy -check -top $top
