@@ -231,6 +231,97 @@ The dictionary also gives ``dict_names[9:0]``, ``dict_bytes[13:0]``,
 ``id_wide`` (the batch's IDs are two bytes) and ``clearing``, and takes
 ``name_mark``, ``byte_mark`` and ``flush_pulse`` from the registers.
 
+Revision B probe control
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision B differs from revision A only in when the dictionary arms a batch
+end. Every entry that goes round the probe ring (stages ``s1`` to ``s6``)
+carries a two-bit probe count, which stage ``s4`` raises by one each time
+the key spills to the next row and which stops at 3. A failed name compare
+sends the key back to the same row, so it does not count. In revision A
+nothing reads the count, and synthesis removes its registers.
+
+In revision B, an insert whose count is 3 arms the batch end, in the same
+way as an insert that reaches a high-water mark (``commit_arm``, in the
+cycle after the decision). Such an insert is made at the fourth probe or
+later, because the rows of the key's first three probes were full and none
+held its name. Nothing else changes:
+
+* The key goes on probing as in revision A, and takes the next provisional ID.
+* The end is taken at the end of the key's own record, which is kept and is the last record of its batch. The next record starts with an empty dictionary.
+* A key that finds its name at the fourth probe or later arms nothing. That name was inserted at the fourth probe or later by an earlier key of the same record, which armed the end already.
+* A key that has no room at its fourth probe drops its record with reason 7, which arms the end in both revisions.
+
+A record whose own names need a fourth probe in an empty dictionary
+therefore ends its batch, and so does every later record like it.
+
+The insert arms the end, not the spill from the third probe. A key may
+spill while an older key still waits for its name compare, and that older
+key may belong to the previous record. If its compare fails, the decision
+goes back to it and then to its record end, which would take an end that a
+younger record armed, and the younger keys would enter the next batch with
+rows from the old one. An insert is made only when no older key waits, so
+that cannot happen.
+
+The probe decision itself is unchanged. The count passes through the
+decision stage as part of the entry, and ``commit_arm`` reads it from the
+decision register, beside the mark compare that it already reads.
+
+.. list-table:: Registers that revision B adds, all in ``vse_dict``
+   :header-rows: 1
+
+   * - Register
+     - Name in the netlist
+     - Clock
+   * - ``s1_entry[183:182]``
+     - ``dict.s1_entry[183:182]``
+     - ``s1_clock``
+   * - ``s2_entry[183:182]``
+     - ``dict.decided_entry[183:182]``
+     - ``s2_clock``
+   * - ``s3_decision_entry[183:182]``
+     - ``dict.s3_decision_entry[183:182]``
+     - ``s3_clock``
+   * - ``s4_entry[183:182]``
+     - ``dict.s4_entry[183:182]``
+     - ``s4_clock``
+   * - ``s5_entry[183:182]``
+     - ``dict.s5_entry[183:182]``
+     - ``s5_clock``
+   * - ``s6_entry[183:182]``
+     - ``dict.s6_entry[183:182]``
+     - ``s6_clock``
+
+The netlist names each register after the net it drives, so the ``s2``
+pair is named after ``decided_entry``. Each register joins the clock gate
+of its own stage.
+
+One source tree builds both revisions. The Verilog define
+``VSE_REVISION_B`` selects revision B, and without it the RTL reads exactly
+as revision A.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Revision A
+     - Revision B
+   * - Define
+     - none
+     - ``VSE_REVISION_B``
+   * - Design file
+     - ``design.json``
+     - ``design_b.json``
+   * - Sign-off configuration
+     - ``signoff/vse.toml``
+     - ``signoff/vse_b.toml``
+   * - Synthesis
+     - ``make synth``
+     - ``REVISION=B yosys -c flow/synth.tcl``
+   * - Netlist
+     - ``build/flow/synth.v``
+     - ``build/flow_b/synth.v``
+
 Delay line and merged events
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
