@@ -94,14 +94,15 @@ proc report_hold_buffers {stage block} {
     puts "$stage: hold buffer cells: [join [lsort $cells] {, }]"
 }
 
-# Hold repair with the kit's smaller delay cells. The flow otherwise bars
-# every xp cell, and repair then pads with strings of BUFx2, 15,818 of them
-# in the first routed design. Repair takes the one cell with the most delay
-# for its area: with HB4 free it took HB4 everywhere, overshot, and left
-# the probe decision 3 ps of setup; with HB1 and HB2 it took HB2 and met
-# hold on the second pass's tree.
+# Hold repair with the kit's delay cells. The flow otherwise bars every xp
+# cell, and repair then pads with strings of BUFx2, up to 15,818 of them in
+# the first routed design; the HB cells give more delay for their area.
+# Repair takes the one cell with the most delay for its area, HB4. On the
+# second pass's tree that left the probe decision 3 ps of setup, where HB2
+# alone kept 41.8 ps; on the tree with its far buffers moved, HB4 left it
+# 95.3 ps after the tree stage.
 proc hold_repair {stage margin utilization} {
-    set delay_cells [get_lib_cells -quiet {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB1xp67_ASAP7_75t_SL */HB2xp67_ASAP7_75t_SL}]
+    set delay_cells [get_lib_cells -quiet {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_SL}]
     unset_dont_use $delay_cells
     repair_timing -hold -hold_margin $margin -max_utilization $utilization -max_buffer_percent 20
     set_dont_use $delay_cells
