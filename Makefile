@@ -118,10 +118,11 @@ $(BUILD)/grt.odb: $(STAMPS)/postcts.md5 flow/grt.tcl flow/clock_balance.tcl flow
 
 # Detailed routing takes its own thread count from the settings. Its
 # resident memory rose from 3 GB to 48 GB over the first two iterations at
-# 10 and at 12 threads. Freed memory kept in glibc's per-thread arenas is
-# the suspected cause, so the router and the ECO session run with four
-# arenas; the run records give the peak.
-ROUTE_ENV := MALLOC_ARENA_MAX=4
+# 10 and at 12 threads. Freed memory that glibc keeps is the suspected
+# cause. Four malloc arenas made pin access five times slower, so the
+# router and the ECO session run with a fixed mmap threshold instead,
+# which returns large blocks on free; the run records give the peak.
+ROUTE_ENV := MALLOC_MMAP_THRESHOLD_=131072
 $(BUILD)/drt.odb: $(STAMPS)/grt.md5 flow/drt.tcl flow/settings.tcl
 	$(ROUTE_ENV) $(OPENROAD) flow/drt.tcl 2>&1 | tee $(BUILD)/drt.log | $(PROGRESS)
 
