@@ -197,14 +197,14 @@ def test_continued_beats_are_full():
     assert [[beat[2:5:2] for beat in packet] for packet in cut] == [[(0xFFFF, 0), (0, 1)]] * 2
 
 
-def test_skip_between_records_takes_record():
+def test_discard_between_records_ends_at_record():
     case = gc.Case("unit", 1)
     case.record(gc.Obj(("a", 1)))
     case.beat(vm.INT)
     case.beat(vm.RECORD)
     case.beat(vm.OBJECT_END, last=True)
     case.record(gc.Obj(("a", 2)))
-    assert case.model.token_errors == 1 and case.model.records == 2 and case.model.dropped == 0
+    assert case.model.token_errors == 1 and case.model.records == 3 and case.model.dropped == 0
 
 
 def test_discard_ends_at_record():
