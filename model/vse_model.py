@@ -47,6 +47,9 @@ VALUE_LIMIT = 8192
 NAME_LIMIT = 255
 NAME_CAPACITY = 768
 BYTE_CAPACITY = 8192
+DICT_ROWS = 256
+DICT_BANKS = 4
+PROBE_LIMIT_B = 3
 
 ROOT = 63
 
@@ -407,11 +410,15 @@ class Record:
 
 
 class VseModel:
-    def __init__(self, schema_entries=16):
+    def __init__(self, schema_entries=16, revision="A"):
+        assert revision in ("A", "B")
         self.schema_entries = schema_entries
+        self.revision = revision
         self.var = []
         self.col = []
         self.notes = []
+        self.probe_counts = {}
+        self.fourth_probes = []
         self.core_reset()
 
     # Resets
@@ -427,9 +434,7 @@ class VseModel:
         self.dropped = 0
         self.batches = 0
         self.token_errors = 0
-        self.names = []
-        self.ids = {}
-        self.name_bytes = 0
+        self._clear_dictionary()
         self.width = 1 if self.name_mark <= 256 else 2
         self.armed = False
         self.mode = "resync"
@@ -492,26 +497,52 @@ class VseModel:
     def _batch_end(self):
         self.var.append(("frame", FRAME_METADATA, metadata_frame(self.names, self.width)))
         self.batches += 1
-        self.names = []
-        self.ids = {}
-        self.name_bytes = 0
+        self._clear_dictionary()
         self.width = 1 if self.name_mark <= 256 else 2
         self.armed = False
 
+    def _clear_dictionary(self):
+        self.names = []
+        self.name_bytes = 0
+        self.slots = [[None] * DICT_BANKS for _ in range(DICT_ROWS)]
+
+    # Probe from the row of crc[7:0], one row of all four banks a probe, as the dictionary does. A slot
+    # whose name differs is occupied whatever its tag, so the tag itself need not be kept.
+    def _probe(self, name):
+        row = crc32(name) & 0xFF
+        probes = 1
+        while True:
+            slots = self.slots[row]
+            for bank, entry in enumerate(slots):
+                if entry is not None and entry[0] == name:
+                    return probes, row, bank, entry[1]
+            if None in slots:
+                return probes, row, slots.index(None), None
+            row = (row + 1) % DICT_ROWS
+            probes += 1
+
     def _lookup(self, name):
-        if name in self.ids:
-            return self.ids[name]
+        probes, row, bank, provisional = self._probe(name)
+        self.probe_counts[probes] = self.probe_counts.get(probes, 0) + 1
+
+        # Revision B arms a batch end for a key that found neither its name nor a free slot in three probes
+        if self.revision == "B" and probes > PROBE_LIMIT_B:
+            self.fourth_probes.append((self.batches, len(self.names), name))
+            self._arm()
+        if provisional is not None:
+            return provisional
         capacity = 256 if self.width == 1 else NAME_CAPACITY
         if len(self.names) + 1 > capacity or self.name_bytes + len(name) > BYTE_CAPACITY:
             return None
         if self.record.reason in LATE_REASONS:
             self.notes.append("new name after a late drop: %r" % name[:16])
-        self.ids[name] = len(self.names)
+        provisional = len(self.names)
+        self.slots[row][bank] = (name, provisional)
         self.names.append(name)
         self.name_bytes += len(name)
         if len(self.names) >= self.name_mark or self.name_bytes >= self.byte_mark:
             self._arm()
-        return self.ids[name]
+        return provisional
 
     # Token beats
     def beat(self, data, keep, user, last):
