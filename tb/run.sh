@@ -3,21 +3,29 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-# Take the RTL list from design.json, and the bench runs with it
-BUILD=build/bench
+# Revision B builds with VSE_REVISION_B, as its level's design file defines it
+REVISION=${REVISION:-A}
+DESIGN=${DESIGN:-design.json}
+case "$REVISION" in
+    A) BUILD=build/bench; DEFINES=() ;;
+    B) BUILD=build/bench_b; DEFINES=(-DVSE_REVISION_B) ;;
+    *) echo "run: REVISION is $REVISION, not A or B"; exit 1 ;;
+esac
 mkdir -p "$BUILD"
+
+# Take the RTL list from the design file, and the bench runs with it
 mapfile -t RTL < <(python3 -c '
-import glob, json
-design = json.load(open("design.json"))
+import glob, json, sys
+design = json.load(open(sys.argv[1]))
 for pattern in design["files"]:
     for path in sorted(glob.glob(pattern)):
         print(path)
-')
+' "$DESIGN")
 mapfile -t RUNS < <(python3 -c '
-import json
-for plusargs in json.load(open("design.json"))["bench"]["plusargs"]:
+import json, sys
+for plusargs in json.load(open(sys.argv[1]))["bench"]["plusargs"]:
     print(plusargs)
-')
+' "$DESIGN")
 if [ "$#" -gt 0 ]; then
     RUNS=()
     for name in "$@"; do
@@ -28,8 +36,8 @@ fi
 echo "run: checking the cases against tests/gen_cases.py"
 python3 tests/gen_cases.py --check
 
-echo "run: building the bench with ${#RTL[@]} RTL files"
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-INITIALDLY \
+echo "run: building the revision $REVISION bench with ${#RTL[@]} RTL files from $DESIGN"
+verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-INITIALDLY "${DEFINES[@]}" \
     --timescale 1ns/1ps --top-module vse_tb -Mdir "$BUILD/obj" -o vse_tb \
     tb/vse_tb.sv "${RTL[@]}" tests/models/*.v > "$BUILD/build.log" 2>&1 || {
     tail -n 30 "$BUILD/build.log"

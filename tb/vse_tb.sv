@@ -17,6 +17,7 @@ module vse_tb;
   localparam logic [7:0] OP_LOOP = 8'd2;
   localparam logic [7:0] OP_MEASURE = 8'd3;
   localparam logic [7:0] OP_CORE_RESET = 8'd4;
+  localparam logic [7:0] OP_REVISION = 8'd5;
   localparam logic [7:0] OP_APB_WRITE = 8'd16;
   localparam logic [7:0] OP_APB_READ = 8'd17;
   localparam logic [7:0] OP_DRAIN = 8'd18;
@@ -31,7 +32,22 @@ module vse_tb;
   localparam int FLAG_ERROR = 0;
   localparam int FLAG_BOTH = 1;
   localparam int FLAG_ANY_ERROR = 1;
+  localparam int FLAG_BATCH_END = 2;
+  localparam int FLAG_PASS = 6;
   localparam int FLAG_CONCURRENT = 7;
+
+  localparam logic [7:0] MEASURE_WORKLOAD = 8'd0;
+  localparam logic [7:0] MEASURE_REPORT = 8'd1;
+  localparam logic [7:0] MEASURE_RATE = 8'd2;
+
+  // Revision of the design under test, as one bit of a case's revision mask
+`ifdef VSE_REVISION_B
+  localparam logic [1:0] REVISION_BIT = 2'b10;
+  localparam string REVISION_NAME = "B";
+`else
+  localparam logic [1:0] REVISION_BIT = 2'b01;
+  localparam string REVISION_NAME = "A";
+`endif
 
   localparam int LINE_LAST = 0;
   localparam int LINE_SEGMENT = 1;
@@ -153,12 +169,23 @@ module vse_tb;
   int var_percent = 100;
   int col_percent = 100;
   logic measuring = 1'b0;
+  logic [7:0] measure_kind = MEASURE_WORKLOAD;
   int measured_beats = 0;
   int first_cycle = 0;
   int last_cycle = 0;
   int stalls = 0;
   int since_close = 0;
   int accepted_beats = 0;
+  int wait_cycles = 0;
+  int close_wait_cycles = 0;
+  int batch_wait_cycles = 0;
+  int batch_ends = 0;
+  int stalls_start = 0;
+  int wait_start = 0;
+  int close_wait_start = 0;
+  int batch_wait_start = 0;
+  int batches_pending = 0;
+  logic batch_wait = 1'b0;
 
   task automatic fail(input string reason);
     $display("BENCH FAIL %s (test %s, cycle %0d, %0t)", reason, test_name, cycle, $realtime);
@@ -259,6 +286,17 @@ module vse_tb;
     end
   end
 
+  // Input waits in a measured section, split into batch ends, closes and the rest
+  always @(posedge clk) begin
+    if (measuring && rst_n && tok_tvalid && !tok_tready) begin
+      wait_cycles <= wait_cycles + 1;
+      if (batch_wait)
+        batch_wait_cycles <= batch_wait_cycles + 1;
+      else if (since_close < 3)
+        close_wait_cycles <= close_wait_cycles + 1;
+    end
+  end
+
   // Variant output check
   int var_line = 0;
   int var_loop = 0;
@@ -293,6 +331,8 @@ module vse_tb;
       if (var_tlast) begin
         var_frame = var_frame + 1;
         var_beat = 0;
+        if (var_tuser == 2'd1 && batches_pending > 0)
+          batches_pending = batches_pending - 1;
       end
       var_line = var_line + 1;
       while (var_expect[var_line][152 + LINE_REWIND]) begin
@@ -393,6 +433,12 @@ module vse_tb;
       command = stim[line];
       driver_line = line;
 
+      // Pass a command that the sequencer issues once the tokens reach it, without holding them
+      if (command[207:200] >= OP_APB_WRITE && command[192 + FLAG_PASS]) begin
+        line = line + 1;
+        continue;
+      end
+
       // Withdraw the last beat once it is taken, unless another follows
       if (command[207:200] != OP_BEAT && tok_tvalid) begin
         @(negedge clk);
@@ -427,6 +473,22 @@ module vse_tb;
             last_cycle = cycle;
             measured_beats = measured_beats + 1;
           end
+
+          // A batch end's wait lasts until the first beat taken after its metadata frame
+          if (command[192 + FLAG_BATCH_END]) begin
+            batch_wait = 1'b1;
+            batches_pending = batches_pending + 1;
+            batch_ends = batch_ends + 1;
+          end else if (batches_pending == 0) begin
+            batch_wait = 1'b0;
+          end
+          line = line + 1;
+        end
+        OP_REVISION: begin
+          if ((command[161:160] & REVISION_BIT) == 2'b00)
+            fail($sformatf("the case holds for revision mask %0d, and this bench is built for revision %s",
+                           command[161:160], REVISION_NAME));
+          $display("bench: %s, expected streams of revision %s", test_name, REVISION_NAME);
           line = line + 1;
         end
         OP_LOOP: begin
@@ -441,7 +503,13 @@ module vse_tb;
         OP_MEASURE: begin
           if (command[160]) begin
             measuring <= 1'b1;
+            measure_kind = command[199:192];
             measured_beats = 0;
+            stalls_start = stalls;
+            wait_start = wait_cycles;
+            close_wait_start = close_wait_cycles;
+            batch_wait_start = batch_wait_cycles;
+            batch_ends = 0;
           end else begin
             measuring <= 1'b0;
             report_rate();
@@ -481,14 +549,39 @@ module vse_tb;
   task automatic report_rate();
     int span;
     int rate;
+    int waits;
+    int batch_waits;
+    int close_waits;
+    int between;
     span = last_cycle - first_cycle + 1;
     rate = span > 0 ? (measured_beats * 1000) / span : 0;
-    $display("bench: %0d beats in %0d cycles, %0d stalls between closes", measured_beats, span, stalls);
-    $display("FIGURE beats_per_kcycle %0d", rate);
-    if (rate < MIN_BEATS_PER_KCYCLE)
-      fail($sformatf("input rate %0d beats per 1,000 cycles, below %0d", rate, MIN_BEATS_PER_KCYCLE));
-    if (stalls > 0)
-      fail($sformatf("%0d cycles without a beat between object closes", stalls));
+    between = stalls - stalls_start;
+    waits = wait_cycles - wait_start;
+    batch_waits = batch_wait_cycles - batch_wait_start;
+    close_waits = close_wait_cycles - close_wait_start;
+    $display("bench: %0d beats in %0d cycles, %0d stalls between closes", measured_beats, span, between);
+    case (measure_kind)
+      MEASURE_REPORT: begin
+        $display("bench: input waited %0d cycles: %0d in %0d batch ends, %0d after closes, %0d others", waits,
+                 batch_waits, batch_ends, close_waits, waits - batch_waits - close_waits);
+        $display("FIGURE wide_beats_per_kcycle %0d", rate);
+        $display("FIGURE wide_batch_ends %0d", batch_ends);
+        $display("FIGURE wide_batch_end_wait_cycles %0d", batch_waits);
+        $display("FIGURE wide_dictionary_wait_cycles %0d", waits - batch_waits - close_waits);
+      end
+      MEASURE_RATE: begin
+        $display("FIGURE strings_beats_per_kcycle %0d", rate);
+        if (rate < MIN_BEATS_PER_KCYCLE)
+          fail($sformatf("input rate %0d beats per 1,000 cycles, below %0d", rate, MIN_BEATS_PER_KCYCLE));
+      end
+      default: begin
+        $display("FIGURE beats_per_kcycle %0d", rate);
+        if (rate < MIN_BEATS_PER_KCYCLE)
+          fail($sformatf("input rate %0d beats per 1,000 cycles, below %0d", rate, MIN_BEATS_PER_KCYCLE));
+        if (between > 0)
+          fail($sformatf("%0d cycles without a beat between object closes", between));
+      end
+    endcase
   endtask
 
   // APB master

@@ -31,11 +31,22 @@ OP_RANDOM_START = 22
 OP_SYNC = 23
 OP_APB_RESET = 24
 OP_TEST_MODE = 25
+OP_REVISION = 5
 
 FLAG_ERROR = 0x01
 FLAG_BOTH = 0x02
 FLAG_ANY_ERROR = 0x02
+FLAG_BATCH_END = 0x04
+FLAG_PASS = 0x40
 FLAG_CONCURRENT = 0x80
+
+# Measured sections: the workload's bars, a report alone, or the rate bar alone
+MEASURE_WORKLOAD = 0
+MEASURE_REPORT = 1
+MEASURE_RATE = 2
+
+# Revisions that a case's expected streams hold for
+REVISION_BITS = {"A": 1, "B": 2}
 
 # Expected-stream line flags
 LINE_LAST = 0x01
@@ -73,11 +84,15 @@ class Raw:
 
 
 class Case:
-    def __init__(self, name, seed, random_cycles=0):
+    def __init__(self, name, seed, random_cycles=0, revision="A"):
         self.name = name
+        self.revision = revision
+        self.revisions = REVISION_BITS[revision]
         self.rng = random.Random(seed)
-        self.model = vm.VseModel(SCHEMA_ENTRIES)
+        self.model = vm.VseModel(SCHEMA_ENTRIES, revision)
+        self.measuring = False
         self.stim = []
+        self.command(OP_REVISION, 0, self.revisions)
         if random_cycles:
             self.command(OP_RANDOM_START, 0, random_cycles)
         self.command(OP_CORE_RESET, FLAG_BOTH, 5300, RESET_NS * 1000)
@@ -101,7 +116,12 @@ class Case:
         user = kind | (0x10 if more else 0)
         data &= (1 << 128) - 1
         self.command(OP_BEAT, 0, (keep << 16) | (user << 8) | int(bool(last)), 0, data)
+        batches = self.model.batches
         self.model.beat(data, keep, user, bool(last))
+
+        # Mark a beat that ends a batch, so that a measured section can tell sort stalls from others
+        if self.measuring and self.model.batches != batches:
+            self.stim[-1][1] |= FLAG_BATCH_END
 
     def beats(self, items):
         for item in items:
@@ -161,9 +181,9 @@ class Case:
     def flush_token(self):
         self.beat(vm.FLUSH, last=True)
 
-    def apb_write(self, addr, value, concurrent=False):
+    def apb_write(self, addr, value, concurrent=False, passing=False):
         error = self.model.apb_write(addr, value)
-        flags = (FLAG_ERROR if error else 0) | (FLAG_CONCURRENT if concurrent else 0)
+        flags = (FLAG_ERROR if error else 0) | (FLAG_CONCURRENT if concurrent else 0) | (FLAG_PASS if passing else 0)
         self.command(OP_APB_WRITE, flags, addr, value)
 
     def apb_check(self, addr):
@@ -196,6 +216,10 @@ class Case:
     def core_reset(self, delay_ps, length_ns, both=False):
         self.command(OP_CORE_RESET, FLAG_BOTH if both else 0, delay_ps, int(length_ns * 1000))
         self.model.core_reset()
+
+    def measure(self, start, kind=MEASURE_WORKLOAD):
+        self.measuring = start
+        self.command(OP_MEASURE, kind, int(start))
 
     def test_mode(self, value):
         self.command(OP_TEST_MODE, 0, int(value))
@@ -235,6 +259,7 @@ class Case:
         var_lines, var_starts = render_var(self.model.var)
         col_lines, col_starts = render_col(self.model.col)
         stim_lines = []
+        self.stim[0][2] = self.revisions
         for op, flags, a, b, data in self.stim:
             if op == OP_DRAIN:
                 a = var_starts[a]
@@ -442,8 +467,8 @@ def random_value(rng, depth=0):
 
 
 # Runs
-def case_workload():
-    case = Case("workload", 101)
+def case_workload(revision="A"):
+    case = Case("workload", 101, revision=revision)
     rng = case.rng
     names = spaced_names(rng, 28)
     columns = names[:9]
@@ -491,20 +516,20 @@ def case_workload():
     case.record(Obj(*[(n, 1) for n in names]))
     case.drain()
     records = [flat() if i % 2 == 0 else mixed() for i in range(50)]
-    case.command(OP_MEASURE, 0, 1)
+    case.measure(True)
 
     def body():
         for value in records:
             case.record(value)
 
     case.loop(16, body)
-    case.command(OP_MEASURE, 0, 0)
+    case.measure(False)
     case.finish()
     return case
 
 
-def case_dictionary():
-    case = Case("dictionary", 202)
+def case_dictionary(revision="A"):
+    case = Case("dictionary", 202, revision=revision)
     rng = case.rng
     case.record(Obj(("same", 1), ("same", 2), ("same", 3)))
     case.record(Obj(("n", Obj(("n", Obj(("n", 1)))))))
@@ -577,8 +602,8 @@ def nest(levels, leaf):
     return value
 
 
-def case_nesting():
-    case = Case("nesting", 303)
+def case_nesting(revision="A"):
+    case = Case("nesting", 303, revision=revision)
     rng = case.rng
     case.record(nest(33, 7))
     case.record(Obj(("d", nest(32, 1)), ("x", 2)))
@@ -658,8 +683,8 @@ assert len(SHRED_SCHEMA) == SCHEMA_ENTRIES and len(WIDE_SCHEMA) == SCHEMA_ENTRIE
 SCHEMA_NAMES = set(entry[0] for entry in SHRED_SCHEMA + WIDE_SCHEMA)
 
 
-def case_shredding():
-    case = Case("shredding", 404)
+def case_shredding(revision="A"):
+    case = Case("shredding", 404, revision=revision)
     rng = case.rng
     case.schema(SHRED_SCHEMA)
     case.record(Obj(("items", [Obj(("price", 1)), Obj(("price", 2), ("qty", 3))])))
@@ -709,8 +734,8 @@ def case_shredding():
     return case
 
 
-def case_batches():
-    case = Case("batches", 505)
+def case_batches(revision="A"):
+    case = Case("batches", 505, revision=revision)
     rng = case.rng
     used = set()
 
@@ -775,8 +800,8 @@ def case_batches():
     return case
 
 
-def case_limits():
-    case = Case("limits", 606)
+def case_limits(revision="A"):
+    case = Case("limits", 606, revision=revision)
     rng = case.rng
     case.schema([("id", vm.LEAF, 0, vm.ROOT), ("v", vm.LEAF_ARRAY, 0, vm.ROOT), ("s", vm.LEAF, 2, vm.ROOT)])
     case.record(Obj(("k", 0)))
@@ -802,8 +827,8 @@ def case_limits():
     return case
 
 
-def case_backpressure():
-    case = Case("backpressure", 707)
+def case_backpressure(revision="A"):
+    case = Case("backpressure", 707, revision=revision)
     rng = case.rng
     case.schema(SHRED_SCHEMA)
     case.ready(45, 35)
@@ -826,8 +851,8 @@ def case_backpressure():
     return case
 
 
-def case_registers():
-    case = Case("registers", 808)
+def case_registers(revision="A"):
+    case = Case("registers", 808, revision=revision)
     rng = case.rng
 
     # Read the reset values after the dictionary clear, which shows in STATUS
@@ -919,8 +944,8 @@ def case_registers():
     return case
 
 
-def case_core_reset():
-    case = Case("core_reset", 909, random_cycles=300)
+def case_core_reset(revision="A"):
+    case = Case("core_reset", 909, random_cycles=300, revision=revision)
     rng = case.rng
     schema = [("id", vm.LEAF, 0, vm.ROOT), ("v", vm.LEAF_ARRAY, 0, vm.ROOT), ("name", vm.LEAF, 2, vm.ROOT)]
     case.schema(schema)
@@ -966,8 +991,8 @@ def case_core_reset():
     return case
 
 
-def case_apb_reset():
-    case = Case("apb_reset", 1010)
+def case_apb_reset(revision="A"):
+    case = Case("apb_reset", 1010, revision=revision)
     rng = case.rng
     case.schema([("id", vm.LEAF, 0, vm.ROOT), ("name", vm.LEAF, 2, vm.ROOT)])
     target = vm.ADDR_SCHEMA + 8 * (SCHEMA_ENTRIES - 1) + 4
@@ -997,8 +1022,8 @@ def case_apb_reset():
     return case
 
 
-def case_tokens():
-    case = Case("tokens", 1111)
+def case_tokens(revision="A"):
+    case = Case("tokens", 1111, revision=revision)
     rng = case.rng
     case.schema([("id", vm.LEAF, 0, vm.ROOT), ("s", vm.LEAF, 2, vm.ROOT)])
     good = [0]
@@ -1125,17 +1150,237 @@ def case_tokens():
     return case
 
 
+# Revision B: a batch also ends at a key that needs a fourth probe
+def name_at_row(rng, target, used, low=3, high=16):
+    while True:
+        name = letters(rng, rng.randint(low, high))
+        if row(name) == target and name not in used:
+            used.add(name)
+            return name
+
+
+def probe_depths(names):
+    """Probes that each of a run of new names takes in an empty dictionary."""
+    filled = [0] * 256
+    depths = []
+    for name in names:
+        place = row(name)
+        probes = 1
+        while filled[place] == 4:
+            place = (place + 1) % 256
+            probes += 1
+        filled[place] += 1
+        depths.append(probes)
+    return depths
+
+
+def crowd(rng, first, used, long_names=True, low=3, high=16):
+    """Four names for each of rows first to first + 2, then one more of row first, which needs a fourth probe.
+
+    One name a row takes two beats, so that the row and tag of continued names count too."""
+    names = []
+    for offset in range(3):
+        for k in range(4):
+            if long_names and k == 3:
+                names.append(name_at_row(rng, (first + offset) % 256, used, 17, 32))
+            else:
+                names.append(name_at_row(rng, (first + offset) % 256, used, low, high))
+    names.append(name_at_row(rng, first, used, low, high))
+    assert probe_depths(names) == [1] * 12 + [4]
+    return names
+
+
+def padding(rng, count, avoid, used):
+    """Short names whose rows keep clear of the crowded rows and of each other."""
+    names = []
+    taken = set()
+    for r in avoid:
+        taken.update((r + d) % 256 for d in range(-4, 5))
+    while len(names) < count:
+        name = letters(rng, rng.randint(3, 10))
+        r = row(name)
+        if r in taken or name in used:
+            continue
+        used.add(name)
+        taken.add(r)
+        names.append(name)
+    return names
+
+
+def long_padding(rng, length, avoid, used):
+    """A name of the given length whose row keeps clear of the crowded rows and of the names before it."""
+    taken = set((r + d) % 256 for r in avoid for d in range(-4, 5)) | set(row(n) for n in used if len(n) > 16)
+    while True:
+        name = letters(rng, length)
+        if row(name) not in taken and name not in used:
+            used.add(name)
+            return name
+
+
+def case_fourth_probe(revision="B"):
+    case = Case("fourth_probe" if revision == "B" else "fourth_probe_a", 1212, revision=revision)
+    rng = case.rng
+    model = case.model
+    used = set()
+
+    def fires(count, body):
+        before = len(model.fourth_probes)
+        body()
+        if revision == "B":
+            assert len(model.fourth_probes) - before == count, (count, model.fourth_probes[before:])
+
+    def fields(names, base=0):
+        return Obj(*[(n, base + i) for i, n in enumerate(names)])
+
+    # A wide schema of short names, measured from an empty dictionary: names are drawn at random from 600,
+    # 64 to a record, so the dictionary fills towards 600 and some names need a fourth probe
+    pool = []
+    while len(pool) < 600:
+        name = letters(rng, rng.randint(4, 14))
+        if name not in used:
+            used.add(name)
+            pool.append(name)
+    wide = [rng.sample(pool, 64) for _ in range(30)]
+    case.measure(True, MEASURE_REPORT)
+    for names in wide:
+        case.record(Obj(*[(n, rng.randint(0, 100)) for n in names]))
+    case.measure(False, MEASURE_REPORT)
+    case.flush_token()
+    case.drain()
+
+    # Records whose own names need a fourth probe in an empty dictionary: each one ends its batch, the same
+    # names again, and another record like it. The first crowd wraps from row 255 to row 0.
+    first = crowd(rng, 0xFE, used)
+    second = crowd(rng, 0x40, used)
+    fires(1, lambda: case.record(fields(first)))
+    fires(1, lambda: case.record(fields(first, 20)))
+    fires(1, lambda: case.record(fields(second)))
+    case.drain()
+    case.apb_check(vm.ADDR_BATCHES)
+
+    # Twelve names of one row take up to a third probe and end nothing. Then a hit at a third probe, a new
+    # name placed at its third probe, and a new name that needs a fourth
+    home = [name_at_row(rng, 0x80, used) for _ in range(12)]
+    fires(0, lambda: case.record(fields(home)))
+    case.drain()
+    case.apb_check(vm.ADDR_NAMES)
+    late = [home[11], name_at_row(rng, 0x81, used), name_at_row(rng, 0x80, used), home[0]]
+    fires(1, lambda: case.record(fields(late)))
+    case.drain()
+
+    # A record of 600 new names that needs a fourth probe, as most such records do
+    case.flush_token()
+    while True:
+        many = [letters(rng, rng.randint(4, 12)) for _ in range(600)]
+        if len(set(many)) == 600 and not used & set(many) and max(probe_depths(many)) >= 4:
+            break
+    used.update(many)
+    fires(sum(1 for depth in probe_depths(many) if depth >= 4), lambda: case.record(fields(many)))
+    case.drain()
+    case.apb_check(vm.ADDR_BATCHES)
+
+    # The name mark reached by the key that needs a fourth probe: one batch end
+    case.flush_token()
+    case.drain()
+    case.apb_write(vm.ADDR_NAME_MARK, 13)
+    crowd_mark = crowd(rng, 0x20, used)
+    fires(1, lambda: case.record(fields(crowd_mark)))
+    case.drain()
+    case.apb_write(vm.ADDR_NAME_MARK, vm.NAME_MARK_RESET)
+    case.apb_write(vm.ADDR_CTRL, 1)
+    case.drain()
+
+    # The byte mark reached by the same key
+    crowd_bytes = crowd(rng, 0x28, used)
+    case.apb_write(vm.ADDR_BYTE_MARK, sum(len(n) for n in crowd_bytes))
+    fires(1, lambda: case.record(fields(crowd_bytes)))
+    case.drain()
+    case.apb_write(vm.ADDR_BYTE_MARK, vm.BYTE_MARK_RESET)
+    case.apb_check(vm.ADDR_STATUS)
+
+    # A flush write that lands in a record around its fourth probe, issued from 80 to 30 beats ahead of the key
+    # without holding the tokens back. The record goes on for 80 beats, so the flush always lands in it.
+    crowd_flush = crowd(rng, 0x60, used, long_names=False)
+    ahead = padding(rng, 40, range(0x5E, 0x66), used)
+    after = padding(rng, 40, range(0x5E, 0x66), used)
+    for offset in range(80, 29, -10):
+        stream = ahead + crowd_flush
+        key_beat = 1 + 2 * (len(stream) - 1)
+        case.beat(vm.RECORD)
+        for i, name in enumerate(stream):
+            if 1 + 2 * i <= key_beat - offset < 1 + 2 * (i + 1):
+                case.apb_write(vm.ADDR_CTRL, 1, passing=True)
+            case.fields(Obj((name, i)))
+        fires(0, lambda: case.fields(fields(after)))
+        case.beat(vm.OBJECT_END, last=True)
+    case.drain()
+
+    # The key that needs a fourth probe as a record's last key, followed at once by the next record, and then
+    # by a flush token
+    crowd_last = crowd(rng, 0xA0, used)
+    tail = padding(rng, 6, range(0x9E, 0xA6), used)
+    fires(1, lambda: case.record(fields(crowd_last)))
+    case.record(fields(tail))
+    fires(1, lambda: case.record(fields(crowd_last, 50)))
+    case.flush_token()
+    case.drain()
+    case.apb_check(vm.ADDR_BATCHES)
+
+    # The key that needs a fourth probe finds no byte room, and a later key of a record whose fourth probe
+    # went in finds none. Names of 255 bytes fill the store to 5 bytes short of what the record needs.
+    case.apb_write(vm.ADDR_BYTE_MARK, vm.BYTE_CAPACITY)
+    for first, fits in ((0xC0, False), (0xC8, True)):
+        short = crowd(rng, first, used, long_names=False, low=3, high=4)[:12]
+        if fits:
+            names = short + [name_at_row(rng, first, used, 4, 4)] + padding(rng, 1, range(0xBE, 0xD0), used)
+            wanted = sum(len(n) for n in names[:13])
+        else:
+            names = short + [name_at_row(rng, first, used, 8, 8)]
+            wanted = sum(len(n) for n in short)
+        filler_total = vm.BYTE_CAPACITY - wanted - 5
+        lengths = [255] * (filler_total // 255) + ([filler_total % 255] if filler_total % 255 else [])
+        filler = [long_padding(rng, length, range(0xBE, 0xD0), used) for length in lengths]
+        case.flush_token()
+        for part in range(0, len(filler), 8):
+            fires(0, lambda: case.record(fields(filler[part:part + 8])))
+        case.drain()
+        case.apb_check(vm.ADDR_NAMES)
+        fires(1, lambda: case.record(fields(names)))
+        case.drain()
+        case.apb_check(vm.ADDR_DROPPED)
+    case.apb_write(vm.ADDR_BYTE_MARK, vm.BYTE_MARK_RESET)
+    case.finish()
+    return case
+
+
 CASES = [case_workload, case_dictionary, case_nesting, case_shredding, case_batches, case_limits,
          case_backpressure, case_registers, case_core_reset, case_apb_reset, case_tokens]
+
+# Cases whose expected streams are those of revision B, each also written for revision A on the same stimulus
+CASES_B = [case_fourth_probe]
 
 
 def generate():
     files = {}
     for make in CASES:
-        case = make()
-        print("gen_cases: %s, %d commands, %d frames" % (case.name, len(case.stim),
-                                                          sum(1 for v in case.model.var if v[0] == "frame")))
+        case = make("A")
+        other = make("B")
+        same = case.stim[1:] == other.stim[1:] and case.model.var == other.model.var and \
+            case.model.col == other.model.col
+        if same:
+            case.revisions |= REVISION_BITS["B"]
+        fired = len(other.model.fourth_probes)
+        print("gen_cases: %s, %d commands, %d frames; revision B: %d keys need a fourth probe, %s" % (
+            case.name, len(case.stim), sum(1 for v in case.model.var if v[0] == "frame"), fired,
+            "same streams" if same else "streams differ"))
         files.update(case.render())
+    for make in CASES_B:
+        for revision in ("B", "A"):
+            case = make(revision)
+            print("gen_cases: %s, %d commands, %d frames, %d batch ends; %d keys need a fourth probe" % (
+                case.name, len(case.stim), sum(1 for v in case.model.var if v[0] == "frame"), case.model.batches,
+                len(case.model.fourth_probes)))
+            files.update(case.render())
     return files
 
 
