@@ -38,7 +38,7 @@ module vse_tb;
 
   localparam logic [7:0] MEASURE_WORKLOAD = 8'd0;
   localparam logic [7:0] MEASURE_REPORT = 8'd1;
-  localparam logic [7:0] MEASURE_RATE = 8'd2;
+  localparam logic [7:0] MEASURE_WAITS = 8'd2;
 
   // Revision of the design under test, as one bit of a case's revision mask
 `ifdef VSE_REVISION_B
@@ -512,7 +512,7 @@ module vse_tb;
             batch_ends = 0;
           end else begin
             measuring <= 1'b0;
-            report_rate();
+            report_rate(command);
           end
           line = line + 1;
         end
@@ -546,7 +546,7 @@ module vse_tb;
     end
   endtask
 
-  task automatic report_rate();
+  task automatic report_rate(input logic [207:0] command);
     int span;
     int rate;
     int waits;
@@ -569,10 +569,14 @@ module vse_tb;
         $display("FIGURE wide_batch_end_wait_cycles %0d", batch_waits);
         $display("FIGURE wide_dictionary_wait_cycles %0d", waits - batch_waits - close_waits);
       end
-      MEASURE_RATE: begin
-        $display("FIGURE strings_beats_per_kcycle %0d", rate);
-        if (rate < MIN_BEATS_PER_KCYCLE)
-          fail($sformatf("input rate %0d beats per 1,000 cycles, below %0d", rate, MIN_BEATS_PER_KCYCLE));
+      // Waits outside closes and batch ends, held between the bounds that the case gives
+      MEASURE_WAITS: begin
+        waits = waits - batch_waits - close_waits;
+        $display("bench: %0d dictionary waits, expected %0d to %0d", waits, command[159:128], command[31:0]);
+        $display("FIGURE %s %0d", command[32] ? "long_insert_wait_cycles" : "probe_wait_cycles", waits);
+        if (waits < int'(command[159:128]) || waits > int'(command[31:0]))
+          fail($sformatf("%0d input waits in the dictionary, expected %0d to %0d", waits, command[159:128],
+                         command[31:0]));
       end
       default: begin
         $display("FIGURE beats_per_kcycle %0d", rate);

@@ -40,10 +40,14 @@ FLAG_BATCH_END = 0x04
 FLAG_PASS = 0x40
 FLAG_CONCURRENT = 0x80
 
-# Measured sections: the workload's bars, a report alone, or the rate bar alone
+# Measured sections: the workload's bars, a report alone, or bounds on the dictionary's waits
 MEASURE_WORKLOAD = 0
 MEASURE_REPORT = 1
-MEASURE_RATE = 2
+MEASURE_WAITS = 2
+
+# Input waits of a key that needs more than one probe: one lap of the probe ring for each further probe
+PROBE_LAP_CYCLES = 6
+LONG_INSERT_WAIT_LIMIT = 16
 
 # Revisions that a case's expected streams hold for
 REVISION_BITS = {"A": 1, "B": 2}
@@ -217,9 +221,9 @@ class Case:
         self.command(OP_CORE_RESET, FLAG_BOTH if both else 0, delay_ps, int(length_ns * 1000))
         self.model.core_reset()
 
-    def measure(self, start, kind=MEASURE_WORKLOAD):
+    def measure(self, start, kind=MEASURE_WORKLOAD, low=0, high=0, long_inserts=False):
         self.measuring = start
-        self.command(OP_MEASURE, kind, int(start))
+        self.command(OP_MEASURE, kind, int(start), low, (int(long_inserts) << 32) | high)
 
     def test_mode(self, value):
         self.command(OP_TEST_MODE, 0, int(value))
@@ -590,6 +594,31 @@ def case_dictionary(revision="A"):
     case.flush_token()
     case.record(Obj((reused, 2), (spaced[11], 3), (spaced[0], 4)))
     case.record(Obj((spaced[0], 5), (reused, 6)))
+
+    # Hits at the first, second and third probe, one at a time between names that hit at once. The crowded
+    # rows hold names of one and of two beats, so that both hashes decide where the names go.
+    case.flush_token()
+    used = set()
+    crowded = [name_at_row(rng, 0x10, used) for _ in range(3)] + [name_at_row(rng, 0x10, used, 17, 32)]
+    crowded += [name_at_row(rng, 0x10, used) for _ in range(5)] + [name_at_row(rng, 0x11, used, 17, 32)]
+    assert probe_depths(crowded) == [1, 1, 1, 1, 2, 2, 2, 2, 3, 2]
+    quiet = padding(rng, 30, range(0x10, 0x13), used)
+    case.record(Obj(*[(n, i) for i, n in enumerate(crowded + quiet)]))
+    case.drain()
+    hits = crowded[:3] + crowded[4:9]
+    depths = probe_depths(crowded)[:3] + probe_depths(crowded)[4:9]
+    waits = sum(PROBE_LAP_CYCLES * (depth - 1) + 1 for depth in depths if depth > 1)
+    slack = sum(1 for depth in depths if depth > 1)
+    case.measure(True, MEASURE_WAITS)
+    for i, name in enumerate(hits):
+        case.record(Obj(*[(n, i) for n in quiet[:10] + [name] + quiet[10:20]]))
+    case.measure(False, MEASURE_WAITS, waits - slack, waits + slack)
+
+    # New names of two to four beats, one at a time between names that hit
+    case.measure(True, MEASURE_WAITS)
+    for length in (17, 32, 33, 64):
+        case.record(Obj(*[(n, length) for n in quiet[:10] + [letters(rng, length)] + quiet[10:20]]))
+    case.measure(False, MEASURE_WAITS, 0, 4 * LONG_INSERT_WAIT_LIMIT, long_inserts=True)
     case.finish()
     return case
 
