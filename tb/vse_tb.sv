@@ -573,7 +573,11 @@ module vse_tb;
       MEASURE_WAITS: begin
         waits = waits - batch_waits - close_waits;
         $display("bench: %0d dictionary waits, expected %0d to %0d", waits, command[159:128], command[31:0]);
-        $display("FIGURE %s %0d", command[32] ? "long_insert_wait_cycles" : "probe_wait_cycles", waits);
+        case (command[33:32])
+          2'd1: $display("FIGURE long_insert_wait_cycles %0d", waits);
+          2'd2: $display("FIGURE new_after_hit_wait_cycles %0d", waits);
+          default: $display("FIGURE probe_wait_cycles %0d", waits);
+        endcase
         if (waits < int'(command[159:128]) || waits > int'(command[31:0]))
           fail($sformatf("%0d input waits in the dictionary, expected %0d to %0d", waits, command[159:128],
                          command[31:0]));

@@ -45,9 +45,15 @@ MEASURE_WORKLOAD = 0
 MEASURE_REPORT = 1
 MEASURE_WAITS = 2
 
+# Figures of the measured dictionary waits
+WAITS_PROBES = 0
+WAITS_LONG_INSERTS = 1
+WAITS_NEW_AFTER_HIT = 2
+
 # Input waits of a key that needs more than one probe: one lap of the probe ring for each further probe
 PROBE_LAP_CYCLES = 6
 LONG_INSERT_WAIT_LIMIT = 16
+NEW_AFTER_HIT_WAIT_LIMIT = 8
 
 # Revisions that a case's expected streams hold for
 REVISION_BITS = {"A": 1, "B": 2}
@@ -221,9 +227,9 @@ class Case:
         self.command(OP_CORE_RESET, FLAG_BOTH if both else 0, delay_ps, int(length_ns * 1000))
         self.model.core_reset()
 
-    def measure(self, start, kind=MEASURE_WORKLOAD, low=0, high=0, long_inserts=False):
+    def measure(self, start, kind=MEASURE_WORKLOAD, low=0, high=0, figure=WAITS_PROBES):
         self.measuring = start
-        self.command(OP_MEASURE, kind, int(start), low, (int(long_inserts) << 32) | high)
+        self.command(OP_MEASURE, kind, int(start), low, (figure << 32) | high)
 
     def test_mode(self, value):
         self.command(OP_TEST_MODE, 0, int(value))
@@ -618,7 +624,14 @@ def case_dictionary(revision="A"):
     case.measure(True, MEASURE_WAITS)
     for length in (17, 32, 33, 64):
         case.record(Obj(*[(n, length) for n in quiet[:10] + [letters(rng, length)] + quiet[10:20]]))
-    case.measure(False, MEASURE_WAITS, 0, 4 * LONG_INSERT_WAIT_LIMIT, long_inserts=True)
+    case.measure(False, MEASURE_WAITS, 0, 4 * LONG_INSERT_WAIT_LIMIT, WAITS_LONG_INSERTS)
+
+    # New names right behind one hit, then behind two, each held while the hits wait for their compares
+    fresh = padding(rng, 30, range(0x10, 0x13), used)
+    case.measure(True, MEASURE_WAITS)
+    case.record(Obj(*[(n, 1) for pair in zip(quiet[:20], fresh[:20]) for n in pair]))
+    case.record(Obj(*[(n, 2) for i in range(10) for n in (quiet[2 * i], quiet[2 * i + 1], fresh[20 + i])]))
+    case.measure(False, MEASURE_WAITS, 0, 30 * NEW_AFTER_HIT_WAIT_LIMIT, WAITS_NEW_AFTER_HIT)
     case.finish()
     return case
 
