@@ -5,7 +5,8 @@ The plan of Severn-VSE was reviewed against the block owner's requirements
 before any design work, by working concrete cases through it and recomputing
 its budgets. Only faults with a failing case were kept. A second review of the
 revised plan followed, then the changes that the project made to the plan,
-and then a review of the Specification page in the same way. Each row gives
+and then a review of the Specification page in the same way. The findings
+of the revision B verification come last. Each row gives
 the failing case, its severity, the fix or the reason for none, and the
 bench run or flow run that covers it. Bench runs are the top-level testbench
 runs named in the table. A flow run that does not exist yet is marked as
@@ -67,7 +68,7 @@ Review of the plan
      - Revision B's fourth-probe rule: a record of 600 new names needs a fourth probe in an empty dictionary for about 87% of random name sets, so every such record ends its batch and costs a sort.
      - Serious, as a property of the rule
      - No change. The rule is the block owner's, and the Integration page states the behaviour.
-     - Revision B test, planned with the ECO
+     - fourth_probe run: three records whose own 13 names need a fourth probe in an empty dictionary each end their batch, one of them twice, and so does a record of 600 random names. On revision A the same records (fourth_probe_a) end no batch.
    * - L5
      - A reset 300 ps after an edge left ``tok_tready`` high at the next edge, so the tokenizer counted a beat that the block dropped. ``var_tvalid``, ``col_tvalid`` and ``apb_pready`` behaved alike.
      - Serious
@@ -249,3 +250,31 @@ Review of the specification
      - Minor
      - ``presetn`` is the APB bus reset and resets the master too. A leftover access phase after release is completed with ``apb_pslverr`` and no effect.
      - apb_reset run
+
+Findings from the revision B verification
+-----------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - V1
+     - A key found at its second probe stalls the input 7 cycles, and 20 new names that alternate with 20 hits take 82 beats in 176 cycles. The Interface page gave one beat a cycle for short names, and the Specification page a hold only where keys share a row, but the decision holds every insert behind any name compare.
+     - Minor
+     - The Interface page gives the dictionary waits (6 cycles a further probe, at most 8 for a new name behind a hit, at most 16 for a new name over 16 bytes), and the Specification page describes the wider hold. The RTL stays as it is.
+     - dictionary run, which holds the waits to those figures
+   * - V2
+     - Revision B on 30 records of 64 names drawn from 600: one batch end after 509 names stalls the input for 27,217 cycles, and the other dictionary waits stay at 3,401 cycles against 3,223 on revision A. Revision B takes 113 beats per 1,000 cycles, revision A 565.
+     - Serious, as a property of the rule
+     - No change. The rule is the block owner's. The Specification and Integration pages give the figures.
+     - fourth_probe run (B) and fourth_probe_a run (A), on the same records
+   * - V3
+     - One record holding an array of 300 strings of 16 bytes runs at 962 beats per 1,000 cycles, two records of 400 such strings back to back at 548, and one record of 300 strings of 32 bytes at 452. The Specification page derives 842 from the variant output for the first two.
+     - Minor
+     - Open. The cause and a bound that a run can hold are still to be found.
+     - None yet, measured outside the bench runs

@@ -291,11 +291,19 @@ Revision B
 ----------
 
 Both revisions are delivered, and they differ only in when a batch ends.
-Revision B also ends a batch when an insert would need a fourth probe in the
-dictionary, which cuts collision stalls on wide schemas. A record whose own
+Revision B also ends a batch after a record in which a new name found no free
+slot in the three dictionary rows that it probed first. The name still goes
+in, and the record is encoded as usual. The revision is fixed when the block
+is built. No register selects it or reports it, so your software must know
+which netlist it drives.
+
+Plainly, the rule ends batches by itself on wide records. A record whose own
 names need a fourth probe in an empty dictionary ends its batch, and so does
-every later record like it. Wide schemas can therefore sort after every
-record, with a metadata frame and a sort stall for each one.
+every later record like it, because each of them starts again from an empty
+dictionary. Such a stream gives a metadata frame after every record, and the
+input stalls for a sort after every record. For random names the chance that
+a record needs a fourth probe in an empty dictionary grows quickly with the
+number of new names in it:
 
 .. list-table:: Chance that a record needs a fourth probe in an empty dictionary, for random hashes
    :header-rows: 1
@@ -307,11 +315,23 @@ record, with a metadata frame and a sort stall for each one.
      - 600
      - 700
    * - Chance
-     - 0.4%
+     - 0.3%
      - 6%
-     - 37%
+     - 36%
      - 87%
      - nearly 100%
 
-If your records carry more than about 400 distinct names, expect revision B
-to end a batch after most of them, and use revision A for that stream.
+The table writer needs no change for revision B. It already takes a metadata
+frame after any record, including one with no names, and it substitutes the
+final IDs of each batch in the records since the previous metadata frame.
+What changes is how often that happens. Expect more metadata frames, smaller
+batches and shorter holds in your buffer, and a larger share of time in sorts.
+
+The rule does not pay for itself on a wide schema. On 30 records of 64 fields
+with the names drawn at random from 600, revision A took 565 beats per 1,000
+cycles and revision B took 113. Revision B ended the batch once, after 509
+names, and its sort and dictionary clear stalled the input for 27,217 cycles,
+more than eight times the 3,223 cycles that revision A lost to dictionary
+waits.
+If your records carry more than about 400 distinct names, use revision A for
+that stream and bound its batches with ``FLUSH`` tokens as above.

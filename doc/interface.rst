@@ -240,7 +240,8 @@ A batch end is armed by any of:
 * the name count reaching ``NAME_MARK`` or the name bytes reaching ``BYTE_MARK``, checked after each insert,
 * a write of 1 to ``CTRL.FLUSH``,
 * a ``FLUSH`` token,
-* a record that is dropped for dictionary space.
+* a record that is dropped for dictionary space,
+* in revision B only, a new name that needs a fourth probe, as given below.
 
 The batch end is taken at the end of the record during which it was
 armed, in the dictionary's order of keys, or at once where it was armed
@@ -258,6 +259,32 @@ token or a flush write that arrives during a batch end arms the next batch.
 Record frames carry provisional IDs. The metadata frame that follows them
 gives the final ID of each provisional ID, so the table writer can
 substitute the final IDs in place.
+
+Dictionary probes
+~~~~~~~~~~~~~~~~~
+
+The dictionary has 256 rows of four slots, and it is empty when a batch
+starts. A name's first row is bits 7 to 0 of its CRC-32 (IEEE 802.3:
+reflected polynomial ``0xEDB88320``, initial value and final XOR
+``0xFFFFFFFF``, so ``123456789`` gives ``0xCBF43926``). Each further probe
+reads the next row, modulo 256. A name of the batch is found in the first row
+of that sequence that holds it, and a new name goes into the first row that
+has a free slot. Slots are freed only when the batch ends.
+
+In revision B, a new name that finds no free slot in its first three rows
+arms a batch end. The name is still inserted, from its fourth row on, and its
+record keeps its provisional IDs and is encoded as usual. The end follows
+that record, as for the other causes, and one end is taken however many
+causes arm it. A name that is already in the dictionary never arms it.
+
+What the table writer sees does not change in kind. A batch that ends this
+way is the record's frame, then the metadata frame, and the next record's
+provisional IDs start again from 0. A record whose own names need a fourth
+probe in an empty dictionary ends its batch every time, so a stream of such
+records gives a metadata frame, and a sort stall, after every record.
+Revision A never arms an end this way, and otherwise the two revisions behave
+alike at every port. No register selects the revision or reports it. It is
+fixed at build, and ``ID`` reads the same in both.
 
 Variant encoding
 ----------------
@@ -493,14 +520,36 @@ Throughput
 ----------
 
 With both outputs ready, the input takes one beat a cycle between object
-closes, for records whose names are at most 16 bytes long, whose strings
-are short, and whose events need no more than one null beat each. A hit on
+closes, for records whose names are at most 16 bytes long and found at
+their first probe, whose strings are short, and whose events need no more
+than one null beat each. A hit on
 a longer name stalls about one cycle for each further 16 bytes, an event
 with many null entries stalls one cycle for each further null beat, and a
 long run of 16-byte strings is limited by the variant output to about 842
 beats per 1,000 cycles. A close stalls the input for at most three cycles where no earlier
 header is pending. A record of eight scalar fields (18 beats) takes at most
 21 cycles. Batch ends stall the input for the sort and the metadata frame.
+
+The dictionary makes the input wait in three more cases. The table gives
+each for a key whose neighbours, ten keys on either side, are short names
+found at their first probe.
+
+.. list-table:: Dictionary waits
+   :header-rows: 1
+
+   * - Key
+     - Input waits
+   * - Found or inserted at probe *p*, *p* > 1
+     - 6 (*p* - 1) + 1 cycles, one lap of the probe ring for each further probe
+   * - New name that follows a hit within two keys
+     - At most 8 cycles, while the hit waits for its name compare
+   * - New name longer than 16 bytes
+     - At most 16 cycles
+
+Where such keys follow each other closely, their waits do not simply add
+up, and a crowded dictionary can cost more than their sum. In revision B, a
+batch end that a fourth probe arms stalls the input for the sort and the
+metadata frame like any other.
 
 APB registers
 -------------

@@ -168,11 +168,15 @@ When all four slots of a row are occupied and none matches, the next probe
 reads row ``(row + 1) mod 256``. Revision A probes until it finds the name or
 a free slot.
 
-A key waits at the decision stage while an older key in the same row, or in
-the row before it, still waits for its name compare. The rows are known at
-the hash stage, so this hold is registered early and stays off the decision
-path. Single-port banks take inserts in cycles that carry no probe, through a
-write buffer that the probe also reads. Each insert also writes the name
+A spilled key goes once round the probe ring for each further probe, and keys
+are decided strictly in order, so the keys behind it wait for that lap. The
+decision holds every insert while an older key still waits for its name
+compare, whatever the rows, because the older key may still miss and must then
+take the earlier provisional ID. A failed compare sends that key and the
+younger keys round again. The plan asked only for a hold where the rows are
+equal or adjacent, and the wider hold costs a new name that follows a hit a
+few cycles. Single-port banks take inserts in cycles that carry no probe,
+through a write buffer that the probe also reads. Each insert also writes the name
 pointer and length into the ID remap word of its provisional ID, so that the
 sorter can find every name.
 
@@ -382,6 +386,7 @@ block than one beat of work for each input beat. You can expect stalls in
 these cases:
 
 * A hit on a name longer than 16 bytes stalls the input for about one cycle for every 16 bytes after the first 16, while the name store compares the rest.
+* A key that needs more than one probe, a new name that follows a hit within a few keys, and a new name longer than 16 bytes each make the input wait a few cycles, as the Interface page gives. In a crowded dictionary these waits add up. A wide schema of 600 names drawn 64 to a record ran at 565 beats per 1,000 cycles.
 * An event that fills more than one null beat (more than seven leaf columns below an array with null or empty elements) writes more column beats than it takes input beats, and the input stalls once column staging is full.
 * An array of strings that are a multiple of 16 bytes long encodes about 19 bytes for every input beat, so the variant output, at 16 bytes a beat, sets the rate at about 842 beats per 1,000 cycles.
 
@@ -678,9 +683,37 @@ Revision B
 ----------
 
 Revision A ends a batch only at a high-water mark, on a flush or after a drop
-for dictionary space. Revision B also arms a batch end when an insert would
-need a fourth probe, which cuts collision stalls on wide schemas. The change
-is about 60 gates and 3 flops in ``vse_dict``, on the probe decision path.
+for dictionary space. Revision B also arms a batch end when a new name needs a
+fourth probe. That is the case when the name is in none of the rows *r*,
+*r* + 1 and *r* + 2 (modulo 256) and all twelve slots of those rows are
+occupied, *r* being the name's first row. The name is still inserted, at the
+first free slot from row *r* + 3 on, exactly as in revision A, and its record
+keeps its provisional IDs and is encoded as usual. The end is taken at the end
+of that record, as for the other causes, so the metadata frame follows the
+record and the next record starts a new batch. The rule was asked for to cut
+collision stalls on wide schemas.
+
+Each key carries a two-bit probe count round the probe ring, which counts the
+spills up to 3. An insert made with a count of 3 arms the end as it commits,
+beside the compare with the high-water marks. Arming on the insert rather than
+on the third spill keeps the rule in the dictionary's order of keys, because a
+failed name compare of an older key can send a spilled key round again. A hit
+never needs a fourth probe unless an insert of the same batch needed one
+first, and that insert has armed the end already, so arming on inserts alone
+loses nothing.
+
+All causes arm the same end, so a new name that needs a fourth probe and also
+reaches a high-water mark, meets a flush or finds no dictionary space gives one
+batch end and one metadata frame. A name that finds no space is dropped with
+reason 7, as in revision A. A ``FLUSH`` token or a flush write that reaches the
+dictionary after the end was taken arms the next batch, as in revision A, so a
+``FLUSH`` token right behind such a record gives a second metadata frame with
+no names.
+
+The revision is fixed at build. The RTL and synthesis read the define
+``VSE_REVISION_B``, which the ``vse_b`` level sets, and no register selects or
+reports the revision. The change is about 60 gates and 3 flops in
+``vse_dict``, on the probe decision path.
 
 The ECO is made on the routed revision A database with at most 300 cells
 added or moved. Macros, all other placement and the clock tree stay frozen,
@@ -692,5 +725,43 @@ the same targets.
 The rule stands as the block owner wrote it. A record whose own names need a
 fourth probe in an empty dictionary ends its batch, and so does every later
 record like it. For uniformly random hashes, the chance that a record of *N*
-new names needs a fourth probe in an empty dictionary is about 0.4% at 300
-names, 6% at 400, 37% at 500 and 87% at 600.
+new names needs a fourth probe in an empty dictionary is about 0.3% at 300
+names, 6% at 400, 36% at 500 and 87% at 600.
+
+The fourth_probe run measures both revisions on the same wide-schema records
+(30 records of 64 fields, the names drawn at random from 600 names of 4 to 14
+bytes, from an empty dictionary). Revision B ends its batch once, after the
+16th record with 509 names.
+
+.. list-table:: Wide schema on both revisions
+   :header-rows: 1
+
+   * - Figure
+     - Revision A
+     - Revision B
+   * - Input beats
+     - 3,900
+     - 3,900
+   * - Cycles
+     - 6,896
+     - 34,293
+   * - Beats per 1,000 cycles
+     - 565
+     - 113
+   * - Keys that needed more than one probe (model)
+     - 106
+     - 61
+   * - Batch ends
+     - 0
+     - 1
+   * - Input waits in batch ends (cycles)
+     - 0
+     - 27,217
+   * - Other dictionary waits (cycles)
+     - 3,223
+     - 3,401
+
+On this workload revision B halves the keys that need more than one probe but
+not the dictionary waits, because every name goes in again after the batch end
+and new names that follow hits wait for their compares. The sort and the
+dictionary clear cost more than eight times the waits that revision A had.
