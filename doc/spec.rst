@@ -695,12 +695,14 @@ collision stalls on wide schemas.
 
 Each key carries a two-bit probe count round the probe ring, which counts the
 spills up to 3. An insert made with a count of 3 arms the end as it commits,
-beside the compare with the high-water marks. Arming on the insert rather than
-on the third spill keeps the rule in the dictionary's order of keys, because a
-failed name compare of an older key can send a spilled key round again. A hit
-never needs a fourth probe unless an insert of the same batch needed one
-first, and that insert has armed the end already, so arming on inserts alone
-loses nothing.
+beside the compare with the high-water marks. The insert arms it rather than
+the third spill, because a key can spill while an older key, possibly of the
+previous record, still waits for its name compare. If that compare fails, the
+decision goes back to the older key and its record end, which would take the
+end too early. An insert is made only when no older key waits. A hit never
+needs a fourth probe unless an insert of the same batch needed one first, and
+that insert has armed the end already, so arming on inserts alone loses
+nothing.
 
 All causes arm the same end, so a new name that needs a fourth probe and also
 reaches a high-water mark, meets a flush or finds no dictionary space gives one
