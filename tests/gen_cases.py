@@ -1297,6 +1297,12 @@ def case_fourth_probe(revision="B"):
     fires(1, lambda: case.record(fields(first)))
     fires(1, lambda: case.record(fields(first, 20)))
     fires(1, lambda: case.record(fields(second)))
+
+    # Four full rows, so that the last name goes in at its fifth probe and the probe count must hold at 3
+    deep = [name_at_row(rng, 0x48 + offset, used) for offset in range(4) for _ in range(4)]
+    deep.append(name_at_row(rng, 0x48, used))
+    assert probe_depths(deep) == [1] * 16 + [5]
+    fires(1, lambda: case.record(fields(deep)))
     case.drain()
     case.apb_check(vm.ADDR_BATCHES)
 
