@@ -1303,6 +1303,18 @@ def case_fourth_probe(revision="B"):
     deep.append(name_at_row(rng, 0x48, used))
     assert probe_depths(deep) == [1] * 16 + [5]
     fires(1, lambda: case.record(fields(deep)))
+
+    # The last key of one record fails four name compares against names of its own CRC-32, while the first key
+    # of the next record, whose first three rows are full, is decided again on each retry. Only that key's
+    # insert may arm the end, so the end follows the next record, not the one whose compares failed.
+    older = letters(rng, 10)
+    twins = [crc_twin(older, position) for position in (1, 2, 3, 4)]
+    assert len(set(twins)) == 4 and older not in twins
+    used.update(twins + [older])
+    blocked = crowd(rng, (row(older) + 0x40) % 256, used)
+    fires(0, lambda: case.record(fields(twins + blocked[:12])))
+    fires(0, lambda: case.record(Obj((older, 1))))
+    fires(1, lambda: case.record(Obj((blocked[12], 2), (twins[0], 3))))
     case.drain()
     case.apb_check(vm.ADDR_BATCHES)
 
