@@ -332,6 +332,5 @@ with the names drawn at random from 600, revision A took 565 beats per 1,000
 cycles and revision B took 113. Revision B ended the batch once, after 509
 names, and its sort and dictionary clear stalled the input for 27,217 cycles,
 more than eight times the 3,223 cycles that revision A lost to dictionary
-waits.
-If your records carry more than about 400 distinct names, use revision A for
-that stream and bound its batches with ``FLUSH`` tokens as above.
+waits. If your records carry more than about 400 distinct names, use revision
+A for that stream and bound its batches with ``FLUSH`` tokens as above.

@@ -522,8 +522,7 @@ Throughput
 With both outputs ready, the input takes one beat a cycle between object
 closes, for records whose names are at most 16 bytes long and found at
 their first probe, whose strings are short, and whose events need no more
-than one null beat each. A hit on
-a longer name stalls about one cycle for each further 16 bytes, an event
+than one null beat each. A hit on a longer name stalls about one cycle for each further 16 bytes, an event
 with many null entries stalls one cycle for each further null beat, and a
 long run of 16-byte strings is limited by the variant output to about 842
 beats per 1,000 cycles. A close stalls the input for at most three cycles where no earlier
