@@ -1392,7 +1392,7 @@ def case_fourth_probe(revision="B"):
     for first, fits in ((0xC0, False), (0xC8, True)):
         short = crowd(rng, first, used, long_names=False, low=3, high=4)[:12]
         if fits:
-            names = short + [name_at_row(rng, first, used, 4, 4)] + padding(rng, 1, range(0xBE, 0xD0), used)
+            names = short + [name_at_row(rng, first, used, 4, 4)] + [long_padding(rng, 8, range(0xBE, 0xD0), used)]
             wanted = sum(len(n) for n in names[:13])
         else:
             names = short + [name_at_row(rng, first, used, 8, 8)]
