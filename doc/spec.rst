@@ -176,9 +176,9 @@ take the earlier provisional ID. A failed compare sends that key and the
 younger keys round again. The plan asked only for a hold where the rows are
 equal or adjacent, and the wider hold costs a new name that follows a hit a
 few cycles. Single-port banks take inserts in cycles that carry no probe,
-through a write buffer that the probe also reads. Each insert also writes the name
-pointer and length into the ID remap word of its provisional ID, so that the
-sorter can find every name.
+through a write buffer that the probe also reads. Each insert also writes the
+name pointer and length into the ID remap word of its provisional ID, so that
+the sorter can find every name.
 
 .. list-table:: Probe path for a hit on a name of up to 16 bytes
    :header-rows: 1
@@ -714,8 +714,10 @@ no names.
 
 The revision is fixed at build. The RTL and synthesis read the define
 ``VSE_REVISION_B``, which the ``vse_b`` level sets, and no register selects or
-reports the revision. The change is about 60 gates and 3 flops in
-``vse_dict``, on the probe decision path.
+reports the revision. The plan allowed about 60 gates and 3 flops in
+``vse_dict``, on the probe decision path. The probe count needs 12 flops, two
+in each of the six ring stages, which synthesis removes from revision A
+because nothing reads them there.
 
 The ECO is made on the routed revision A database with at most 300 cells
 added or moved. Macros, all other placement and the clock tree stay frozen,
