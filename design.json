@@ -25,7 +25,8 @@
       "+test=registers",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=tokens"
+      "+test=tokens",
+      "+test=fourth_probe_a"
     ],
     "timescale": "1ns/1ps"
   },
