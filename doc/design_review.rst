@@ -278,3 +278,8 @@ Findings from the revision B verification
      - Minor
      - Open. The cause and a bound that a run can hold are still to be found.
      - None yet, measured outside the bench runs
+   * - V4
+     - Found by reading the dictionary's RTL during the revision B work, not reproduced. A ``CTRL.FLUSH`` write lands after a key of the next record has moved on to a later row, and an older key's name compare then fails, so the batch end is taken at the older record's end. The younger key enters the new batch with a row from the old one, and a later key with the same name could insert it a second time.
+     - Unknown until reproduced
+     - Open. It needs a false tag match and a flush inside a window of a few cycles. A directed case with CRC-32 twins, as in the fourth_probe run, and a flush swept across that window would show whether it occurs.
+     - None yet
