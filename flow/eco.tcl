@@ -9,6 +9,7 @@ apply_dont_use
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M4-$max_signal_layer
 set block [ord::get_db_block]
+set dbu [$block getDefUnits]
 set report_dir $build_dir/reports
 file mkdir $report_dir
 
@@ -107,6 +108,7 @@ if {$changed > 0} {
     # whose pins changed
     set dirty {}
     set moved 0
+    set changed_boxes {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
         set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
@@ -114,6 +116,8 @@ if {$changed > 0} {
             continue
         }
         incr moved
+        set box [$inst getBBox]
+        lappend changed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && ![$net isSpecial]} {
@@ -121,6 +125,37 @@ if {$changed > 0} {
             }
         }
     }
+
+    # Route the nets of the cells beside each changed one again as well. In
+    # the first closure pass the router stopped with DRT-1231 on the scan
+    # enable pins of two untouched flops that a new cell now abutted.
+    set reach_x [expr {round(1.0 * $dbu)}]
+    set reach_y [expr {round(0.27 * $dbu)}]
+    set neighbours 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] eq "CORE_SPACER"} {
+            continue
+        }
+        set box [$inst getBBox]
+        set x0 [$box xMin]
+        set y0 [$box yMin]
+        set x1 [$box xMax]
+        set y1 [$box yMax]
+        foreach changed $changed_boxes {
+            lassign $changed cx0 cy0 cx1 cy1
+            if {$x1 >= $cx0 - $reach_x && $x0 <= $cx1 + $reach_x && $y1 >= $cy0 - $reach_y && $y0 <= $cy1 + $reach_y} {
+                incr neighbours
+                foreach iterm [$inst getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && ![$net isSpecial]} {
+                        dict set dirty [$net getName] $net
+                    }
+                }
+                break
+            }
+        }
+    }
+    puts "eco: $neighbours cells beside a changed one"
     foreach net [$block getNets] {
         set name [$net getName]
         if {![$net isSpecial] && (![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net])} {

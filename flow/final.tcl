@@ -6,8 +6,8 @@ read_views
 read_db $build_dir/eco.odb
 set block [ord::get_db_block]
 
-# Fill the empty sites, in both flavours, since each implant needs its own
-set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Fill the empty sites in every flavour, since each implant needs its own
+set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 filler_placement $fillers
 global_connect
 check_placement -verbose
