@@ -159,6 +159,20 @@ $(BUILD)/views/vse.spef: $(BUILD)/final.odb flow/views.tcl flow/extract.tcl cons
 $(BUILD)/views/vse_%.lib: $(BUILD)/views/vse.spef flow/views_lib.tcl
 	VIEW_CORNER=$* $(OPENROAD) flow/views_lib.tcl 2>&1 | tee $(BUILD)/views_$*.log | $(PROGRESS)
 
+# Pictures of the final layout for the documents: units, global route
+# congestion and the clock tree of clk. Clock arrivals come from the
+# hand-off parasitics where they are newer than the database, else from
+# placement estimates (PICTURE_SPEF= forces the estimate). Copy the
+# pictures into doc/images by hand.
+PICTURE_DIR := $(BUILD)/pictures
+PICTURE_SPEF ?= $(shell test $(BUILD)/views/vse.spef -nt $(BUILD)/final.odb && echo $(BUILD)/views/vse.spef)
+.PHONY: pictures
+pictures: $(BUILD)/final.odb
+	@mkdir -p $(PICTURE_DIR)
+	PICTURE_DB=$< PICTURE_SPEF=$(PICTURE_SPEF) PICTURE_DIR=$(PICTURE_DIR) $(OPENROAD) flow/pictures.tcl 2>&1 \
+		| tee $(BUILD)/pictures.log | { grep --line-buffered -E '^pictures:|ERROR|Error' || true; }
+	PICTURE_DIR=$(PICTURE_DIR) QT_QPA_PLATFORM=offscreen klayout -z -r flow/pictures.py 2>&1 | tee -a $(BUILD)/pictures.log
+
 # Whole sign-off of revision A: rebuild to GDS and views, then run the
 # sign-off command and the project's own checks. Every step runs, and the
 # target fails at the end if any of them failed.
