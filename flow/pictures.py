@@ -237,7 +237,7 @@ def draw_units():
         for net in cell_nets:
             members[net].append(index)
     members = {net: cells for net, cells in members.items() if len(cells) <= vote_fanout}
-    units = lambda label: label is not None and label not in neutral_colours
+    is_unit = lambda label: label is not None and label not in neutral_colours
     pending = [index for index, label in enumerate(labels) if label is None]
     rounds = 0
     while pending:
@@ -247,7 +247,7 @@ def draw_units():
             votes = collections.Counter()
             for net in nets[index]:
                 for other in members.get(net, ()):
-                    if other != index and units(labels[other]):
+                    if other != index and is_unit(labels[other]):
                         votes[labels[other]] += 1
             if votes:
                 updates[index] = max(sorted(votes), key=votes.get)
@@ -296,7 +296,7 @@ def draw_units():
     for row, label in enumerate(entries):
         legend_entry(painter, row, colour(colours[label]), label)
     finish_picture(image, painter, [
-        f"{len(rows):,} standard cells by unit, {len(macros)} memories outlined; filler and tap cells left out.",
+        f"{len(rows):,} standard cells by unit, {len(macros)} memories outlined, filler and tap cells left out.",
         "Logic without a hierarchical name takes the unit of most of its neighbours."], "units.png")
 
 
@@ -355,9 +355,9 @@ def draw_congestion():
     painter.drawRect(pya.QRectF(legend_x, bar_top + 312, 14, 10))
     painter.drawText(pya.QPointF(legend_x + 21, bar_top + 321), "over 100%")
     side = congestion_bin * (edges_x[1] - edges_x[0])
-    finish_picture(image, painter, [
-        f"Tracks used or blocked over tracks, M2 to M7, larger direction, in squares of {side:.2f} um.",
-        f"Per gcell: peak {100 * peak:.0f}%, {over} of {len(rows) - 2:,} over capacity. Memories veiled."], "congestion.png")
+    notes = [f"Tracks used or blocked over tracks, M2 to M7, larger direction, in squares of {side:.2f} um.",
+             f"Per gcell: peak {100 * peak:.0f}%, {over} of {len(rows) - 2:,} over capacity. Memories veiled."]
+    finish_picture(image, painter, notes, "congestion.png")
 
 
 # Clock tree picture
@@ -453,10 +453,11 @@ def draw_clock():
     buffers = sum(1 for name, node in nodes.items() if node[0] == "buffer" and name not in load_cells)
     gates = sum(1 for node in nodes.values() if node[0] == "gate")
     registers = sum(1 for sink in sinks if sink[0] == "register")
-    finish_picture(image, painter, [
-        f"Late clock arrival at SS, {parasitics}: {registers:,} registers (dots) and {len(sinks) - registers} memories;",
-        f"{low:.1f} to {high:.1f} ps, mean {mean:.1f} ps. {buffers:,} tree buffers, {len(load_cells):,} load cells, {gates} clock gates."],
-        "clock.png")
+    notes = [f"Late clock arrival at SS, {parasitics}: {registers:,} registers (dots) and "
+             f"{len(sinks) - registers} memories,",
+             f"{low:.1f} to {high:.1f} ps, mean {mean:.1f} ps. {buffers:,} tree buffers, "
+             f"{len(load_cells):,} load cells, {gates} clock gates."]
+    finish_picture(image, painter, notes, "clock.png")
 
 
 for picture in pictures:

@@ -35,16 +35,28 @@ proc write_rows {file rows} {
 }
 
 # Outline
-write_rows $picture_dir/block.tsv [list [list database [file tail $database]] [list die {*}[box_um [$block getDieArea]]]]
+set outline [list [list database [file tail $database]] [list die {*}[box_um [$block getDieArea]]]]
+write_rows $picture_dir/block.tsv $outline
 
 # Constraints, with the tree in place
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 set_propagated_clock [all_clocks]
 
-# Find every clock tree cell below each clock port. A clock gate passes the
-# clock on from GCLK; a cell with one input and no other role is a tree
-# buffer (or a load cell of the tree builder, whose output is open).
+# Count the pins of a cell other than its supply pins
+proc signal_pin_count {master} {
+    set count 0
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} {
+            incr count
+        }
+    }
+    return $count
+}
+
+# Find every clock tree cell below a clock port. A clock gate passes the
+# clock on from GCLK. A cell with one input and one output is a tree buffer,
+# or a load cell of the tree builder where its output is open.
 proc tree_walk {port_name} {
     set block [ord::get_db_block]
     set net [[$block findBTerm $port_name] getNet]
@@ -73,7 +85,7 @@ proc tree_walk {port_name} {
                 if {$pin eq "CLK"} {
                     set kind register
                 }
-            } elseif {[llength [lsearch -all -inline -not -regexp [lmap mterm [$master getMTerms] {$mterm getSigType}] {POWER|GROUND}]] == 2} {
+            } elseif {[signal_pin_count $master] == 2} {
                 set kind buffer
             }
             if {$kind eq ""} {
