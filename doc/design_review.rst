@@ -283,3 +283,61 @@ Findings from the revision B verification
      - Unknown until reproduced
      - Open. It needs a false tag match and a flush inside a window of a few cycles. A directed case with CRC-32 twins, as in the fourth_probe run, and a flush swept across that window would show whether it occurs.
      - None yet
+
+Closure of revision A
+---------------------
+
+Each class of miss that the first routed design (runs/first_pass_2) and
+the second pass (runs/second_pass_1) left, with its cause and where the
+first closure pass (runs/closure_1) stands on it. Figures from that pass
+are on the flow's extraction of the routed database unless the sign-off
+run is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - Class
+     - Miss and cause
+     - Fix
+     - Where it stands
+   * - R1
+     - Setup at SS: -27.4 ps in the first pass and -15.5 ps in the second, on the variant output FIFO and the serializer's packing registers. Routing and extraction cost 16 ps after global route.
+     - Repair may take SLVT cells; setup repair at global route keeps 20 ps in hand.
+     - Global route +19.4 ps; routed -3.5 ps at one clock gate enable (``dict.s6_gate``), 22.9 ps lost to routing. Open in the sign-off run of runs/closure_1, for the ECO stage.
+   * - R2
+     - Hold at FF: -25.4 ps at ``tok_in.entry_valid``. A level-7 tree buffer stood 100 to 118 um from its 14 leaf buffers, across the dictionary's memories, where legalization had pushed it.
+     - Tree buffers more than 40 um from the centre of their loads move there before legalization.
+     - The token input's registers met hold after routing. Hold after routing misses only on scan inputs in the name store (-14.9 ps at FF, -3.9 ps at SS). Open in the sign-off run: -14.3 ps at FF on 10 scan inputs, for the ECO stage.
+   * - R3
+     - 15,818 hold buffers, 9,295 of them driving another hold buffer.
+     - Hold repair with the kit's HB delay cells; a census by class at every stage.
+     - 5,244 at global route (scan 2,234, functional 2,629, port 355, memory 26), 201 driving another.
+   * - R4
+     - Removal of ``rst_n`` at ``core_reset.stage1``: -57.3 ps in shift at SS.
+     - Repair times removal from the reset ports (dfcec1d).
+     - Closed: removal met in both modes at every corner in the sign-off run of runs/closure_1.
+   * - R5
+     - Slew: 194 pins in the first pass, 336 after routing in the second.
+     - Slew and load repair before routing keep a 15% margin.
+     - 29 pins after routing, at most 14.3 ps over. Open in the sign-off run (29 at SS, 11 at TT, 26 at FF), for the ECO stage.
+   * - R6
+     - Clock pin slew at TT: 73.5 ps on 11 pins against 60 ps.
+     - The memory clock buffers and the moved tree buffers; no change of its own.
+     - Closed: 49.8 ps at TT in the sign-off run of runs/closure_1.
+   * - R7
+     - Clock insertion about 500 ps at SS.
+     - Moved tree buffers; no change of tree structure yet.
+     - Extracted insertion 396.9 to 465.7 ps at SS, mean 419.7 ps.
+   * - R8
+     - Register spread 69.0 ps at SS against 60, port registers up to +37.4 ps against 30.
+     - Moved tree buffers.
+     - Open: 68.7 ps and +33.8 ps at SS; FF passes (52.2 ps, +28.9 ps). The late end is the dictionary's gated registers, whose clock gates stand 50 to 150 um south of them (doc/images/clock.png).
+   * - R9
+     - Probe decision 70.8 ps after routing, behind three hold buffers that hold repair put on its data input for a short path from a register on an earlier gated branch into a register on the far tree buffer's net.
+     - The moved tree buffer removed the skew that made the short path a hold miss.
+     - 111.0 ps at global route. 87.3 ps after routing on the flow's extraction at SS. Not yet stated from a sign-off run.
+   * - R10
+     - 10 router markers in the first pass at abutted memories; no global route overflow.
+     - Gaps between stacked memories (3fdb09a).
+     - 0 markers after six iterations, no antenna violation, 23.8% global route usage and no overflow. Closed in the sign-off run of runs/closure_1: 0 rule violations, opens or shorts.

@@ -14,5 +14,6 @@ table writer.
    microarchitecture
    integration
    design_review
+   handoff
    own_checks_sim
    own_checks_layout

@@ -92,3 +92,12 @@ Figures that rest on the memories' typical-only views are estimates.
      - 0
      - 0 router markers
      - core 205.20 x 308.88 um
+   * - :doc:`closure_1`
+     - 38dd500 (RTL f7ba495), fill of 6588e47
+     - whole sign-off run of the routed design without the ECO stage (SIGNOFF FAIL)
+     - -3.5
+     - -3.5
+     - -3.9 (SS), -14.3 (FF), scan inputs only
+     - 0
+     - 0 router markers; DRC 0 on 135 of 672 windows
+     - die 207.36 x 311.04 um, 54.7% with 16,926 um2 of cells

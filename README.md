@@ -7,12 +7,20 @@ dictionary (hashed four-bank probe, bytewise sort at the batch end, field-ID
 and offset arrays back-patched at the smallest width), and shreds the same
 record into typed columns with repetition and definition levels. The block
 is hardened flat in ASAP7 at 1.0 GHz with 22 SRAM macros. It is not signed
-off: the first routed design has been through one whole sign-off run, which
-failed on setup by 27 ps, on hold at the scan inputs, on the reset's removal
-in shift, on slew, on clock pin slew at TT and on 10 router markers; the
-flow has fixes for most of these that have not yet been through a whole run.
+off. The first closure pass (runs/closure_1) routed with no marker, and its
+whole sign-off run, on the routed design before the ECO stage, failed on the
+RTL match of the final netlist and left setup -3.5 ps, hold up to -14.3 ps
+on scan inputs and 29 slew pins open; every other group passes. The ECO
+stage that repairs those leftovers stopped in its router and has not yet
+finished a run. Revision B, the fourth-probe batch end, is written and
+verified in RTL; its ECO on the routed database waits for a signed-off
+revision A.
 
-![Routed revision A, first full pass: M1 to M4, macros as white columns](doc/images/routed.png)
+![Routed revision A, first closure pass: cells by unit, memories outlined](doc/images/units.png)
+
+More pictures of the same design: the global route congestion map
+(doc/images/congestion.png) and the clock tree with each register's clock
+arrival (doc/images/clock.png).
 
 ## Targets and results
 
@@ -23,38 +31,49 @@ that gave it (runs/).
 
 | Target | Required | Measured | Commit, run |
 | --- | --- | --- | --- |
-| Core clock | 1.0 GHz | setup -27.4 ps at SS, TNS -464 ps (sign-off, routed and extracted) | 20255a7, runs/first_pass_2 |
-| Hold, removal | no miss | hold -26.2 ps at SS, -12.4 ps at FF (scan inputs); removal -57.3 ps at SS in shift | 20255a7, runs/first_pass_2 |
-| Probe decision setup slack | 80 ps kept for revision B | 79.7 ps at global route (first pass); 70.8 ps routed, flow's extraction (second pass) | 35fb210, runs/first_pass_1; e55f3b7, runs/second_pass_1 |
-| Sustained input rate, workload run | 800 beats per 1,000 cycles | 999 | 20255a7, runs/first_pass_2 sign-off run |
-| Bench runs | all pass | 11 of 11 (15 of 15 sign-off items) | 20255a7, same |
-| Mutants caught | 85% of 30, 70% of 20 control | 90% (27 of 30), 85% (17 of 20) | 20255a7, same |
-| Line and branch coverage | 90% | 97.9% of lines, 97.4% of branches | 20255a7, same |
-| Cells | about 103,000, the corrected estimate from trial synthesis with 16 schema entries (ceiling 206,000) | 102,760 after synthesis, 122,082 placed | 20255a7, same |
-| Utilization | 52% at the floorplan | 50.7% at the floorplan, 54.4% routed | 20255a7, runs/first_pass_2 |
-| Outline | about 1.5:1, long edges west and east; die at most 65,622 um2, as frozen at RTL freeze | die 209.52 x 313.20 um, core 205.20 x 308.88 um | 20255a7, runs/first_pass_2 |
-| SLVT share | at most 35% of cells | 0% (LVT, RVT clock gates) | 20255a7, runs/first_pass_2 |
-| Scan | 16 chains on clk, 1 on pclk | 17 chains shift in the simulation of the routed netlist | 20255a7, runs/first_pass_2 |
-| Port registers about the mean clock arrival | within 30 ps | -17.6 to +37.4 ps at SS, -13.9 to +37.0 ps at FF (routed, extracted) | 20255a7, runs/first_pass_2 |
-| Routing | no marker | 10 M4 spacing markers at abutted memories; 989,254 um of wire | 20255a7, runs/first_pass_2 |
-| DRC, LVS, antennas | no violation | DRC 0 on 135 of 672 windows; LVS and antenna items pass | 20255a7, runs/first_pass_2 |
-| Static drop | at most 5% | 1.97% | 20255a7, runs/first_pass_2 |
-| Power, workload | | 195.2 mW at TT, 146.5 mW of it in the memories | 20255a7, runs/first_pass_2 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, electrical, clocks, routing open | 20255a7, runs/first_pass_2 |
+| Core clock | 1.0 GHz | setup -3.5 ps at SS on one clock gate enable (sign-off, routed and extracted, before the ECO stage) | 38dd500, runs/closure_1 |
+| Hold, removal | no miss | hold -3.9 ps at SS, -4.8 ps at TT, -14.3 ps at FF, on 2, 3 and 10 scan inputs; removal met | 38dd500, runs/closure_1 |
+| Probe decision setup slack | 80 ps kept for revision B | 111.0 ps at global route; 87.3 ps routed, on the flow's extraction at SS | 38dd500, runs/closure_1 |
+| Sustained input rate, workload run | 800 beats per 1,000 cycles | 999 | 38dd500, runs/closure_1, sign-off run |
+| Bench runs | all pass | 12 of 12 (16 of 16 sign-off items) | 38dd500, runs/closure_1, sign-off run |
+| Mutants caught | 85% of 30, 70% of 20 control | 93.3% (28 of 30), 90% (18 of 20) | 38dd500, runs/closure_1, sign-off run |
+| Line and branch coverage | 90% | 97.8% of lines, 97.2% of branches | 38dd500, runs/closure_1, sign-off run |
+| Cells | about 103,000, the corrected estimate from trial synthesis with 16 schema entries (ceiling 206,000) | 102,410 after synthesis, 111,834 placed | 38dd500, runs/closure_1 |
+| Hold buffers | as few as the skew allows | 5,244 at global route: scan inputs 2,234, functional 2,629, ports 355, memory pins 26; 201 drive another | 38dd500, runs/closure_1 |
+| Utilization | 52% at the floorplan | 51.6% at the floorplan, 54.7% routed | 38dd500, runs/closure_1 |
+| Outline | about 1.5:1, long edges west and east; die at most 65,622 um2, as frozen at RTL freeze | die 207.36 x 311.04 um (64,497 um2), core 203.04 x 306.72 um | 38dd500, runs/closure_1 |
+| SLVT share | at most 35% of cells | 0.58% (645 of 111,834) | 38dd500, runs/closure_1 |
+| Scan | 16 chains on clk, 1 on pclk | 17 chains shift in the simulation of the routed netlist | 38dd500, runs/closure_1 |
+| Clock skew of clk | at most 60 ps | 68.7 ps at SS, 52.2 ps at FF (routed, extracted) | 38dd500, runs/closure_1 |
+| Port registers about the mean clock arrival | within 30 ps | up to +33.8 ps at SS, +28.9 ps at FF (routed, extracted) | 38dd500, runs/closure_1 |
+| Clock pin slew | at most 60 ps at TT | 49.8 ps | 38dd500, runs/closure_1, sign-off run |
+| Slew | at most 320 ps | 29 pins over at SS, at most 334.3 ps (before the ECO stage) | 38dd500, runs/closure_1, sign-off run |
+| RTL match of the final netlist | proved | 8,953 of 19,925 registers not proved | 38dd500, runs/closure_1, sign-off run |
+| Routing | no marker | 0 markers and no antenna violation; 1,027,601 um of wire | 38dd500, runs/closure_1 |
+| DRC, LVS | no violation | DRC 0 on 135 of 672 windows; LVS items pass | 38dd500, runs/closure_1, sign-off run |
+| Static drop | at most 3% | 2.71% (VSS), 1.84% (VDD) | 38dd500, runs/closure_1, sign-off run |
+| Power, workload | | 193.6 mW at TT | 38dd500, runs/closure_1, sign-off run |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: rtl failed; slack and electrical open; clocks and routing pass but for their stale pending rows; 23 groups pass | 38dd500, runs/closure_1, sign-off run |
 
-Open items: signoff/pending lists every miss with its figure. Since that
-run the flow leaves a gap between stacked memories, gives each memory clock
-pin and each constant its own buffer or tie cell, balances the clock again
-at global route, times the reset's removal, extracts with the kit's via
-resistance, and has an ECO stage on the routed database; none of that has
-been through a whole sign-off run yet, and the ECO stage has not finished
-a run (runs/first_pass_2). A second pass with them (runs/second_pass_1)
-routed with no marker and reads setup -15.5 ps and hold -25.4 ps at FF on
-the flow's own extraction, before any ECO. 15,818 hold buffers stand in the first routed
-layout, most of them on scan paths. The cell count after synthesis is about
-twice the plan's, mostly registers in the serializer, dictionary and
-shredder, so the core grew from the plan's 176 by 264 um, and the schema
-table was set to 16 entries, the smallest the plan allows.
+Open items: signoff/pending lists every miss with its figure and cause.
+The sign-off run above is of the routed database before the ECO stage,
+because that stage stopped in its router with DRT-1231 on two untouched
+flops beside new cells (runs/closure_1). The stage now routes the nets of
+every cell beside a changed one again, and has not yet run to the end. The
+RTL match of the final netlist fails, while the same check passes on the
+first pass's database, so a change since then is the cause; it is not yet
+found. The own clock skew check fails at SS, on the dictionary's gated
+registers, whose clock gates stand far south of them.
+
+The die came out one 2.16 um grid step smaller each way than the outline
+frozen at RTL freeze, because the floorplan derives the core from the
+synthesized area and the netlist after F6 is slightly smaller. It stays
+within the frozen outline's area.
+
+The cell count after synthesis is about twice the first plan's, mostly
+registers in the serializer, dictionary and shredder, so the core grew
+from the plan's 176 by 264 um, and the schema table was set to 16
+entries, the smallest the plan allows.
 
 ## RTL freeze
 
@@ -89,9 +108,10 @@ memories at 52% or less, so these figures can join the limits as a goal.
 | `bash .ci/run` | The test command: `make -j 2 ci` |
 | `make ci-bench` | Case check, model tests, and `signoff run --only lock,design,bench,coverage,mutants` |
 | `make ci-flow ci-early` | Synthesis through global placement with scan flops, the floorplan check, and the sign-off tool's early run |
-| `make place`, `cts`, `restitch`, `postcts`, `grt`, `drt`, `eco` | One stage each, restarted from the stage whose inputs changed; reports in `build/flow/reports/`. `eco` repairs the routed database on extracted parasitics and routes the changed nets again; it has not yet finished a run |
+| `make place`, `cts`, `restitch`, `postcts`, `grt`, `drt`, `eco` | One stage each, restarted from the stage whose inputs changed; reports in `build/flow/reports/`. `eco` repairs the routed database on extracted parasitics and routes the changed nets and their neighbours' nets again; it has not yet finished a run |
 | `make layout` | Fill, GDS (`build/flow/final.gds`) and the hand-off views in `build/flow/views/`: LEF abstract, Liberty at SS, TT and FF (one session a corner), netlist, SPEF and SDC |
 | `make signoff` | Rebuilds revision A to GDS and views, then runs `signoff run signoff/vse.toml` and the own checks; takes hours, outside CI |
+| `make pictures` | The pictures of the final database in `build/flow/pictures/`: units, global route congestion, clock arrival |
 | `make scan-shift four-state layout-checks` | The own checks: scan shift simulation of every chain, the four-state reset run, SLVT share, utilization, outline and clock skew |
 | `make test-scan-shift test-four-state test-layout-checks` | Each own check on a damaged input, where it must fail |
 | `tb/run.sh [RUN...]` | The top-level bench on Verilator, one run or all |
@@ -100,8 +120,10 @@ memories at 52% or less, so these figures can join the limits as a goal.
 The flow needs the installed `signoff`, `yosys`, `openroad`, `verilator`,
 `iverilog`, `klayout` and Python 3, and the ASAP7 kit under `$FLOW_HOME`.
 Only SIGNOFF PASS from `signoff` counts as signed off; the own checks cover
-what it does not measure. Detailed routing of the full design peaked at
-about 48 GB with 12 threads and 43 GB with 10, which the flow now uses.
+what it does not measure. Detailed routing of the full design takes
+about 1 h 45 min at 10 threads and peaked at 44.3 GB in the first closure
+pass, so nothing else may run beside it or beside the ECO stage, whose
+router holds as much.
 `build/` holds every output and is not committed.
 
 The documents in `doc/` are the Specification, the Interface (ports,
