@@ -178,7 +178,9 @@ today, so the miss comes from what changed since: the parser change of F6,
 the revision B lines (which leave revision A's synthesized netlist
 unchanged byte for byte), or the cells that repair now uses (HB delay
 cells, SLVT). The equivalence of the final netlist to the synthesized one
-passes, and the bench passes on both netlists.
+passes, and the bench passes on both netlists. The check run again on
+this database with the revision B lines taken out of a copy of the RTL
+failed the same way (8,953 registers), so those lines are not the cause.
 
 Own checks on this design: scan shift of all 17 chains on the routed
 netlist passes, the four-state run passes, SLVT share 0.58% of cells (645
