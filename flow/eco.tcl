@@ -90,13 +90,24 @@ if {$changed > 0} {
 
     # Legalize new and resized cells only: the routed ones stay put
     set locked {}
+    set unlocked {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
             && [$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
+        } else {
+            lappend unlocked $name
         }
+    }
+
+    # Keep a free site on each side of every new or resized cell. Routing
+    # the neighbours' nets again did not help: twice the router stopped with
+    # DRT-1231 on the same two scan enable pins, whose access a new cell
+    # abutting them had taken.
+    if {[llength $unlocked] > 0} {
+        set_placement_padding -instances [lmap name $unlocked {sta::find_instance $name}] -left 1 -right 1
     }
     detailed_placement
     foreach inst $locked {
