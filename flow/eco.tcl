@@ -110,6 +110,9 @@ if {$changed > 0} {
         set_placement_padding -instances [lmap name $unlocked {sta::find_instance $name}] -left 1 -right 1
     }
     detailed_placement
+    if {[llength $unlocked] > 0} {
+        set_placement_padding -instances [lmap name $unlocked {sta::find_instance $name}] -left 0 -right 0
+    }
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
