@@ -229,11 +229,21 @@ every cell beside a changed one again. It has not yet run to the end, so the
 sign-off run above is of the routed database without the ECO, and its
 setup, hold and slew misses are the ones that the ECO would have repaired.
 
+Two more ECO runs followed, one routing again the nets of the 848 cells
+beside a changed one (1,924 nets) and one that also kept a free site beside
+every new or resized cell. Both stopped at the end of the router's first
+iteration with DRT-1231 on the same two scan enable pins, so neither a
+neighbour's wiring nor an abutting new cell is the cause. Both pins lie on
+the scan enable's buffered nets, which the ECO's slew repair may have
+changed. The stage still writes no database.
+
 Next
 ----
 
-* Run the ECO stage to the end on this routed database, alone on the
-  machine, and sign off its result.
+* Find why the two scan enable pins have no access point in the ECO
+  session (keep the ECO's repair off the scan enable nets, or report the
+  pins' access points in the first router session and in the ECO), run the
+  stage to the end alone on the machine, and sign off its result.
 * Place the dictionary's clock gates near their registers, or give each
   gated net a buffer near its registers, so that the late end moves in.
 * Hold the die at the outline frozen at RTL freeze. The floorplan derives
