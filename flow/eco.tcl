@@ -102,16 +102,17 @@ if {$changed > 0} {
         }
     }
 
-    # Keep a free site on each side of every new or resized cell. Routing
-    # the neighbours' nets again did not help: twice the router stopped with
-    # DRT-1231 on the same two scan enable pins, whose access a new cell
-    # abutting them had taken.
-    if {[llength $unlocked] > 0} {
-        set_placement_padding -instances [lmap name $unlocked {sta::find_instance $name}] -left 1 -right 1
+    # Keep a free site on each side of every new or resized cell, and take
+    # the padding off again before the placement check, which would judge
+    # the locked neighbours against it. It was added against DRT-1231 on two
+    # scan enable pins in the first closure pass and did not clear it.
+    set unlocked_cells [lmap name $unlocked {sta::find_instance $name}]
+    if {[llength $unlocked_cells] > 0} {
+        set_placement_padding -instances $unlocked_cells -left 1 -right 1
     }
     detailed_placement
-    if {[llength $unlocked] > 0} {
-        set_placement_padding -instances [lmap name $unlocked {sta::find_instance $name}] -left 0 -right 0
+    if {[llength $unlocked_cells] > 0} {
+        set_placement_padding -instances $unlocked_cells -left 0 -right 0
     }
     foreach inst $locked {
         $inst setPlacementStatus PLACED

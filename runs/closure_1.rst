@@ -229,9 +229,9 @@ every cell beside a changed one again. It has not yet run to the end, so the
 sign-off run above is of the routed database without the ECO, and its
 setup, hold and slew misses are the ones that the ECO would have repaired.
 
-Two more ECO runs followed, one routing again the nets of the 848 cells
-beside a changed one (1,924 nets) and one that also kept a free site beside
-every new or resized cell. Both stopped at the end of the router's first
+Two more ECO runs followed, one routing again the nets of the 849 cells
+beside a changed one (1,907 nets to route in all) and one that also kept a
+free site beside every new or resized cell (848 cells, 1,924 nets). Both stopped at the end of the router's first
 iteration with DRT-1231 on the same two scan enable pins, so neither a
 neighbour's wiring nor an abutting new cell is the cause. Both pins lie on
 the scan enable's buffered nets, which the ECO's slew repair may have
