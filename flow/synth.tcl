@@ -37,8 +37,11 @@ foreach file $rtl_files {
 puts "synth: reading [llength $rtl_files] RTL files"
 hierarchy -check -top $top
 
-# Generic synthesis, flat, without the kit's adder cells
-synth -top $top -flatten -noabc
+# Generic synthesis, flat, without the kit's adder cells. No FSM extraction:
+# recoded state registers (parser.mode, dict_sort.phase and others) lose
+# their RTL encoding, and the equivalence of the final netlist to the RTL
+# then finds no partner for their bits
+synth -top $top -flatten -noabc -nofsm
 opt_clean -purge
 
 # Refuse latches, since no scan twin exists for them
