@@ -18,6 +18,24 @@ foreach inst [probe_decision_instances $block] {
 set_dont_touch [get_cells {spare_*}]
 set_dont_touch [get_nets {spare_tie_*}]
 
+# Buffer every port that switches. Later repair keeps off the port nets, so
+# that hold buffers go behind the port buffer and each port meets exactly
+# one cell.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+        continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 1 && [string match $port_buffer_cell [[[lindex $iterms 0] getInst] getMaster] getName]]} {
+        $net setDoNotTouch 1
+        incr port_buffers
+    }
+}
+puts "place: $port_buffers ports buffered"
+
 # Electrical repair, then legal rows
 estimate_parasitics -placement
 repair_design
@@ -102,20 +120,4 @@ foreach net [$block getNets] {
 global_route -verbose -allow_congestion -congestion_report_file $report_dir/place_congestion.rpt
 puts "place: global route estimate done"
 
-# Static drop with the macros at their stated power. The kit gives M8 and
-# M9 no resistance, so they take the extraction rules' values.
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
-set_pdnsim_net_voltage -net VDD -voltage 0.63
-set_pdnsim_net_voltage -net VSS -voltage 0.0
-foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {[string match fakeram* $master]} {
-        set power [expr {$master eq "fakeram_256x128" ? 6.0e-3 : 3.0e-3}]
-        set_pdnsim_inst_power -inst [$inst getName] -power $power
-    }
-}
-foreach net {VDD VSS} {
-    analyze_power_grid -net $net -source_type FULL
-}
 report_resources place

@@ -139,8 +139,12 @@ for {set index 0} {$index < 17} {incr index} {
         incr wire_after [step_length $first $second]
     }
 
-    # Rewire the scan inputs in the new order
+    # Rewire the scan inputs in the new order, from behind the port buffer
     set previous_net [[$block findBTerm "scan_in\[$index\]"] getNet]
+    set port_loads [$previous_net getITerms]
+    if {[llength $port_loads] == 1 && [string match BUF* [[[[lindex $port_loads 0] getInst] getMaster] getName]]} {
+        set previous_net [[[[lindex $port_loads 0] getInst] findITerm Y] getNet]
+    }
     foreach inst $ordered {
         [$inst findITerm SI] disconnect
     }

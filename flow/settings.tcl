@@ -5,8 +5,8 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform_dir/lib/NLDM
 set lef_dir $platform_dir/lef
 set site asap7sc7p5t
-set threads 4
-set route_threads 10
+set threads 8
+set route_threads 8
 
 # Build folder and top
 set top vse
@@ -64,6 +64,7 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R}
 set tie_low_cell TIELOx1_ASAP7_75t_L
 set tie_high_cell TIEHIx1_ASAP7_75t_L
 set buffer_cell BUFx2_ASAP7_75t_L
+set port_buffer_cell BUFx2_ASAP7_75t_L
 set flop_cell DFFHQNx1_ASAP7_75t_L
 set scan_flop_cell SDFHx1_ASAP7_75t_L
 set tap_cell TAPCELL_ASAP7_75t_L
