@@ -6,7 +6,7 @@ SHELL := bash
 
 BUILD := build/flow
 STAMPS := $(BUILD)/stamps
-THREADS := 4
+THREADS := 8
 RTL := $(sort $(wildcard rtl/*.v))
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 PROGRESS := { grep --line-buffered -E '^(synth|floorplan|pdn|scan|gpl|stitch|place|cts|restitch|postcts|grt|drt|eco|final|views):|ERROR|Error' || true; }
@@ -127,9 +127,11 @@ $(BUILD)/drt.odb: $(STAMPS)/grt.md5 flow/drt.tcl flow/settings.tcl
 	$(ROUTE_ENV) $(OPENROAD) flow/drt.tcl 2>&1 | tee $(BUILD)/drt.log | $(PROGRESS)
 
 # Repair on extracted parasitics, with the changed nets routed again
-$(BUILD)/eco.odb: $(STAMPS)/drt.md5 flow/eco_extract.tcl flow/eco.tcl flow/hold_classes.tcl flow/extract.tcl flow/settings.tcl constraints/func.sdc
+# in three sessions: extraction, repair, routing
+$(BUILD)/eco.odb: $(STAMPS)/drt.md5 flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/hold_classes.tcl flow/extract.tcl flow/settings.tcl constraints/func.sdc
 	$(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(BUILD)/eco_extract.log | $(PROGRESS)
-	$(ROUTE_ENV) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/eco.log | $(PROGRESS)
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/eco.log | $(PROGRESS)
+	$(ROUTE_ENV) $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(BUILD)/eco_route.log | $(PROGRESS)
 
 $(BUILD)/final.odb: $(STAMPS)/eco.md5 flow/final.tcl flow/settings.tcl
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/final.log | $(PROGRESS)

@@ -1,5 +1,4 @@
-# ECO on the routed database: time it on extracted parasitics at both
-# corners, repair what is left, and route the changed nets again
+# ECO on the routed database
 source flow/settings.tcl
 set_thread_count $route_threads
 
@@ -90,30 +89,16 @@ if {$changed > 0} {
 
     # Legalize new and resized cells only: the routed ones stay put
     set locked {}
-    set unlocked {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
             && [$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
-        } else {
-            lappend unlocked $name
         }
     }
 
-    # Keep a free site on each side of every new or resized cell, and take
-    # the padding off again before the placement check, which would judge
-    # the locked neighbours against it. It was added against DRT-1231 on two
-    # scan enable pins in the first closure pass and did not clear it.
-    set unlocked_cells [lmap name $unlocked {sta::find_instance $name}]
-    if {[llength $unlocked_cells] > 0} {
-        set_placement_padding -instances $unlocked_cells -left 1 -right 1
-    }
     detailed_placement
-    if {[llength $unlocked_cells] > 0} {
-        set_placement_padding -instances $unlocked_cells -left 0 -right 0
-    }
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
@@ -123,7 +108,6 @@ if {$changed > 0} {
     # whose pins changed
     set dirty {}
     set moved 0
-    set changed_boxes {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
         set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
@@ -131,8 +115,6 @@ if {$changed > 0} {
             continue
         }
         incr moved
-        set box [$inst getBBox]
-        lappend changed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && ![$net isSpecial]} {
@@ -141,36 +123,6 @@ if {$changed > 0} {
         }
     }
 
-    # Route the nets of the cells beside each changed one again as well. In
-    # the first closure pass the router stopped with DRT-1231 on the scan
-    # enable pins of two untouched flops that a new cell now abutted.
-    set reach_x [expr {round(1.0 * $dbu)}]
-    set reach_y [expr {round(0.27 * $dbu)}]
-    set neighbours 0
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] eq "CORE_SPACER"} {
-            continue
-        }
-        set box [$inst getBBox]
-        set x0 [$box xMin]
-        set y0 [$box yMin]
-        set x1 [$box xMax]
-        set y1 [$box yMax]
-        foreach changed $changed_boxes {
-            lassign $changed cx0 cy0 cx1 cy1
-            if {$x1 >= $cx0 - $reach_x && $x0 <= $cx1 + $reach_x && $y1 >= $cy0 - $reach_y && $y0 <= $cy1 + $reach_y} {
-                incr neighbours
-                foreach iterm [$inst getITerms] {
-                    set net [$iterm getNet]
-                    if {$net ne "NULL" && ![$net isSpecial]} {
-                        dict set dirty [$net getName] $net
-                    }
-                }
-                break
-            }
-        }
-    }
-    puts "eco: $neighbours cells beside a changed one"
     foreach net [$block getNets] {
         set name [$net getName]
         if {![$net isSpecial] && (![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net])} {
@@ -190,25 +142,18 @@ if {$changed > 0} {
     # where the detailed router has room: only the guides of the changed
     # nets are wanted here, so the congestion is let pass
     global_route -end_incremental -allow_congestion
-    detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 20 -or_seed 1 -verbose 1
 } else {
     global_route -end_incremental -allow_congestion
     puts "eco: nothing to repair"
 }
-set antenna_violations [check_antennas -report_file $report_dir/eco_antennas.txt]
-puts "eco: antenna check returned $antenna_violations"
 
-# Database, written before extraction, which drops the router's patches
-write_db $build_dir/eco.odb
-puts "eco: wrote $build_dir/eco.odb"
-
-# Timing of the result on its own extraction
-if {$changed > 0} {
-    extract_routed $build_dir/eco.spef
-    eco_slacks "after the ECO"
-    puts "eco: after the ECO, [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
-}
+# Database with the changed nets unrouted and their guides, for the routing
+# session, which runs without the timing views and parasitics to keep its
+# memory down
+write_db $build_dir/eco_placed.odb
+puts "eco: wrote $build_dir/eco_placed.odb"
 report_hold_buffers eco $block
+# Timing after repair, with the changed nets on estimates
 report_checks -path_delay max -group_path_count 10 -digits 1 > $report_dir/eco_setup.txt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $report_dir/eco_hold.txt
 report_resources eco
