@@ -1,7 +1,7 @@
 # Hold buffer census
 
-# Count the hold buffers by the kind of path that they pad: a port at
-# either end, a memory pin at either end, a scan input, or functional
+# Count the hold buffers by the kind of path that they pad: a port or its
+# port buffer at either end, a memory pin at either end, a scan input, or functional
 # logic. A buffer whose loads are further hold buffers takes the class of
 # the pins at the end of its string.
 proc hold_buffer_classes {block} {
@@ -9,7 +9,7 @@ proc hold_buffer_classes {block} {
     set chained 0
     set masters [dict create]
     foreach inst [$block getInsts] {
-        if {![regexp {^hold[0-9]+$} [$inst getName]]} {
+        if {![regexp {^hold(_[a-z]+_)?[0-9]+$} [$inst getName]]} {
             continue
         }
         dict incr masters [[$inst getMaster] getName]
@@ -29,9 +29,11 @@ proc hold_buffer_classes {block} {
                 set source_kind port
                 break
             }
-            if {$driver eq "" || ![regexp {^hold[0-9]+$} [$driver getName]]} {
+            if {$driver eq "" || ![regexp {^hold(_[a-z]+_)?[0-9]+$} [$driver getName]]} {
                 if {$driver ne "" && [[$driver getMaster] isBlock]} {
                     set source_kind memory
+                } elseif {$driver ne "" && [regexp {^input[0-9]+$} [$driver getName]]} {
+                    set source_kind port
                 }
                 break
             }
@@ -52,13 +54,15 @@ proc hold_buffer_classes {block} {
                     continue
                 }
                 set load [$iterm getInst]
-                if {[regexp {^hold[0-9]+$} [$load getName]]} {
+                if {[regexp {^hold(_[a-z]+_)?[0-9]+$} [$load getName]]} {
                     if {$load ne $inst} {
                         set feeds_hold 1
                     }
                     lappend nets [[$load findITerm Y] getNet]
                 } elseif {[[$load getMaster] isBlock]} {
                     lappend sink_kinds memory
+                } elseif {[regexp {^output[0-9]+$} [$load getName]]} {
+                    lappend sink_kinds port
                 } elseif {[[$iterm getMTerm] getName] eq "SI"} {
                     lappend sink_kinds scan
                 } else {
@@ -106,4 +110,61 @@ proc hold_repair {stage margin utilization} {
     unset_dont_use $delay_cells
     repair_timing -hold -hold_margin $margin -max_utilization $utilization -max_buffer_percent 20
     set_dont_use $delay_cells
+}
+
+# Mend the hold misses that repair leaves (RSZ-0064) with a delay cell on
+# one pin of the worst path. Repair pads at a driver for all of its failing
+# loads and gives up where that costs too much setup; here the pin is the
+# one on the path with the most setup slack, so only paths through it slow
+# down. Setup at the slow corner grows by about 2.5 times the hold gained
+# at the fast one.
+proc hold_mend {stage limit} {
+
+    # Read the paths into names first, since any later timing query frees them
+    set misses {}
+    foreach path [find_timing_paths -path_delay min -corner fast -group_path_count $limit -endpoint_path_count 1 -slack_max 0 -sort_by_slack] {
+        set pins {}
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] eq "input"} {
+                lappend pins [get_full_name $pin]
+            }
+        }
+        lappend misses [list [get_full_name [get_property $path endpoint]] [get_property $path slack] $pins]
+    }
+
+    set mended 0
+    set index 0
+    foreach miss $misses {
+        lassign $miss endpoint slack names
+        set need [expr {-$slack + 3.0}]
+        set best {}
+        set best_slack 0.0
+        foreach name $names {
+            if {[string first / $name] < 0} {
+                continue
+            }
+            set pin [get_pins $name]
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] isDoNotTouch]} {
+                continue
+            }
+            set setup [get_property $pin slack_max]
+            if {$setup > $best_slack} {
+                set best $pin
+                set best_slack $setup
+            }
+        }
+        if {$best eq "" || $best_slack < 2.5 * $need + 10.0} {
+            puts [format "%s: hold miss at %s (%.1f ps) left, best setup slack on its path %.1f ps" $stage $endpoint $slack $best_slack]
+            continue
+        }
+        set cell [expr {$need > 25.0 ? "HB4xp67_ASAP7_75t_L" : $need > 12.0 ? "HB3xp67_ASAP7_75t_L" : "HB2xp67_ASAP7_75t_L"}]
+        puts [format "%s: hold miss at %s (%.1f ps), %s before %s" $stage $endpoint $slack $cell [get_full_name $best]]
+        insert_buffer -buffer_cell $cell -load_pins $best -buffer_name hold_${stage}_$index -net_name hold_${stage}_net_$index
+        incr index
+        incr mended
+    }
+    puts "$stage: $mended hold misses mended by a delay cell"
+    return $mended
 }
