@@ -484,10 +484,10 @@ plus the macro area, over the core area, and starts at 52%. With about
 
 The core is therefore 176 um wide and 264 um tall, with the long edges west
 and east. The outline is fixed at RTL freeze from the measured cell area with
-the same formula, and the floorplan script applies it to the synthesized
-netlist. The full design measured 13,672 um2 of cells, 15,113 um2 with the
-scan flops that replace its 19,759 flops, which gives a core of 203.04 um by
-306.72 um at 51.4%. The strips below keep their widths in proportion, so the
+the same formula. At RTL freeze the scan netlist had 15,269 um2 of cells
+beside the macros, which gives a core of 205.20 um by 308.88 um and a die of
+209.52 um by 313.20 um. The floorplan script applies this outline, and it
+stops if a later netlist would need a larger core at 52%. The strips below keep their widths in proportion, so the
 channels and bands grow with the core.
 
 Columns and channels

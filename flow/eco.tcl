@@ -77,7 +77,11 @@ set_max_delay 910 -to $decision_cells
 repair_timing -setup -setup_margin 3 -repair_tns 100 -max_utilization 75
 unset_path_exceptions -to $decision_cells
 hold_repair eco 3 75
-hold_mend eco 50
+foreach round {1 2 3} {
+    if {[hold_mend eco$round 50] == 0} {
+        break
+    }
+}
 set changed [expr {[llength [$block getInsts]] != [dict size $before]}]
 foreach inst [$block getInsts] {
     set name [$inst getName]

@@ -9,7 +9,7 @@ proc hold_buffer_classes {block} {
     set chained 0
     set masters [dict create]
     foreach inst [$block getInsts] {
-        if {![regexp {^hold(_[a-z]+_)?[0-9]+$} [$inst getName]]} {
+        if {![regexp {^hold(_[a-z0-9]+_)?[0-9]+$} [$inst getName]]} {
             continue
         }
         dict incr masters [[$inst getMaster] getName]
@@ -29,7 +29,7 @@ proc hold_buffer_classes {block} {
                 set source_kind port
                 break
             }
-            if {$driver eq "" || ![regexp {^hold(_[a-z]+_)?[0-9]+$} [$driver getName]]} {
+            if {$driver eq "" || ![regexp {^hold(_[a-z0-9]+_)?[0-9]+$} [$driver getName]]} {
                 if {$driver ne "" && [[$driver getMaster] isBlock]} {
                     set source_kind memory
                 } elseif {$driver ne "" && [regexp {^input[0-9]+$} [$driver getName]]} {
@@ -54,7 +54,7 @@ proc hold_buffer_classes {block} {
                     continue
                 }
                 set load [$iterm getInst]
-                if {[regexp {^hold(_[a-z]+_)?[0-9]+$} [$load getName]]} {
+                if {[regexp {^hold(_[a-z0-9]+_)?[0-9]+$} [$load getName]]} {
                     if {$load ne $inst} {
                         set feeds_hold 1
                     }
