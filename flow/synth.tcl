@@ -40,8 +40,11 @@ hierarchy -check -top $top
 # Generic synthesis, flat, without the kit's adder cells. No FSM extraction:
 # recoded state registers (parser.mode, dict_sort.phase and others) lose
 # their RTL encoding, and the equivalence of the final netlist to the RTL
-# then finds no partner for their bits
-synth -top $top -flatten -noabc -nofsm
+# then finds no partner for their bits. No register merged into a memory
+# read port: memory_map gives an address register so merged an unnamed copy
+# (serializer.fq_kind\$rdreg for fq_head), which the RTL match cannot pair,
+# and every register that reads the memory then fails with it
+synth -top $top -flatten -noabc -nofsm -nordff
 opt_clean -purge
 
 # Refuse latches, since no scan twin exists for them
