@@ -101,3 +101,12 @@ Figures that rest on the memories' typical-only views are estimates.
      - 0
      - 0 router markers; DRC 0 on 135 of 672 windows
      - die 207.36 x 311.04 um, 54.7% with 16,926 um2 of cells
+   * - :doc:`rtl_match_1`
+     - abfc36b
+     - floorplan, rtl check alone (PASS)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - core 205.20 x 308.88 um, 13,769 um2 of cells
