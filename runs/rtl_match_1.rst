@@ -76,6 +76,33 @@ The check's notes after the fix::
     PASS  rtl          7 of 7 items passed, 435 s
             note: not a full proof: 16 of 62134 compare points rest on 20000 random cycles (dict.s1_entry[174], col_out.kept_ids[10], col_out.kept_ids[11] and 13 more)
 
+Placement
+---------
+
+The new netlist was placed with the flow of ea9128a and the bracket fix in
+flow/place.tcl line 32 that main's working copy carries (``make place``,
+four threads, 18.5 min, 2.7 GB). The lead's placement of the old netlist
+at ea9128a is the reference.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at placement
+     - Old netlist
+     - New netlist
+   * - Setup WNS, TNS (ps)
+     - +5.0, 0
+     - +6.1, 0
+   * - Hold WNS (ps)
+     - +23.1
+     - +23.1
+   * - Probe decision slack (ps)
+     - 152.8
+     - 125.4
+   * - Worst slack in serializer, dict (ps)
+     - 5.0, 69.5
+     - 6.1, 38.9
+
 Not checked
 -----------
 
@@ -86,6 +113,5 @@ others are ``dict.s1_entry[174]`` and ``serializer.hold_b_pend[15]``. The
 eight RTL registers ``dict.store.tail_line[120]`` to ``[127]`` hold a byte
 that is never read (byte 15 is never below ``write_offset``), so synthesis
 removed them. No routed database has been built from
-this netlist yet, and its timing after placement was not compared with the
-previous netlist's. It is not known why the same check passed on the first
+this netlist yet. It is not known why the same check passed on the first
 pass's database, whose synthesis merged the same read ports.
