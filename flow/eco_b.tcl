@@ -1,0 +1,216 @@
+# Revision B on the routed revision A database
+source flow/settings.tcl
+set_thread_count $threads
+
+# Revision A's routed database, or the one that ECO_B_INPUT names
+set input_db build/flow/final.odb
+if {[info exists ::env(ECO_B_INPUT)]} {
+    set input_db $::env(ECO_B_INPUT)
+}
+set build_dir build/flow_b
+puts "eco_b: starting from $input_db"
+read_views
+read_db $input_db
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M4-$max_signal_layer
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# Take the fillers out, so that new cells find free sites. The final stage
+# fills again.
+remove_fillers
+
+# Cells and nets before the change
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+proc net_pins {net} {
+    set pins [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+    lappend pins {*}[lmap bterm [$net getBTerms] {$bterm getName}]
+    return [lsort $pins]
+}
+set pins_before {}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set pins_before [$net getName] [net_pins $net]
+    }
+}
+
+global_route -start_incremental
+
+# Revision B's logic, from the endpoints that flow/eco_b_prove.tcl found
+# changed
+source flow/netlist.tcl
+read_pair build/flow/synth.v $build_dir/synth.v
+source flow/eco_b_netlist.tcl
+
+# Aim each new cell at the centre of the placed cells it connects to. The
+# new flops start beside their clock neighbours.
+set target {}
+foreach flop $eco_new_flops {
+    dict set target $flop [$flop_neighbour($flop) getLocation]
+}
+for {set round 0} {$round < 4} {incr round} {
+    foreach inst $eco_new_cells {
+        if {$inst in $eco_new_flops} {
+            continue
+        }
+        set count 0
+        set sum_x 0
+        set sum_y 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                set cell [$other getInst]
+                if {$cell eq $inst} {
+                    continue
+                }
+                if {[dict exists $target $cell]} {
+                    lassign [dict get $target $cell] x y
+                } elseif {[$cell isPlaced]} {
+                    lassign [$cell getLocation] x y
+                } else {
+                    continue
+                }
+                incr count
+                incr sum_x $x
+                incr sum_y $y
+            }
+        }
+        if {$count > 0} {
+            dict set target $inst [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+        }
+    }
+}
+
+# Rewire a free spare gate of the same function in place of a new cell
+# where one stands within reach. The spare keeps its name and site.
+set spare_reach [expr {round(40.0 * $dbu)}]
+set spares {}
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && ![string match spare_tie_* [$inst getName]]} {
+        set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+        if {$output ne "" && [$output getNet] eq "NULL"} {
+            lappend spares $inst
+        }
+    }
+}
+set spares_used {}
+foreach inst $eco_new_cells {
+    if {$inst in $eco_new_flops || ![dict exists $target $inst]} {
+        continue
+    }
+    lassign [dict get $target $inst] x y
+    set function [cell_function [[$inst getMaster] getName]]
+    set best {}
+    set best_distance $spare_reach
+    foreach spare $spares {
+        if {[cell_function [[$spare getMaster] getName]] ne $function} {
+            continue
+        }
+        lassign [$spare getLocation] spare_x spare_y
+        set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+        if {$distance <= $best_distance} {
+            set best $spare
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        continue
+    }
+    $best setDoNotTouch 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} {
+            continue
+        }
+        set spare_iterm [$best findITerm [[$iterm getMTerm] getName]]
+        set tie [$spare_iterm getNet]
+        if {$tie ne "NULL"} {
+            $tie setDoNotTouch 0
+            $spare_iterm disconnect
+            $tie setDoNotTouch 1
+        }
+        $iterm disconnect
+        $spare_iterm connect $net
+    }
+    lappend spares_used [$best getName]
+    set spares [lsearch -all -inline -not -exact $spares $best]
+    set eco_new_cells [lsearch -all -inline -not -exact $eco_new_cells $inst]
+    odb::dbInst_destroy $inst
+}
+puts "eco_b: [llength $spares_used] spare gates rewired, [llength $eco_new_cells] cells added"
+
+# Place the new cells at their targets, then legalize them alone: every
+# other cell is locked for the legalizer and placed again after it
+foreach inst $eco_new_cells {
+    if {[dict exists $target $inst]} {
+        $inst setLocation {*}[dict get $target $inst]
+    } else {
+        $inst setLocation {*}[$flop_neighbour($inst) getLocation]
+    }
+    $inst setPlacementStatus PLACED
+}
+global_connect
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $eco_new_cells} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Count the change against the routed database
+set added 0
+set moved 0
+set resized 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+        incr added
+        continue
+    }
+    lassign [dict get $before $name] master x y
+    if {$master ne [[$inst getMaster] getName]} {
+        incr resized
+    } elseif {[list $x $y] ne [$inst getLocation]} {
+        incr moved
+    }
+}
+puts "eco_b: $added cells added, [llength $eco_removed] removed, $resized resized, $moved moved, [llength $spares_used] spares rewired"
+
+# Remove the wires of every net whose pins changed, and route them again
+# globally; the other nets keep their wires
+set dirty 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net isSpecial] || ([dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net])} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    incr dirty
+}
+puts "eco_b: $dirty nets to route again"
+
+# Congestion counted against the detailed wires of every other net is let
+# pass, as in the revision A ECO: only the changed nets' guides are wanted
+global_route -end_incremental -allow_congestion
+
+# Database for the routing session, and the netlist for the equivalence
+# check against the revision B synthesis
+write_db $build_dir/eco_b_placed.odb
+write_verilog -remove_cells [list $tap_cell] $build_dir/eco_b_placed.v
+puts "eco_b: wrote $build_dir/eco_b_placed.odb and $build_dir/eco_b_placed.v"
+report_resources eco_b
