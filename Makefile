@@ -9,7 +9,7 @@ STAMPS := $(BUILD)/stamps
 THREADS := 8
 RTL := $(sort $(wildcard rtl/*.v))
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
-PROGRESS := { grep --line-buffered -E '^(synth|floorplan|pdn|scan|gpl|stitch|place|cts|restitch|postcts|grt|drt|eco|final|views):|ERROR|Error' || true; }
+PROGRESS := { grep --line-buffered -E '^(synth|floorplan|pdn|scan|gpl|stitch|place|cts|restitch|postcts|grt|drt|eco|eco_b|netlist|final|views):|ERROR|Error' || true; }
 
 .PHONY: synth floorplan pdn scan gpl stitch place cts restitch postcts grt drt eco final gds views layout ci ci-bench ci-flow ci-early check-floorplan test-check-floorplan FORCE
 
@@ -135,6 +135,35 @@ $(BUILD)/eco.odb: $(STAMPS)/drt.md5 flow/eco_extract.tcl flow/eco.tcl flow/eco_r
 
 $(BUILD)/final.odb: $(STAMPS)/eco.md5 flow/final.tcl flow/settings.tcl
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/final.log | $(PROGRESS)
+
+# Revision B: the functional ECO on revision A's routed database. The
+# miter of both synthesized netlists gives the changed endpoints, the ECO
+# session copies their cones into the database, and the routing session of
+# the revision A ECO routes the changed nets. ECO_B_INPUT can name another
+# database to start from.
+BUILD_B := build/flow_b
+ECO_B_INPUT ?= $(BUILD)/final.odb
+.PHONY: synth_b eco_b final_b
+synth_b: $(BUILD_B)/synth.v
+eco_b: $(BUILD_B)/eco_b.odb
+final_b: $(BUILD_B)/final.odb
+
+$(BUILD_B)/synth.v: $(STAMPS)/rtl.md5 flow/synth.tcl flow/settings.tcl
+	@mkdir -p $(@D)
+	REVISION=B yosys -q -c flow/synth.tcl -l $(BUILD_B)/synth.log | $(PROGRESS)
+
+$(BUILD_B)/eco_b_changed.txt: $(BUILD)/synth.v $(BUILD_B)/synth.v flow/eco_b_miter.tcl flow/eco_b_prove.tcl flow/netlist.tcl flow/settings.tcl
+	$(OPENROAD) flow/eco_b_miter.tcl 2>&1 | tee $(BUILD_B)/eco_b_miter.log | $(PROGRESS)
+	yosys -q -c flow/eco_b_prove.tcl -l $(BUILD_B)/eco_b_prove.log | $(PROGRESS)
+
+$(BUILD_B)/eco_b_placed.odb: $(ECO_B_INPUT) $(BUILD_B)/eco_b_changed.txt flow/eco_b.tcl flow/eco_b_netlist.tcl flow/netlist.tcl flow/settings.tcl
+	ECO_B_INPUT=$(ECO_B_INPUT) $(OPENROAD) flow/eco_b.tcl 2>&1 | tee $(BUILD_B)/eco_b.log | $(PROGRESS)
+
+$(BUILD_B)/eco_b.odb: $(BUILD_B)/eco_b_placed.odb flow/eco_route.tcl flow/extract.tcl flow/settings.tcl constraints/func.sdc
+	REVISION=B $(ROUTE_ENV) $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(BUILD_B)/eco_b_route.log | $(PROGRESS)
+
+$(BUILD_B)/final.odb: $(BUILD_B)/eco_b.odb flow/final.tcl flow/settings.tcl
+	REVISION=B $(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD_B)/final.log | $(PROGRESS)
 
 # GDS from the final DEF and the kit's cell layouts. The memories are
 # abstract in the kit, so their cells stay empty.

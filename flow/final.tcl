@@ -2,8 +2,15 @@
 source flow/settings.tcl
 set_thread_count $threads
 
+# Revision A, or revision B's ECO where REVISION names it
+set eco_db $build_dir/eco.odb
+if {[info exists ::env(REVISION)] && $::env(REVISION) eq "B"} {
+    set build_dir build/flow_b
+    set eco_db $build_dir/eco_b.odb
+}
+
 read_views
-read_db $build_dir/eco.odb
+read_db $eco_db
 set block [ord::get_db_block]
 
 # Fill the empty sites in every flavour, since each implant needs its own

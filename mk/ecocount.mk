@@ -1,0 +1,15 @@
+# ECO size
+
+ECO_COUNT_BEFORE ?= build/flow/final.odb
+ECO_COUNT_AFTER ?= build/flow_b/final.odb
+
+.PHONY: eco-count test-eco-count
+
+# Cells that revision B's ECO added, resized or moved on the routed
+# revision A database, at most 300
+eco-count:
+	BEFORE_ODB=$(ECO_COUNT_BEFORE) AFTER_ODB=$(ECO_COUNT_AFTER) openroad -no_init -no_splash -threads 4 -exit scripts/eco_count.tcl
+
+# The count must pass 300 moved cells and fail 301
+test-eco-count:
+	tests/eco_count/run.sh build/flow/place.odb build/eco_count/tests

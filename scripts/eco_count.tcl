@@ -1,0 +1,66 @@
+# Cells changed by an ECO
+set limit 300
+set before_file $::env(BEFORE_ODB)
+set after_file $::env(AFTER_ODB)
+
+# Cells of a database by name: master and location. Fillers are left out,
+# because the ECO takes them out and the final stage fills again.
+proc read_cells {file} {
+    if {![file exists $file]} {
+        puts "eco_count: $file does not exist, FAIL"
+        exit 1
+    }
+    set db [odb::dbDatabase_create]
+    odb::read_db $db $file
+    set chip [$db getChip]
+    if {$chip eq "NULL"} {
+        puts "eco_count: $file holds no design, FAIL"
+        exit 1
+    }
+    set cells {}
+    foreach inst [[$chip getBlock] getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] eq "CORE_SPACER"} {
+            continue
+        }
+        dict set cells [$inst getName] [list [$master getName] {*}[$inst getLocation]]
+    }
+    odb::dbDatabase_destroy $db
+    puts "eco_count: read [dict size $cells] cells from $file"
+    return $cells
+}
+set before [read_cells $before_file]
+set after [read_cells $after_file]
+
+# Compare cell by cell
+set added 0
+set resized 0
+set moved 0
+dict for {name now} $after {
+    if {![dict exists $before $name]} {
+        incr added
+        continue
+    }
+    lassign [dict get $before $name] master x y
+    if {$master ne [lindex $now 0]} {
+        incr resized
+    } elseif {[list $x $y] ne [lrange $now 1 2]} {
+        incr moved
+    }
+}
+set removed 0
+dict for {name was} $before {
+    if {![dict exists $after $name]} {
+        incr removed
+    }
+}
+puts "eco_count: $added added, $removed removed, $resized resized, $moved moved"
+
+# Added, resized and moved cells count against the limit; removed ones
+# leave only free sites behind
+set changed [expr {$added + $resized + $moved}]
+if {$changed > $limit} {
+    puts "eco_count: $changed cells added, resized or moved, over $limit, FAIL"
+    exit 1
+}
+puts "eco_count: $changed cells added, resized or moved, at most $limit, PASS"
