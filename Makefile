@@ -143,10 +143,11 @@ $(BUILD)/final.odb: $(STAMPS)/eco.md5 flow/final.tcl flow/settings.tcl
 # database to start from.
 BUILD_B := build/flow_b
 ECO_B_INPUT ?= $(BUILD)/final.odb
-.PHONY: synth_b eco_b final_b
+.PHONY: synth_b eco_b final_b gds_b
 synth_b: $(BUILD_B)/synth.v
 eco_b: $(BUILD_B)/eco_b.odb
 final_b: $(BUILD_B)/final.odb
+gds_b: $(BUILD_B)/final.gds
 
 $(BUILD_B)/synth.v: $(STAMPS)/rtl.md5 flow/synth.tcl flow/settings.tcl
 	@mkdir -p $(@D)
@@ -175,11 +176,13 @@ $(BUILD)/klayout.lyt: $(KIT)/KLayout/asap7.lyt
 		$(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(wildcard $(KIT)/lef/fakeram*.lef) \
 		--reference-dir $(BUILD)
 
-$(BUILD)/final.gds: $(BUILD)/final.odb $(BUILD)/klayout.lyt
-	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=vse -rd in_def=$(BUILD)/final.def \
+# Revision B's DEF stands in a sibling folder, so the LEF paths of the
+# same layer file, which count from the DEF's folder, serve it too
+$(BUILD)/final.gds $(BUILD_B)/final.gds: %/final.gds: %/final.odb $(BUILD)/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=vse -rd in_def=$*/final.def \
 		-rd in_files="$(KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT)/gds/asap7sc7p5t_28_R_220121a.gds $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds" \
 		-rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map="" \
-		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/gds.log | grep -E 'ERROR|Error|Writing' || true
+		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $*/gds.log | grep -E 'ERROR|Error|Writing' || true
 	test -s $@
 
 # Views for the parent: abstract, parasitics, constraints and netlist in

@@ -24,9 +24,10 @@ Status
        pass (runs/closure_1), on the routed database before the ECO stage
      - ``build/flow/final.odb``
    * - ``vse_b``
-     - not run: the revision B ECO starts from a signed-off revision A
-       database, which does not exist yet
-     - ``build/flow_b/final.odb``, once the ECO stage exists
+     - not run: the revision B ECO has run to legalization on a post-CTS
+       revision A database only (Revision B ECO below), and misses setup
+       on the probe decision path there
+     - ``build/flow_b/final.odb``
 
 Every open item stands in ``signoff/pending`` with its figure and cause.
 
@@ -46,10 +47,15 @@ database under ``build/flow/`` and is redone only when its inputs change.
        ``vse`` and the own checks
    * - ``make layout``
      - revision A's GDS and hand-off views, without the sign-off run
-   * - ``REVISION=B yosys -c flow/synth.tcl``
-     - revision B's synthesized netlist in ``build/flow_b/synth.v``; the ECO
-       stage that takes it into the routed revision A database is not yet
-       part of the flow
+   * - ``make synth_b``
+     - revision B's synthesized netlist in ``build/flow_b/synth.v``
+   * - ``make eco_b``, ``final_b``, ``gds_b``
+     - revision B on the routed revision A database: ``build/flow_b/eco_b.odb``,
+       then the filled ``final.odb`` with its DEF and netlist, then
+       ``final.gds``
+   * - ``make eco-count``
+     - the cells that the ECO added, resized or moved, against the limit
+       of 300
 
 Hand-off views
 --------------
@@ -79,3 +85,106 @@ ideal port drivers, since the parent's own driver adds to every arc.
    * - Constraints, per mode
      - ``build/flow/views/vse.sdc`` (functional) and
        ``constraints/shift.sdc`` (scan shift)
+
+Revision B ECO
+--------------
+
+Revision B is built as a functional ECO on revision A's routed database,
+so that macros, placement, clock tree and pins stay as routed. Run
+``make eco_b``. It takes ``build/flow/final.odb``, or the database that you
+name with ``ECO_B_INPUT=``, and revision B's synthesized netlist, and runs
+four sessions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - What it does
+   * - ``flow/eco_b_miter.tcl`` (OpenROAD)
+     - cuts both synthesized netlists at their registers, clock gates,
+       macros and ports, with ``scan_en`` held at 0, and writes a miter
+       with one output for each register input, macro input and output
+       port that both revisions have; endpoints of B alone are listed as
+       new
+   * - ``flow/eco_b_prove.tcl`` (Yosys and ABC)
+     - proves every miter output constant 0; each output left unproved is
+       listed as changed
+   * - ``flow/eco_b.tcl`` (OpenROAD)
+     - copies the changed cones into the database and places them, then
+       writes ``eco_b_placed.odb`` with the changed nets unrouted
+   * - ``flow/eco_route.tcl`` with ``REVISION=B``
+     - routes the changed nets, as for revision A's ECO, and writes
+       ``eco_b.odb`` with its timing on the flow's extraction
+
+The ECO session works as follows:
+
+* Each changed or new register input is rebuilt from revision B's gates,
+  back to registers, ports and macro pins. A net of B is taken from the
+  database instead where a net of A has the same value on 2,048 random
+  patterns and depends on the same leaves. The new cells are named
+  ``eco_b_cell_N`` and their nets ``eco_b_net_N``.
+* A new register becomes an ``SDFHx1`` named as in revision B. It takes the
+  clock leaf net of the nearest bit of the same register (for example
+  ``dict.s1_entry[181]`` for bit 182), no new clock buffer, and joins that
+  register's scan chain right behind it.
+* A new cell is aimed at the centre of the placed cells that it connects
+  to. Where a free spare gate of the same function stands within 40 um of
+  that point, the spare is rewired and keeps its name.
+* Cells of revision A that drive nothing any more are removed, with the hold
+  buffers of each rewired register input.
+* The new cells, and the spares that they use, are repaired for setup with
+  every other cell and net held, then legalized with every other cell
+  locked. Every net whose pins changed loses its wires and is routed again.
+
+The session stops when revision B drops an endpoint of A, changes a
+register's clock, or changes more than 40 registers, ports and macros,
+since the two netlists then differ for another reason than the RTL change.
+The figures below are from a run on the post-CTS database of the first
+pass, with the repair of the new cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Endpoints changed, new
+     - 2 (``dict.armed``, ``dict.s3_decision_take``), 24 (12 registers:
+       ``dict.{s1,decided,s3_decision,s4,s5,s6}_entry[182]`` and ``[183]``)
+   * - Cells added, of them flops
+     - 98, 12
+   * - Spare gates rewired
+     - 18
+   * - Cells removed, moved
+     - 47, none
+   * - Nets routed again
+     - 262
+   * - Setup at ``dict.s3_decision_take``, placement estimate
+     - -449.6 ps before the repair, -287.6 ps after it (+33.3 ps in
+       revision A)
+   * - Run time, peak memory
+     - 4.7 min, 3.4 GB
+
+The ECO session and its equivalence were checked on unrouted databases
+only: the netlist that the session wrote was proved equal to revision B's
+synthesized netlist on all 42,248 endpoints with ``scan_en`` at 0, by the
+same miter, and every scan input still reaches one register or scan port of
+its own. The routing session has not run on revision B.
+
+Limits
+~~~~~~
+
+You must prove the result again at sign-off. The changed endpoints are
+proved, but the reuse of existing nets rests on random simulation, and a
+wrong match is only found by that proof.
+
+The copied cones keep revision B's synthesized structure, which is deeper
+than revision A's on the probe decision path. On the database above,
+``dict.s3_decision_take`` misses setup by 287.6 ps after the repair, so
+revision B needs a smaller patch or a timing ECO before it can meet the
+clock. The repair adds buffers and sizes cells, which count against the
+limit of 300.
+
+Hold is not repaired. The new path of a rewired register loses the hold
+buffers of the old one, and a new register's scan input takes the old
+chain's wiring as it is.
+

@@ -156,6 +156,76 @@ foreach inst $eco_new_cells {
     $inst setPlacementStatus PLACED
 }
 global_connect
+
+# Repair setup on the new logic alone. Every other cell and every net
+# without a new cell's pin is held for the repair, so it sizes and buffers
+# only the copied cones, whose cells stand apart on the probe decision
+# path.
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+set new_nets {}
+foreach inst [concat $eco_new_cells [lmap name $spares_used {$block findInst $name}]] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+            dict set new_nets [$iterm getNet] 1
+        }
+    }
+}
+set repairable [concat $eco_new_cells [lmap name $spares_used {$block findInst $name}]]
+set held_cells {}
+foreach inst [$block getInsts] {
+    if {$inst ni $repairable && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held_cells $inst
+    }
+}
+set held_nets {}
+foreach net [$block getNets] {
+    if {![dict exists $new_nets $net] && ![$net isSpecial] && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend held_nets $net
+    }
+}
+# Worst setup slack at the D pins of the changed and new registers, in ps
+proc endpoint_slack {} {
+    set worst {}
+    foreach name $::eco_changed {
+        foreach tag {B A} {
+            upvar #0 ${tag}_inst_of_key inst_of_key
+            set inst [expr {[info exists inst_of_key($name)] ? [$::block findInst $inst_of_key($name)] : "NULL"}]
+            if {$inst ne "NULL"} {
+                break
+            }
+        }
+        if {$inst eq "NULL"} {
+            continue
+        }
+        set slack [get_property [get_pins [$inst getName]/D] slack_max]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+puts [format "eco_b: before repair, setup WNS %.1f ps, %.1f ps at the changed registers" \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [endpoint_slack]]
+repair_timing -setup -setup_margin 20 -skip_pin_swap -max_passes 50
+foreach inst $held_cells {
+    $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+    $net setDoNotTouch 0
+}
+foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]] && $inst ni $eco_new_cells} {
+        lappend eco_new_cells $inst
+    }
+}
+puts [format "eco_b: after repair, setup WNS %.1f ps, %.1f ps at the changed registers" \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [endpoint_slack]]
 set locked {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $eco_new_cells} {

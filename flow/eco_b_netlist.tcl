@@ -139,7 +139,11 @@ foreach endpoint $changed_endpoints {
     if {[$point getNet] eq $net} {
         continue
     }
-    set point [rewire_point $point]
+    # A register's own pin is rewired, so that the hold buffers of its old
+    # path, which the longer new path does not need, go with that path
+    if {$name eq "port"} {
+        set point [rewire_point $point]
+    }
     if {[$point getNet] ne "NULL"} {
         lappend old_nets [$point getNet]
     }

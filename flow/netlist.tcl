@@ -349,8 +349,8 @@ proc build_net {net} {
     return $found
 }
 
-# The pin to rewire for an endpoint: the endpoint itself, or the input of
-# the buffer chain (hold or port buffers) that serves it alone
+# The pin to rewire for an output port: the input of the port buffer chain
+# that serves it alone
 proc rewire_point {point} {
     while {1} {
         set net [$point getNet]
