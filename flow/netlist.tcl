@@ -541,3 +541,90 @@ proc write_miter {file} {
     puts "netlist: wrote $file, [dict size $ends(B)] endpoints, [llength $new] new, [llength $dropped] dropped"
     return [list $new $dropped]
 }
+
+# Gates that build_net would copy for a net of B, counting shared ones
+# once per use
+proc copy_cost {net} {
+    upvar #0 B_driver driver B_master master B_pins pins
+    if {[info exists ::copy_costs($net)]} {
+        return $::copy_costs($net)
+    }
+    set cost 0
+    if {![info exists ::A_nets_by_value([list [net_value B $net] [net_support B $net]])] && [info exists driver($net)]} {
+        lassign $driver($net) inst pin
+        if {$inst ne "port" && !$::pin_sequential($master($inst))} {
+            if {![is_buffer $master($inst)]} {
+                incr cost
+            }
+            foreach {input input_net} $pins($inst) {
+                if {$input ne $pin} {
+                    incr cost [copy_cost $input_net]
+                }
+            }
+        }
+    }
+    set ::copy_costs($net) $cost
+    return $cost
+}
+
+# Register inputs and output ports of A that a net reaches through gates
+proc reached_endpoints {net} {
+    upvar #0 A_loads loads A_master master A_key key A_outputs outputs
+    set found {}
+    set queue [list $net]
+    array set seen {}
+    while {[llength $queue] > 0} {
+        set net [lindex $queue end]
+        set queue [lrange $queue 0 end-1]
+        if {[info exists seen($net)]} {
+            continue
+        }
+        set seen($net) 1
+        if {$net in $outputs} {
+            dict set found port/$net 1
+        }
+        if {![info exists loads($net)]} {
+            continue
+        }
+        foreach {inst pin} $loads($net) {
+            if {$::pin_sequential($master($inst))} {
+                dict set found [expr {[info exists key($inst)] ? $key($inst) : $inst}]/$pin 1
+                continue
+            }
+            foreach {output output_net} $::A_pins($inst) {
+                if {[dict get [master_pins $master($inst)] $output] eq "OUTPUT"} {
+                    lappend queue $output_net
+                }
+            }
+        }
+    }
+    return [lsort [dict keys $found]]
+}
+
+# Nets of a cone of B, from a net back to the leaves
+proc cone_nets {net} {
+    upvar #0 B_driver driver B_master master B_pins pins
+    set nets {}
+    set queue [list $net]
+    while {[llength $queue] > 0} {
+        set net [lindex $queue end]
+        set queue [lrange $queue 0 end-1]
+        if {[dict exists $nets $net]} {
+            continue
+        }
+        dict set nets $net 1
+        if {![info exists driver($net)]} {
+            continue
+        }
+        lassign $driver($net) inst pin
+        if {$inst eq "port" || $::pin_sequential($master($inst))} {
+            continue
+        }
+        foreach {input input_net} $pins($inst) {
+            if {$input ne $pin} {
+                lappend queue $input_net
+            }
+        }
+    }
+    return [dict keys $nets]
+}
