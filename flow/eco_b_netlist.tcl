@@ -9,9 +9,6 @@ set changed_endpoints {}
 foreach file [list $build_dir/eco_b_changed.txt $build_dir/eco_b_new.txt] {
     set handle [open $file]
     foreach endpoint [split [string trim [read $handle]] \n] {
-        if {$endpoint eq ""} {
-            continue
-        }
         set slash [string last / $endpoint]
         set name [string range $endpoint 0 $slash-1]
         if {[info exists database_key($name)]} {
@@ -112,151 +109,9 @@ foreach name $eco_changed {
     }
 }
 
-# Look for one net of A whose replacement by a net of B gives every changed
-# register of A its new next state. The new registers, held at the value
-# that makes B act as A, show which net of B stands for which net of A:
-# such a pair reaches exactly the changed registers and gives them B's
-# values once swapped. The pair whose net of B needs the fewest copied
-# gates is taken, so that the rest of A's cones stays as routed.
-set changed_a {}
-foreach endpoint $changed_endpoints {
-    set name [string range $endpoint 0 [string last / $endpoint]-1]
-    if {[info exists A_inst_of_key($name)]} {
-        lappend changed_a $endpoint
-    }
-}
-set changed_a [lsort $changed_a]
-set patch {}
-if {[llength $changed_a] > 0} {
-    foreach inst [array names A_master] {
-        foreach {pin net} $A_pins($inst) {
-            if {[dict get [master_pins $A_master($inst)] $pin] eq "INPUT"} {
-                lappend A_loads($net) $inst $pin
-            }
-        }
-    }
-    set endpoint_nets_a {}
-    set endpoint_nets_b {}
-    foreach endpoint $changed_a {
-        set slash [string last / $endpoint]
-        set name [string range $endpoint 0 $slash-1]
-        set pin [string range $endpoint $slash+1 end]
-        lappend endpoint_nets_a [dict get $A_pins($A_inst_of_key($name)) $pin]
-        lappend endpoint_nets_b [dict get $B_pins($B_inst_of_key($name)) $pin]
-    }
-    set cone {}
-    foreach net $endpoint_nets_b {
-        foreach cone_net [cone_nets $net] {
-            dict set cone $cone_net 1
-        }
-    }
-    set cone [dict keys $cone]
-    array set true_values [array get B_value]
-    array set true_supports [array get B_support]
-    set new_leaves {}
-    foreach name $eco_changed {
-        if {![info exists A_inst_of_key($name)] && ![string match port* $name]} {
-            lappend new_leaves "leaf $name QN"
-        }
-    }
-    foreach held [list $all_ones 0] {
-        array unset B_value
-        array unset B_support
-        foreach leaf $new_leaves {
-            set saved_values($leaf) [leaf_value $leaf]
-            set saved_masks($leaf) [leaf_mask $leaf]
-            set leaf_values($leaf) $held
-            set leaf_masks($leaf) 0
-        }
-        set acts_as_a 1
-        foreach net_a $endpoint_nets_a net_b $endpoint_nets_b {
-            if {[net_value A $net_a] != [net_value B $net_b]} {
-                set acts_as_a 0
-            }
-        }
-        set held_keys {}
-        if {$acts_as_a} {
-            foreach net $cone {
-                dict set held_keys $net [list [net_value B $net] [net_support B $net]]
-            }
-        }
-        foreach leaf $new_leaves {
-            set leaf_values($leaf) $saved_values($leaf)
-            set leaf_masks($leaf) $saved_masks($leaf)
-        }
-        array unset B_value
-        array unset B_support
-        array set B_value [array get true_values]
-        array set B_support [array get true_supports]
-        if {$acts_as_a} {
-            break
-        }
-    }
-    set candidates {}
-    dict for {net held_key} $held_keys {
-        if {[net_value B $net] == [lindex $held_key 0] || ![info exists A_nets_by_value($held_key)]} {
-            continue
-        }
-        foreach net_a $A_nets_by_value($held_key) {
-            if {[reached_endpoints $net_a] eq $changed_a} {
-                lappend candidates [list [copy_cost $net] $net $net_a]
-            }
-        }
-    }
-    foreach candidate [lsort -integer -index 0 $candidates] {
-        lassign $candidate cost net_b net_a
-        array unset A_value
-        set A_value($net_a) [net_value B $net_b]
-        set explains 1
-        foreach endpoint_a $endpoint_nets_a endpoint_b $endpoint_nets_b {
-            if {[net_value A $endpoint_a] != [net_value B $endpoint_b]} {
-                set explains 0
-            }
-        }
-        array unset A_value
-
-        # The database net must still come from A's own driver, not from
-        # the input of a buffer that repair took out
-        set database_net [database_net_a $net_a]
-        if {$database_net eq "" || [$database_net getFirstOutput] eq "NULL"
-            || [[[$database_net getFirstOutput] getInst] getName] ne [lindex $A_driver($net_a) 0]} {
-            continue
-        }
-        if {$explains} {
-            set patch [list $net_a $net_b]
-            puts "eco_b: [llength $candidates] candidate nets, $net_a of A replaced by $net_b of B ($cost gates)"
-            break
-        }
-    }
-}
-
-# Move the loads of the replaced net, but those of its own replacement
-set patched_endpoints {}
-if {[llength $patch] > 0} {
-    lassign $patch net_a net_b
-    set old [database_net_a $net_a]
-    set new [build_net $net_b]
-    foreach iterm [$old getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getInst] ni $eco_new_cells} {
-            $iterm disconnect
-            $iterm connect $new
-        }
-    }
-    lappend old_nets_patch $old
-    set patched_endpoints $changed_a
-} else {
-    puts "eco_b: no single net of A explains the change, the cones are copied whole"
-}
-
 # Copy the changed cones and rewire their endpoints
 set old_nets {}
-if {[info exists old_nets_patch]} {
-    set old_nets $old_nets_patch
-}
 foreach endpoint $changed_endpoints {
-    if {$endpoint in $patched_endpoints} {
-        continue
-    }
     set slash [string last / $endpoint]
     set name [string range $endpoint 0 $slash-1]
     set pin [string range $endpoint $slash+1 end]
