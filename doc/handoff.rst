@@ -24,9 +24,8 @@ Status
        pass (runs/closure_1), on the routed database before the ECO stage
      - ``build/flow/final.odb``
    * - ``vse_b``
-     - not run: the revision B ECO has run to legalization on a post-CTS
-       revision A database only (Revision B ECO below), and misses setup
-       on the probe decision path there
+     - not run: the revision B ECO has run to global routing only
+       (Revision B ECO below), and misses setup on the probe decision path
      - ``build/flow_b/final.odb``
 
 Every open item stands in ``signoff/pending`` with its figure and cause.
@@ -139,8 +138,9 @@ The ECO session works as follows:
 The session stops when revision B drops an endpoint of A, changes a
 register's clock, or changes more than 40 registers, ports and macros,
 since the two netlists then differ for another reason than the RTL change.
-The figures below are from a run on the post-CTS database of the first
-pass, with the repair of the new cells:
+The figures below are from a run on a detail-routed revision A database
+(``drt.odb``, before revision A's own ECO stage and fill), with the
+repair of the new cells:
 
 .. list-table::
    :header-rows: 1
@@ -151,24 +151,25 @@ pass, with the repair of the new cells:
      - 2 (``dict.armed``, ``dict.s3_decision_take``), 24 (12 registers:
        ``dict.{s1,decided,s3_decision,s4,s5,s6}_entry[182]`` and ``[183]``)
    * - Cells added, of them flops
-     - 98, 12
-   * - Spare gates rewired
-     - 18
+     - 95, 12
+   * - Spare gates rewired, of them resized by the repair
+     - 18, 9
    * - Cells removed, moved
-     - 47, none
+     - 48, 1 (a rewired spare, by the legalizer)
+   * - Added, resized or moved, by ``make eco-count``
+     - 105 of at most 300
    * - Nets routed again
-     - 262
-   * - Setup at ``dict.s3_decision_take``, placement estimate
-     - -449.6 ps before the repair, -287.6 ps after it (+33.3 ps in
-       revision A)
-   * - Run time, peak memory
-     - 4.7 min, 3.4 GB
+     - 259
+   * - Worst setup at the changed registers, placement estimate at SS
+     - -341.2 ps before the repair, -55.4 ps after it
+   * - Run time, peak memory of the ECO session
+     - 2.9 min, 3.7 GB
 
-The ECO session and its equivalence were checked on unrouted databases
-only: the netlist that the session wrote was proved equal to revision B's
+The netlist that this session wrote was proved equal to revision B's
 synthesized netlist on all 42,248 endpoints with ``scan_en`` at 0, by the
 same miter, and every scan input still reaches one register or scan port of
-its own. The routing session has not run on revision B.
+its own. The routing session has not run to the end on revision B, so the
+routed timing, DRC and the sign-off run of ``vse_b`` are still open.
 
 Limits
 ~~~~~~
@@ -178,11 +179,12 @@ proved, but the reuse of existing nets rests on random simulation, and a
 wrong match is only found by that proof.
 
 The copied cones keep revision B's synthesized structure, which is deeper
-than revision A's on the probe decision path. On the database above,
-``dict.s3_decision_take`` misses setup by 287.6 ps after the repair, so
-revision B needs a smaller patch or a timing ECO before it can meet the
-clock. The repair adds buffers and sizes cells, which count against the
-limit of 300.
+than revision A's on the probe decision path, because synthesis merged the
+batch-end arm into each register's own logic and no single net of A
+carries it. After the repair of the new cells the changed registers still
+miss setup by 55.4 ps on placement estimates, so revision B needs a timing
+ECO before it can meet the clock. The repair adds buffers and sizes cells,
+which count against the limit of 300.
 
 Hold is not repaired. The new path of a rewired register loses the hold
 buffers of the old one, and a new register's scan input takes the old

@@ -145,8 +145,9 @@ foreach inst $eco_new_cells {
 }
 puts "eco_b: [llength $spares_used] spare gates rewired, [llength $eco_new_cells] cells added"
 
-# Place the new cells at their targets, then legalize them alone: every
-# other cell is locked for the legalizer and placed again after it
+# Place the new cells at their targets, then legalize them and the
+# rewired spares, which the repair may have sized up: every other cell is
+# locked for the legalizer and placed again after it
 foreach inst $eco_new_cells {
     if {[dict exists $target $inst]} {
         $inst setLocation {*}[dict get $target $inst]
@@ -228,7 +229,7 @@ puts [format "eco_b: after repair, setup WNS %.1f ps, %.1f ps at the changed reg
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [endpoint_slack]]
 set locked {}
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $eco_new_cells} {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $eco_new_cells && [$inst getName] ni $spares_used} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }

@@ -9,6 +9,9 @@ set changed_endpoints {}
 foreach file [list $build_dir/eco_b_changed.txt $build_dir/eco_b_new.txt] {
     set handle [open $file]
     foreach endpoint [split [string trim [read $handle]] \n] {
+        if {$endpoint eq ""} {
+            continue
+        }
         set slash [string last / $endpoint]
         set name [string range $endpoint 0 $slash-1]
         if {[info exists database_key($name)]} {
