@@ -80,9 +80,9 @@ Placement
 ---------
 
 The new netlist was placed with the flow of ea9128a and the bracket fix in
-flow/place.tcl line 32 that main's working copy carries (``make place``,
-four threads, 18.5 min, 2.7 GB). The lead's placement of the old netlist
-at ea9128a is the reference.
+flow/place.tcl line 32 that 55f5d43 committed (``make place``, four
+threads, 18.5 min, 2.7 GB). The second closure pass's placement of the old
+netlist (runs/closure_2) is the reference.
 
 .. list-table::
    :header-rows: 1
