@@ -341,3 +341,41 @@ run is named.
      - 10 router markers in the first pass at abutted memories; no global route overflow.
      - Gaps between stacked memories (3fdb09a).
      - 0 markers after six iterations, no antenna violation, 23.8% global route usage and no overflow. Closed in the sign-off run of runs/closure_1: 0 rule violations, opens or shorts.
+
+The second closure pass (runs/closure_2) changed the classes as follows.
+Figures are from the flow, since that pass has not yet had a sign-off run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 47 47
+
+   * - Class
+     - Change
+     - Where it stands
+   * - R1
+     - None beyond the first pass's.
+     - Worse: global route -1.7 ps, routed -40.9 ps (39.2 ps lost to routing). The ECO's repair closed it on its own estimate with 20 resized cells.
+   * - R2
+     - Port buffers, and repair keeps off the port nets.
+     - One miss at global route, ``tok_in.write_pointer`` at -15 ps FF, which repair gave up on (its SS setup slack is too small for the delay). Its register's clock is late (+27 ps at SS, +22 ps at FF about the mean). The ECO's hold repair mended it on its own estimate. Open at the cause.
+   * - R3
+     - None.
+     - 4,747 at global route (scan 2,324, functional 2,364, memory 59), 134 driving another.
+   * - R5
+     - Port buffers.
+     - 48 slew violations after routing, which the ECO buffers.
+   * - R8
+     - None.
+     - Open: 74.3 ps at SS and 51.2 ps at FF on placement estimates after the tree.
+   * - R9
+     - None.
+     - 33.3 ps after the tree, behind an HB4 on ``dict.s3_decision_take``'s data input, then 112.2 ps at global route.
+   * - R10
+     - None.
+     - 0 markers after six iterations, 22.95% usage and no overflow at global route.
+
+The RTL match failure of both passes has its cause in synthesis: memory_dff
+merged the address registers of 28 register-array read ports, memory_map
+rebuilt them as 21 unnamed copies, and the check could pair neither them nor
+the registers that read them. Synthesis now runs with ``-nordff``
+(runs/rtl_match_1).

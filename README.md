@@ -10,11 +10,15 @@ is hardened flat in ASAP7 at 1.0 GHz with 22 SRAM macros. It is not signed
 off. The first closure pass (runs/closure_1) routed with no marker, and its
 whole sign-off run, on the routed design before the ECO stage, failed on the
 RTL match of the final netlist and left setup -3.5 ps, hold up to -14.3 ps
-on scan inputs and 29 slew pins open; every other group passes. The ECO
-stage that repairs those leftovers stopped in its router and has not yet
-finished a run. Revision B, the fourth-probe batch end, is written and
-verified in RTL; its ECO on the routed database waits for a signed-off
-revision A.
+on scan inputs and 29 slew pins open. The second pass (runs/closure_2) holds
+the frozen outline, buffers every port and routed with no marker; its ECO
+stage repaired the routed misses on its own estimate, and its routing
+session and a sign-off run were still to finish. The cause of the RTL match
+failure is found in synthesis (runs/rtl_match_1) and is fixed on main, but
+no routed design has yet been built from the fixed netlist. Revision B, the
+fourth-probe batch end, is written and verified in RTL, and its ECO stage is
+proved equal to the revision B netlist up to global routing; its routing
+session and sign-off wait for a signed-off revision A.
 
 ![Routed revision A, first closure pass: cells by unit, memories outlined](doc/images/units.png)
 
@@ -38,37 +42,38 @@ that gave it (runs/).
 | Bench runs | all pass | 12 of 12 (16 of 16 sign-off items) | 38dd500, runs/closure_1, sign-off run |
 | Mutants caught | 85% of 30, 70% of 20 control | 93.3% (28 of 30), 90% (18 of 20) | 38dd500, runs/closure_1, sign-off run |
 | Line and branch coverage | 90% | 97.8% of lines, 97.2% of branches | 38dd500, runs/closure_1, sign-off run |
-| Cells | about 103,000, the corrected estimate from trial synthesis with 16 schema entries (ceiling 206,000) | 102,410 after synthesis, 111,834 placed | 38dd500, runs/closure_1 |
-| Hold buffers | as few as the skew allows | 5,244 at global route: scan inputs 2,234, functional 2,629, ports 355, memory pins 26; 201 drive another | 38dd500, runs/closure_1 |
-| Utilization | 52% at the floorplan | 51.6% at the floorplan, 54.7% routed | 38dd500, runs/closure_1 |
-| Outline | about 1.5:1, long edges west and east; die at most 65,622 um2, as frozen at RTL freeze | die 207.36 x 311.04 um (64,497 um2), core 203.04 x 306.72 um | 38dd500, runs/closure_1 |
+| Cells | about 103,000, the corrected estimate from trial synthesis with 16 schema entries (ceiling 206,000) | 102,525 after synthesis, 112,649 at global route; 101,845 after synthesis with `-nordff` (runs/rtl_match_1) | 55f5d43, runs/closure_2 |
+| Hold buffers | as few as the skew allows | 4,747 at global route: scan inputs 2,324, functional 2,364, memory pins 59 (port class not yet counted behind port buffers); 134 drive another | 55f5d43, runs/closure_2 |
+| Utilization | 52% at the floorplan | 50.7% at the floorplan in the frozen outline | 55f5d43, runs/closure_2 |
+| Outline | about 1.5:1, long edges west and east; die at most 65,622 um2, as frozen at RTL freeze | die 209.52 x 313.20 um (65,622 um2), core 205.20 x 308.88 um, applied by the floorplan | 55f5d43, runs/closure_2 |
 | SLVT share | at most 35% of cells | 0.58% (645 of 111,834) | 38dd500, runs/closure_1 |
 | Scan | 16 chains on clk, 1 on pclk | 17 chains shift in the simulation of the routed netlist | 38dd500, runs/closure_1 |
 | Clock skew of clk | at most 60 ps | 68.7 ps at SS, 52.2 ps at FF (routed, extracted) | 38dd500, runs/closure_1 |
 | Port registers about the mean clock arrival | within 30 ps | up to +33.8 ps at SS, +28.9 ps at FF (routed, extracted) | 38dd500, runs/closure_1 |
 | Clock pin slew | at most 60 ps at TT | 49.8 ps | 38dd500, runs/closure_1, sign-off run |
 | Slew | at most 320 ps | 29 pins over at SS, at most 334.3 ps (before the ECO stage) | 38dd500, runs/closure_1, sign-off run |
-| RTL match of the final netlist | proved | 8,953 of 19,925 registers not proved | 38dd500, runs/closure_1, sign-off run |
-| Routing | no marker | 0 markers and no antenna violation; 1,027,601 um of wire | 38dd500, runs/closure_1 |
+| RTL match of the final netlist | proved | closure_1: 8,953 of 19,925 registers not proved; with synthesis `-nordff`, 7 of 7 items pass on a floorplan database (16 points on random runs), not yet on a routed one | abfc36b, runs/rtl_match_1 |
+| Routing | no marker | 0 markers and no antenna violation in both passes; 1,306,859 vias in the second | 55f5d43, runs/closure_2 |
 | DRC, LVS | no violation | DRC 0 on 135 of 672 windows; LVS items pass | 38dd500, runs/closure_1, sign-off run |
 | Static drop | at most 3% | 2.71% (VSS), 1.84% (VDD) | 38dd500, runs/closure_1, sign-off run |
 | Power, workload | | 193.6 mW at TT | 38dd500, runs/closure_1, sign-off run |
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL: rtl failed; slack and electrical open; clocks and routing pass but for their stale pending rows; 23 groups pass | 38dd500, runs/closure_1, sign-off run |
 
 Open items: signoff/pending lists every miss with its figure and cause.
-The sign-off run above is of the routed database before the ECO stage,
-because that stage stopped in its router with DRT-1231 on two untouched
-flops beside new cells (runs/closure_1). The stage now routes the nets of
-every cell beside a changed one again, and has not yet run to the end. The
-RTL match of the final netlist fails, while the same check passes on the
-first pass's database, so a change since then is the cause; it is not yet
-found. The own clock skew check fails at SS, on the dictionary's gated
-registers, whose clock gates stand far south of them.
+The sign-off run in the table is of the first pass's routed database
+before the ECO stage. In the second pass the ECO stage ran its repair, and
+its router stopped twice with DRT-1231, each time on the scan enable pin of
+a different untouched flop; the stage frees that pin's net and routes again,
+and its third attempt passed the router's first iteration. The RTL match
+fails on both passes' netlists, because synthesis merged the address
+registers of 28 register-array read ports and rebuilt them as unnamed
+copies; `synth -nordff` on main cures it at the floorplan. The own clock
+skew check fails at SS. The late end of the tree is the dictionary's gated
+registers and the token input's registers, which also make the only hold
+miss at global route (`tok_in.write_pointer`, -15 ps at FF).
 
-The die came out one 2.16 um grid step smaller each way than the outline
-frozen at RTL freeze, because the floorplan derives the core from the
-synthesized area and the netlist after F6 is slightly smaller. It stays
-within the frozen outline's area.
+The floorplan applies the outline frozen at RTL freeze and stops if a
+netlist would need a larger core at 52%.
 
 The cell count after synthesis is about twice the first plan's, mostly
 registers in the serializer, dictionary and shredder, so the core grew
@@ -108,7 +113,7 @@ memories at 52% or less, so these figures can join the limits as a goal.
 | `bash .ci/run` | The test command: `make -j 2 ci` |
 | `make ci-bench` | Case check, model tests, and `signoff run --only lock,design,bench,coverage,mutants` |
 | `make ci-flow ci-early` | Synthesis through global placement with scan flops, the floorplan check, and the sign-off tool's early run |
-| `make place`, `cts`, `restitch`, `postcts`, `grt`, `drt`, `eco` | One stage each, restarted from the stage whose inputs changed; reports in `build/flow/reports/`. `eco` repairs the routed database on extracted parasitics and routes the changed nets and their neighbours' nets again; it has not yet finished a run |
+| `make place`, `cts`, `restitch`, `postcts`, `grt`, `drt`, `eco` | One stage each, restarted from the stage whose inputs changed; reports in `build/flow/reports/`. `eco` repairs the routed database on extracted parasitics in one session and routes the changed nets in another, freeing any net whose pin the router finds without access (DRT-1231) and routing again |
 | `make synth_b`, `eco_b`, `final_b`, `gds_b` | Revision B as a functional ECO on the routed revision A database (`ECO_B_INPUT=` names another), then its fill and GDS in `build/flow_b/`; the routing session has not yet run on revision B |
 | `make eco-count`, `test-eco-count` | The cells that the revision B ECO added, resized or moved, at most 300; and that count on copies with 300 and 301 moved cells |
 | `make layout` | Fill, GDS (`build/flow/final.gds`) and the hand-off views in `build/flow/views/`: LEF abstract, Liberty at SS, TT and FF (one session a corner), netlist, SPEF and SDC |
@@ -123,9 +128,11 @@ The flow needs the installed `signoff`, `yosys`, `openroad`, `verilator`,
 `iverilog`, `klayout` and Python 3, and the ASAP7 kit under `$FLOW_HOME`.
 Only SIGNOFF PASS from `signoff` counts as signed off; the own checks cover
 what it does not measure. Detailed routing of the full design takes
-about 1 h 45 min at 10 threads and peaked at 44.3 GB in the first closure
-pass, so nothing else may run beside it or beside the ECO stage, whose
-router holds as much.
+about 1 h 50 min at 8 threads and peaked at 43.7 GB in the second closure
+pass (44.3 GB at 10 threads in the first), and the ECO stage's router holds
+as much, so nothing else may run beside either. On a 48 GB machine, add swap
+as a guard. Stages are redone when a script's date is newer than their
+database, so after a checkout run `make -o` on the stages to keep.
 `build/` holds every output and is not committed.
 
 The documents in `doc/` are the Specification, the Interface (ports,
