@@ -22,6 +22,23 @@ set_dont_touch [get_nets {spare_tie_*}]
 # that hold buffers go behind the port buffer and each port meets exactly
 # one cell.
 buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+
+# buffer_ports leaves out the outputs that case analysis holds constant in
+# this mode (scan_out), which switch in shift
+set index 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getIoType] ne "OUTPUT"} {
+        continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        insert_buffer -buffer_cell $port_buffer_cell -net [get_nets [$net getName]] \
+            -buffer_name output_case_$index -net_name output_case_net_$index
+        incr index
+    }
+}
+puts "place: $index outputs under case analysis buffered"
 set port_buffers 0
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
