@@ -343,7 +343,7 @@ run is named.
      - 0 markers after six iterations, no antenna violation, 23.8% global route usage and no overflow. Closed in the sign-off run of runs/closure_1: 0 rule violations, opens or shorts.
 
 The second closure pass (runs/closure_2) changed the classes as follows.
-Figures are from the flow, since that pass has not yet had a sign-off run.
+Its sign-off run judged the routed design before the ECO stage.
 
 .. list-table::
    :header-rows: 1
@@ -354,19 +354,19 @@ Figures are from the flow, since that pass has not yet had a sign-off run.
      - Where it stands
    * - R1
      - None beyond the first pass's.
-     - Worse: global route -1.7 ps, routed -40.9 ps (39.2 ps lost to routing). The ECO's repair closed it on its own estimate with 20 resized cells.
+     - Worse: global route -1.7 ps, routed -40.9 ps on 52 endpoints in the sign-off run (39.2 ps lost to routing). The ECO's repair closed it on its own estimate with 20 resized cells, but its router did not finish (DRT-1231).
    * - R2
      - Port buffers, and repair keeps off the port nets.
-     - One miss at global route, ``tok_in.write_pointer`` at -15 ps FF, which repair gave up on (its SS setup slack is too small for the delay). Its register's clock is late (+27 ps at SS, +22 ps at FF about the mean). The ECO's hold repair mended it on its own estimate. Open at the cause.
+     - One miss at global route, ``tok_in.write_pointer`` at -15 ps FF, which repair gave up on (its SS setup slack is too small for the delay). Its register's clock is late (+27 ps at SS, +22 ps at FF about the mean). -2.6 ps at FF in the sign-off run, the only hold miss; hold met at SS and TT. The ECO's hold repair mended it on its own estimate. Open at the cause.
    * - R3
      - None.
      - 4,747 at global route (scan 2,324, functional 2,364, memory 59), 134 driving another.
    * - R5
      - Port buffers.
-     - 48 slew violations after routing, which the ECO buffers.
+     - 48 slew pins at SS in the sign-off run, which the ECO buffers; the 38 unbuffered input ports of the first pass pass, and 17 ``scan_out`` outputs without a buffer are buffered at placement from 26ccb79.
    * - R8
      - None.
-     - Open: 74.3 ps at SS and 51.2 ps at FF on placement estimates after the tree.
+     - Open: routed 64.0 ps at SS (43.1 ps at FF); port registers now pass (+29.6 ps at SS).
    * - R9
      - None.
      - 33.3 ps after the tree, behind an HB4 on ``dict.s3_decision_take``'s data input, then 112.2 ps at global route.

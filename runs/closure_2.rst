@@ -2,8 +2,9 @@ Second closure pass of revision A
 =================================
 
 This pass took revision A from synthesis through the flow of commit
-55f5d43 (detailed routing), with the ECO stage and sign-off as the sections
-below give them. Every stage ran at eight threads, detailed routing at
+55f5d43 (detailed routing). The ECO stage's repair ran, but its routing
+session did not finish, so the whole sign-off run below is of the routed
+database without the ECO, filled and streamed by the flow of 692f5e5. Every stage ran at eight threads, detailed routing at
 eight, alone on the machine from detailed routing on. The machine had
 16 GB of swap added for this run, because the router's resident memory
 reached the machine's 47 GB in the first pass.
@@ -157,7 +158,10 @@ The ECO's router stops with DRT-1231 at the end of its first iteration
 (17 to 20 minutes each time), each time on the scan enable pin of a
 different untouched flop. Freeing that one net and routing again moves
 the miss to another flop, so the retry costs a full first iteration per
-pin. The third attempt passed its first iteration. The scan enable pins of
+pin. The third attempt passed its first iteration and stopped in its second
+on a scan input pin (``value_delay.stage[3].held_event[91]`` SI). The
+stage was stopped there, after 1 h 50 min of routing attempts, so that a
+sign-off run could judge the routed design. The scan enable pins of
 SDFHx1 have few access points, and the ECO session computes pin access
 again with every routed wire in place, which the first router session did
 not have. This is the most likely cause, not yet shown.
@@ -171,3 +175,62 @@ by the router.
 The RTL match of this pass's netlist fails as in the first pass, since its
 cause (registers merged into memory read ports, runs/rtl_match_1) was
 found after this pass had started. The FSM change alone did not cure it.
+
+Sign-off run
+------------
+
+One whole ``signoff run signoff/vse.toml --record`` ran on the routed
+database without the ECO, in 45 min at eight cores. Verdict: SIGNOFF OPEN,
+since every group that failed has a pending row. 25 groups pass, among them
+bench (16 of 16), coverage, mutants, gatesim, equiv, structure, crossings,
+placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics,
+clocks, sdc, constrained, exceptions and goals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Result
+   * - slack
+     - open: setup -40.9 ps at SS on 52 endpoints (TNS -556 ps), worst
+       ``serializer.o_at_pk`` to ``serializer.wq_data[0][41]``; hold
+       -2.6 ps at FF on one endpoint, ``tok_tvalid`` to
+       ``tok_in.write_pointer``, in both modes; hold met at SS and TT
+   * - electrical
+     - open: 48 slew pins at SS (at most 347 ps against 320), 34 at TT, 58
+       at FF; 17 ports without a buffer, all ``scan_out`` outputs, which
+       buffer_ports left out under case analysis (26ccb79 buffers them); the
+       38 input ports of the first pass now pass
+   * - rtl
+     - fail: 9,258 of 19,922 registers not proved, as in the first pass;
+       this netlist was synthesized before ``-nordff`` (runs/rtl_match_1)
+   * - clocks
+     - pass: clock pin slew at TT 51.3 ps against 60, port registers 29.6 ps
+       at SS against 50
+   * - figures
+     - power 194.2 mW at TT; static drop 1.97% against 3%; DRC 0 judged
+       markers on 135 of 672 windows; die 65,622 um2; 112,649 placed cells;
+       utilization 53.9%; 1,014,733 um of wire and 1,306,859 vias
+
+Own checks on this design: scan shift of all 17 chains on the routed
+netlist passes, the four-state run passes, SLVT share 0.56% of cells (635
+of 112,649), utilization 53.5% and outline (die 209.52 x 313.20 um) pass.
+The clock skew check passes at FF (43.1 ps, port registers -16.1 to +13.0
+ps) and fails at SS on the spread (64.0 ps against 60), while its port
+registers now pass (-22.2 to +29.6 ps against 30). The latest register at
+SS is ``value_delay.stage[0].held_event[5]``.
+
+Next
+----
+
+* Route the ECO without DRT-1231: the router stops on a different scan
+  pin (SE or SI of SDFHx1) at each attempt, so freeing nets one at a time
+  does not converge. Candidates are freeing every scan enable net's wires
+  at once, or repairing with more margin before detailed routing so that
+  no ECO is needed.
+* Build the next pass from the ``-nordff`` netlist, which passes the RTL
+  match at the floorplan, with the ``scan_out`` port buffers of 26ccb79.
+* Reach detailed routing with the 39 ps that routing cost in this pass:
+  setup repair at global route stopped at -1.7 ps against its 20 ps margin.
+* Pull the token input's and the value delay's registers earlier in the
+  tree, the late end at SS and the cause of the one hold miss.

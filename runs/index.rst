@@ -103,12 +103,12 @@ Figures that rest on the memories' typical-only views are estimates.
      - die 207.36 x 311.04 um, 54.7% with 16,926 um2 of cells
    * - :doc:`closure_2`
      - 55f5d43
-     - detailed route and ECO repair; ECO routing and sign-off run not yet finished
-     - -40.9 (flow's extraction, before the ECO)
-     - -554.1
-     - +4.8 (SS), -16.8 (FF)
+     - whole sign-off run of the routed design without the ECO stage, whose router stopped on DRT-1231 (SIGNOFF OPEN)
+     - -40.9
+     - -556.1
+     - -2.6 (FF), one endpoint
      - 0
-     - 0 router markers
+     - 0 router markers; DRC 0 on 135 of 672 windows
      - core 205.20 x 308.88 um, 50.7% at the floorplan
    * - :doc:`rtl_match_1`
      - abfc36b

@@ -7,18 +7,19 @@ dictionary (hashed four-bank probe, bytewise sort at the batch end, field-ID
 and offset arrays back-patched at the smallest width), and shreds the same
 record into typed columns with repetition and definition levels. The block
 is hardened flat in ASAP7 at 1.0 GHz with 22 SRAM macros. It is not signed
-off. The first closure pass (runs/closure_1) routed with no marker, and its
-whole sign-off run, on the routed design before the ECO stage, failed on the
-RTL match of the final netlist and left setup -3.5 ps, hold up to -14.3 ps
-on scan inputs and 29 slew pins open. The second pass (runs/closure_2) holds
-the frozen outline, buffers every port and routed with no marker; its ECO
-stage repaired the routed misses on its own estimate, and its routing
-session and a sign-off run were still to finish. The cause of the RTL match
-failure is found in synthesis (runs/rtl_match_1) and is fixed on main, but
-no routed design has yet been built from the fixed netlist. Revision B, the
-fourth-probe batch end, is written and verified in RTL, and its ECO stage is
-proved equal to the revision B netlist up to global routing; its routing
-session and sign-off wait for a signed-off revision A.
+off. The second closure pass (runs/closure_2) holds the frozen outline,
+buffers every input port and routed with no marker. Its whole sign-off run,
+on the routed design before the ECO stage, is SIGNOFF OPEN: 25 groups pass,
+and slack (setup -40.9 ps at SS, hold -2.6 ps at FF on one endpoint),
+electrical (48 slew pins, 17 `scan_out` ports without a buffer) and the RTL
+match stay open. The ECO stage repairs the timing on its own estimate, but
+its router stops with DRT-1231 on a different scan pin at each attempt. The
+cause of the RTL match failure is found in synthesis (runs/rtl_match_1) and
+fixed on main, and the `scan_out` buffers are added on main, but no routed
+design has yet been built with either. Revision B, the fourth-probe batch
+end, is written and verified in RTL, and its ECO stage is proved equal to
+the revision B netlist up to global routing; its routing session and
+sign-off wait for a signed-off revision A.
 
 ![Routed revision A, first closure pass: cells by unit, memories outlined](doc/images/units.png)
 
@@ -35,42 +36,39 @@ that gave it (runs/).
 
 | Target | Required | Measured | Commit, run |
 | --- | --- | --- | --- |
-| Core clock | 1.0 GHz | setup -3.5 ps at SS on one clock gate enable (sign-off, routed and extracted, before the ECO stage) | 38dd500, runs/closure_1 |
-| Hold, removal | no miss | hold -3.9 ps at SS, -4.8 ps at TT, -14.3 ps at FF, on 2, 3 and 10 scan inputs; removal met | 38dd500, runs/closure_1 |
-| Probe decision setup slack | 80 ps kept for revision B | 111.0 ps at global route; 87.3 ps routed, on the flow's extraction at SS | 38dd500, runs/closure_1 |
-| Sustained input rate, workload run | 800 beats per 1,000 cycles | 999 | 38dd500, runs/closure_1, sign-off run |
-| Bench runs | all pass | 12 of 12 (16 of 16 sign-off items) | 38dd500, runs/closure_1, sign-off run |
-| Mutants caught | 85% of 30, 70% of 20 control | 93.3% (28 of 30), 90% (18 of 20) | 38dd500, runs/closure_1, sign-off run |
-| Line and branch coverage | 90% | 97.8% of lines, 97.2% of branches | 38dd500, runs/closure_1, sign-off run |
+| Core clock | 1.0 GHz | setup -40.9 ps at SS on 52 endpoints (sign-off, routed design before the ECO stage); TT +92.8 ps, FF +146.0 ps | 55f5d43, runs/closure_2, sign-off run |
+| Hold, removal | no miss | hold -2.6 ps at FF on one endpoint (`tok_in.write_pointer`), met at SS and TT; removal met | 55f5d43, runs/closure_2, sign-off run |
+| Probe decision setup slack | 80 ps kept for revision B | 112.2 ps at global route; not measured after routing in this pass (87.3 ps routed in runs/closure_1) | 55f5d43, runs/closure_2 |
+| Sustained input rate, workload run | 800 beats per 1,000 cycles | 999 | 55f5d43, runs/closure_2, sign-off run |
+| Bench runs | all pass | 16 of 16 sign-off items, gate-level 24 of 24 | 55f5d43, runs/closure_2, sign-off run |
+| Mutants caught | 85% of 30, 70% of 20 control | 93.3% (28 of 30), 90% (18 of 20) | 55f5d43, runs/closure_2, sign-off run |
+| Line and branch coverage | 90% | 97.8% of lines, 97.2% of branches | 55f5d43, runs/closure_2, sign-off run |
 | Cells | about 103,000, the corrected estimate from trial synthesis with 16 schema entries (ceiling 206,000) | 102,525 after synthesis, 112,649 at global route; 101,845 after synthesis with `-nordff` (runs/rtl_match_1) | 55f5d43, runs/closure_2 |
 | Hold buffers | as few as the skew allows | 4,747 at global route: scan inputs 2,324, functional 2,364, memory pins 59 (port class not yet counted behind port buffers); 134 drive another | 55f5d43, runs/closure_2 |
-| Utilization | 52% at the floorplan | 50.7% at the floorplan in the frozen outline | 55f5d43, runs/closure_2 |
+| Utilization | 52% at the floorplan | 50.7% at the floorplan in the frozen outline, 53.9% routed | 55f5d43, runs/closure_2, sign-off run |
 | Outline | about 1.5:1, long edges west and east; die at most 65,622 um2, as frozen at RTL freeze | die 209.52 x 313.20 um (65,622 um2), core 205.20 x 308.88 um, applied by the floorplan | 55f5d43, runs/closure_2 |
-| SLVT share | at most 35% of cells | 0.58% (645 of 111,834) | 38dd500, runs/closure_1 |
-| Scan | 16 chains on clk, 1 on pclk | 17 chains shift in the simulation of the routed netlist | 38dd500, runs/closure_1 |
-| Clock skew of clk | at most 60 ps | 68.7 ps at SS, 52.2 ps at FF (routed, extracted) | 38dd500, runs/closure_1 |
-| Port registers about the mean clock arrival | within 30 ps | up to +33.8 ps at SS, +28.9 ps at FF (routed, extracted) | 38dd500, runs/closure_1 |
-| Clock pin slew | at most 60 ps at TT | 49.8 ps | 38dd500, runs/closure_1, sign-off run |
-| Slew | at most 320 ps | 29 pins over at SS, at most 334.3 ps (before the ECO stage) | 38dd500, runs/closure_1, sign-off run |
-| RTL match of the final netlist | proved | closure_1: 8,953 of 19,925 registers not proved; with synthesis `-nordff`, 7 of 7 items pass on a floorplan database (16 points on random runs), not yet on a routed one | abfc36b, runs/rtl_match_1 |
-| Routing | no marker | 0 markers and no antenna violation in both passes; 1,306,859 vias in the second | 55f5d43, runs/closure_2 |
-| DRC, LVS | no violation | DRC 0 on 135 of 672 windows; LVS items pass | 38dd500, runs/closure_1, sign-off run |
-| Static drop | at most 3% | 2.71% (VSS), 1.84% (VDD) | 38dd500, runs/closure_1, sign-off run |
-| Power, workload | | 193.6 mW at TT | 38dd500, runs/closure_1, sign-off run |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: rtl failed; slack and electrical open; clocks and routing pass but for their stale pending rows; 23 groups pass | 38dd500, runs/closure_1, sign-off run |
+| SLVT share | at most 35% of cells | 0.56% (635 of 112,649) | 55f5d43, runs/closure_2 |
+| Scan | 16 chains on clk, 1 on pclk | 17 chains shift in the simulation of the routed netlist | 55f5d43, runs/closure_2 |
+| Clock skew of clk | at most 60 ps | 64.0 ps at SS, 43.1 ps at FF (routed, extracted) | 55f5d43, runs/closure_2 |
+| Port registers about the mean clock arrival | within 30 ps | -22.2 to +29.6 ps at SS, -16.1 to +13.0 ps at FF (routed, extracted) | 55f5d43, runs/closure_2 |
+| Clock pin slew | at most 60 ps at TT | 51.3 ps | 55f5d43, runs/closure_2, sign-off run |
+| Slew | at most 320 ps | 48 pins over at SS, at most 347 ps (before the ECO stage) | 55f5d43, runs/closure_2, sign-off run |
+| RTL match of the final netlist | proved | 9,258 of 19,922 registers not proved on the routed design; with synthesis `-nordff`, 7 of 7 items pass on a floorplan database (16 points on random runs), not yet on a routed one | 55f5d43 and abfc36b, runs/closure_2 and runs/rtl_match_1 |
+| Routing | no marker | 0 markers and no antenna violation; 1,014,733 um of wire, 1,306,859 vias | 55f5d43, runs/closure_2, sign-off run |
+| DRC, LVS | no violation | DRC 0 on 135 of 672 windows; LVS items pass | 55f5d43, runs/closure_2, sign-off run |
+| Static drop | at most 3% | 1.97% | 55f5d43, runs/closure_2, sign-off run |
+| Power, workload | | 194.2 mW at TT | 55f5d43, runs/closure_2, sign-off run |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: rtl, slack and electrical open on their pending rows; 25 groups pass | 55f5d43, runs/closure_2, sign-off run |
 
 Open items: signoff/pending lists every miss with its figure and cause.
-The sign-off run in the table is of the first pass's routed database
-before the ECO stage. In the second pass the ECO stage ran its repair, and
-its router stopped twice with DRT-1231, each time on the scan enable pin of
-a different untouched flop; the stage frees that pin's net and routes again,
-and its third attempt passed the router's first iteration. The RTL match
-fails on both passes' netlists, because synthesis merged the address
-registers of 28 register-array read ports and rebuilt them as unnamed
-copies; `synth -nordff` on main cures it at the floorplan. The own clock
-skew check fails at SS. The late end of the tree is the dictionary's gated
-registers and the token input's registers, which also make the only hold
-miss at global route (`tok_in.write_pointer`, -15 ps at FF).
+The sign-off run in the table is of the second pass's routed database
+before the ECO stage. The ECO stage ran its repair, and its router stopped
+three times with DRT-1231, each time on a scan pin (SE or SI) of a
+different untouched flop, so freeing one net at a time does not converge.
+The RTL match fails because synthesis merged the address registers of 28
+register-array read ports and rebuilt them as unnamed copies; `synth
+-nordff` on main cures it at the floorplan. The own clock skew check fails
+at SS on the spread (64.0 ps); its port registers now pass.
 
 The floorplan applies the outline frozen at RTL freeze and stops if a
 netlist would need a larger core at 52%.
