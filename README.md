@@ -21,11 +21,13 @@ end, is written and verified in RTL, and its ECO stage is proved equal to
 the revision B netlist up to global routing; its routing session and
 sign-off wait for a signed-off revision A.
 
-![Routed revision A, first closure pass: cells by unit, memories outlined](doc/images/units.png)
+![Routed revision A, second closure pass: cells by unit, memories outlined](doc/images/units.png)
 
 More pictures of the same design: the global route congestion map
 (doc/images/congestion.png) and the clock tree with each register's clock
-arrival (doc/images/clock.png).
+arrival at SS on placement estimates (doc/images/clock.png). The pictures
+of the first pass's design, to which runs/closure_1 refers, are in the
+history at c908471.
 
 ## Targets and results
 
