@@ -169,8 +169,7 @@ not have. This is the most likely cause, not yet shown.
 The detailed router's resident memory reached 43.7 GB at eight threads,
 against 44.3 GB at ten in the first pass, so the thread count is not what
 holds it. The ECO's router, which reroutes the whole design in its first
-iteration, holds about as much. The machine's 16 GB of swap was not used
-by the router.
+iteration, peaked at 45.3 GB. The machine's 16 GB of swap was never used.
 
 The RTL match of this pass's netlist fails as in the first pass, since its
 cause (registers merged into memory read ports, runs/rtl_match_1) was
