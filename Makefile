@@ -128,7 +128,7 @@ $(BUILD)/drt.odb: $(STAMPS)/grt.md5 flow/drt.tcl flow/settings.tcl
 
 # Repair on extracted parasitics, with the changed nets routed again
 # in three sessions: extraction, repair, routing
-$(BUILD)/eco.odb: $(STAMPS)/drt.md5 flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/hold_classes.tcl flow/extract.tcl flow/settings.tcl constraints/func.sdc
+$(BUILD)/eco.odb: $(STAMPS)/drt.md5 flow/eco_extract.tcl flow/eco.tcl flow/eco_common.tcl flow/eco_route.tcl flow/hold_classes.tcl flow/extract.tcl flow/settings.tcl constraints/func.sdc
 	$(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(BUILD)/eco_extract.log | $(PROGRESS)
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/eco.log | $(PROGRESS)
 	$(ROUTE_ENV) $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(BUILD)/eco_route.log | $(PROGRESS)
@@ -157,7 +157,7 @@ $(BUILD_B)/eco_b_changed.txt: $(BUILD)/synth.v $(BUILD_B)/synth.v flow/eco_b_mit
 	$(OPENROAD) flow/eco_b_miter.tcl 2>&1 | tee $(BUILD_B)/eco_b_miter.log | $(PROGRESS)
 	yosys -q -c flow/eco_b_prove.tcl -l $(BUILD_B)/eco_b_prove.log | $(PROGRESS)
 
-$(BUILD_B)/eco_b_placed.odb: $(ECO_B_INPUT) $(BUILD_B)/eco_b_changed.txt flow/eco_b.tcl flow/eco_b_netlist.tcl flow/netlist.tcl flow/settings.tcl
+$(BUILD_B)/eco_b_placed.odb: $(ECO_B_INPUT) $(BUILD_B)/eco_b_changed.txt flow/eco_b.tcl flow/eco_common.tcl flow/eco_b_netlist.tcl flow/netlist.tcl flow/settings.tcl
 	ECO_B_INPUT=$(ECO_B_INPUT) $(OPENROAD) flow/eco_b.tcl 2>&1 | tee $(BUILD_B)/eco_b.log | $(PROGRESS)
 
 $(BUILD_B)/eco_b.odb: $(BUILD_B)/eco_b_placed.odb flow/eco_route.tcl flow/extract.tcl flow/settings.tcl constraints/func.sdc

@@ -50,21 +50,8 @@ puts "eco: routed, [sta::max_slew_violation_count] slew and [sta::max_capacitanc
 
 # Cells and nets as routed, to tell afterwards which ones the repair
 # touched: a net whose pins changed in any way is routed again
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-proc net_pins {net} {
-    set pins [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
-    lappend pins {*}[lmap bterm [$net getBTerms] {$bterm getName}]
-    return [lsort $pins]
-}
-set pins_before {}
-foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-        dict set pins_before [$net getName] [net_pins $net]
-    }
-}
+source flow/eco_common.tcl
+eco_snapshot $block
 
 # Slew and capacitance, setup, then hold, each with a little margin
 global_route -start_incremental
@@ -83,35 +70,23 @@ foreach round {1 2 3} {
     }
 }
 set changed [expr {[llength [$block getInsts]] != [dict size $before]}]
+set resized_or_new {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
         incr changed
+        lappend resized_or_new $inst
     }
 }
 
 if {$changed > 0} {
 
     # Legalize new and resized cells only: the routed ones stay put
-    set locked {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-            && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    check_placement -verbose
+    eco_legalize $block $resized_or_new
 
     # Route again every net that touches a new, resized or moved cell, or
     # whose pins changed
-    set dirty {}
+    set touched {}
     set moved 0
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -123,24 +98,12 @@ if {$changed > 0} {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && ![$net isSpecial]} {
-                dict set dirty [$net getName] $net
+                lappend touched $net
             }
         }
     }
-
-    foreach net [$block getNets] {
-        set name [$net getName]
-        if {![$net isSpecial] && (![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net])} {
-            dict set dirty $name $net
-        }
-    }
-    dict for {name net} $dirty {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-    puts "eco: $moved cells new, resized or moved; [dict size $dirty] nets to route again"
+    set dirty [eco_free_nets $block $touched]
+    puts "eco: $moved cells new, resized or moved; $dirty nets to route again"
 
     # Read back from the database, global routing counts the detailed
     # wires of every other net against its capacity and reports congestion

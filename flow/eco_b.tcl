@@ -21,21 +21,8 @@ set dbu [$block getDefUnits]
 remove_fillers
 
 # Cells and nets before the change
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-proc net_pins {net} {
-    set pins [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
-    lappend pins {*}[lmap bterm [$net getBTerms] {$bterm getName}]
-    return [lsort $pins]
-}
-set pins_before {}
-foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-        dict set pins_before [$net getName] [net_pins $net]
-    }
-}
+source flow/eco_common.tcl
+eco_snapshot $block
 
 global_route -start_incremental
 
@@ -227,18 +214,7 @@ foreach inst [$block getInsts] {
 }
 puts [format "eco_b: after repair, setup WNS %.1f ps, %.1f ps at the changed registers" \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [endpoint_slack]]
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $eco_new_cells && [$inst getName] ni $spares_used} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+eco_legalize $block [concat $eco_new_cells [lmap name $spares_used {$block findInst $name}]]
 
 # Count the change against the routed database
 set added 0
@@ -261,18 +237,7 @@ puts "eco_b: $added cells added, [llength $eco_removed] removed, $resized resize
 
 # Remove the wires of every net whose pins changed, and route them again
 # globally; the other nets keep their wires
-set dirty 0
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$net isSpecial] || ([dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net])} {
-        continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-    incr dirty
-}
+set dirty [eco_free_nets $block {}]
 puts "eco_b: $dirty nets to route again"
 
 # Congestion counted against the detailed wires of every other net is let
