@@ -3,11 +3,7 @@ source flow/settings.tcl
 set_thread_count $route_threads
 
 # Revision A's repair, or revision B's change where REVISION names it
-set eco_name eco
-if {[info exists ::env(REVISION)] && $::env(REVISION) eq "B"} {
-    set build_dir build/flow_b
-    set eco_name eco_b
-}
+set eco_name [expr {$revision eq "B" ? "eco_b" : "eco"}]
 
 read_views {slow fast}
 read_db $build_dir/${eco_name}_placed.odb

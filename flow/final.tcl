@@ -2,12 +2,8 @@
 source flow/settings.tcl
 set_thread_count $threads
 
-# Revision A, or revision B's ECO where REVISION names it
-set eco_db $build_dir/eco.odb
-if {[info exists ::env(REVISION)] && $::env(REVISION) eq "B"} {
-    set build_dir build/flow_b
-    set eco_db $build_dir/eco_b.odb
-}
+# Revision A's ECO, or revision B's where REVISION names it
+set eco_db $build_dir/[expr {$revision eq "B" ? "eco_b" : "eco"}].odb
 
 read_views
 read_db $eco_db

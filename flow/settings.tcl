@@ -8,9 +8,17 @@ set site asap7sc7p5t
 set threads 8
 set route_threads 8
 
-# Build folder and top
+# Build folder and top: revision A, or B where REVISION names it, each in
+# its own folder
 set top vse
-set build_dir build/flow
+set revision A
+if {[info exists ::env(REVISION)]} {
+    set revision $::env(REVISION)
+}
+if {$revision ni {A B}} {
+    error "settings: REVISION is $revision, not A or B"
+}
+set build_dir [expr {$revision eq "B" ? "build/flow_b" : "build/flow"}]
 
 # Threshold flavours: synthesis maps to LVT alone; repair may also take
 # SLVT cells (the Specification allows up to 35% of cells) to recover setup

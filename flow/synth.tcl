@@ -2,17 +2,10 @@
 yosys -import
 source flow/settings.tcl
 
-# Revision A, or B where REVISION names it, into its own build folder
-set revision A
-if {[info exists ::env(REVISION)]} {
-    set revision $::env(REVISION)
-}
+# Revision B's RTL behind its define
 set define_args {}
 if {$revision eq "B"} {
     lappend define_args -DVSE_REVISION_B
-    set build_dir build/flow_b
-} elseif {$revision ne "A"} {
-    error "synth: REVISION is $revision, not A or B"
 }
 puts "synth: revision $revision"
 file mkdir $build_dir
