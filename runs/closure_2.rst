@@ -211,6 +211,19 @@ clocks, sdc, constrained, exceptions and goals.
        markers on 135 of 672 windows; die 65,622 um2; 112,649 placed cells;
        utilization 53.9%; 1,014,733 um of wire and 1,306,859 vias
 
+Worst paths in the sign-off run, setup at SS in the functional mode (ns)::
+
+    serializer.wq_data[0][41]$_DFFE_PP_ from serializer.o_at_pk$_DFF_P_  -0.0409
+    serializer.wq_data[2][41]$_DFFE_PP_ from serializer.o_at_pk$_DFF_P_  -0.0406
+    serializer.wq_data[3][41]$_DFFE_PP_ from serializer.o_at_pk$_DFF_P_  -0.0406
+    serializer.wq_data[1][41]$_DFFE_PP_ from serializer.o_at_pk$_DFF_P_  -0.0394
+
+and hold at FF::
+
+    tok_in.write_pointer$_SDFFE_PN0P_ from tok_tvalid                    -0.0026
+    serializer.stack_bank[3].bank.macro from dict_sort.sort_stack_ce[3]   0.0019
+    col_out.bank3.macro from col_out.entry_first[125]                     0.0028
+
 Own checks on this design: scan shift of all 17 chains on the routed
 netlist passes, the four-state run passes, SLVT share 0.56% of cells (635
 of 112,649), utilization 53.5% and outline (die 209.52 x 313.20 um) pass.
