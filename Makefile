@@ -132,7 +132,7 @@ $(BUILD)/drt.odb: $(STAMPS)/grt.md5 flow/drt.tcl flow/settings.tcl
 $(BUILD)/drt.spef: $(STAMPS)/drt.md5 flow/eco_extract.tcl flow/extract.tcl flow/settings.tcl
 	ROUTED_DB=drt $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(BUILD)/eco_extract.log | $(PROGRESS)
 
-$(BUILD)/eco_placed.odb: $(BUILD)/drt.spef flow/eco_repair.tcl flow/eco_common.tcl flow/hold_classes.tcl flow/settings.tcl constraints/func.sdc
+$(BUILD)/eco_placed.odb: $(BUILD)/drt.spef flow/eco_repair.tcl flow/slew_repair.tcl flow/eco_common.tcl flow/hold_classes.tcl flow/settings.tcl constraints/func.sdc
 	$(OPENROAD) flow/eco_repair.tcl 2>&1 | tee $(BUILD)/eco_repair.log | $(PROGRESS)
 
 $(BUILD)/eco_routed.odb: $(BUILD)/eco_placed.odb flow/eco_route.tcl flow/settings.tcl

@@ -76,14 +76,22 @@ The ECO stage closes what detailed routing moved, in four sessions:
    * - ``flow/eco_repair.tcl``
      - repairs slew, load, setup and hold on that extraction with sizing
        and buffers, legalizes the new and resized cells alone and writes
-       ``eco_placed.odb``
+       ``eco_placed.odb``. Between the slew repair and the setup repair,
+       ``flow/slew_repair.tcl`` acts on what the extraction shows and the
+       resizer's wire-load view of its own fixes misses: data nets with a
+       load over 230 ps get a buffer between the driver and their far
+       loads (those over 180 ps), register clock pins over 45 ps get a
+       BUFx8 for a balance buffer, or a copy of a leaf buffer next to
+       registers more than 20 um from it
    * - ``flow/eco_route.tcl``
      - removes every wire, routes the whole design again, global and
        detailed, and writes ``eco_routed.odb``
    * - ``flow/eco_extract.tcl`` with ``ROUTED_DB=eco_routed``, then
        ``flow/eco.tcl``
      - extracts the new route and repairs it by flavour swaps alone
-       (clock cells for the spread, setup, slew drivers, hold), which
+       (clock cells for the spread, setup, slew drivers, hold; a clock
+       cell swap is undone where it takes the register clock pins that
+       the cell drives over 52 ps and over what they were), which
        keep every wire, then writes the swaps onto a fresh copy of the
        routed database as ``eco.odb``
 

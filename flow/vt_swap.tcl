@@ -297,7 +297,10 @@ proc vt_hold_kept {before after margin} {
 # the leaf upwards, until the late arrivals of the clock's registers spread
 # no more than limit ps. The flow's clock gates are RVT and can go to LVT.
 # No clock cell goes to RVT, whose weaker drive would raise the clock pin
-# slew against its 60 ps limit at TT.
+# slew against its 60 ps limit at TT. A swap is also undone where the
+# register clock pins that the cell drives go over vt_clock_slew_keep ps
+# (worst corner loaded) and over what they were.
+set vt_clock_slew_keep 52
 # Each swap is kept only where the spread shrinks, setup stays at least
 # setup_keep ps or where it was, and hold at each corner above hold_margin
 # or where it was.
@@ -334,10 +337,12 @@ proc vt_skew_swaps {stage clock limit setup_keep hold_margin rounds} {
                 set vt [dict get $step $flavour]
                 set setup_before [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
                 set hold_before [vt_hold_corners]
+                set slew_before [vt_clock_load_slew $buffer]
                 vt_swap_cell $buffer $vt
                 set setup_after [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
                 if {[lindex [vt_clock_spread $clock] 0] >= $spread || $setup_after < min($setup_before, $setup_keep)
-                    || ![vt_hold_kept $hold_before [vt_hold_corners] $hold_margin]} {
+                    || ![vt_hold_kept $hold_before [vt_hold_corners] $hold_margin]
+                    || [vt_clock_load_slew $buffer] > max($slew_before, $::vt_clock_slew_keep)} {
                     vt_swap_cell $buffer $flavour
                     continue
                 }
@@ -353,6 +358,26 @@ proc vt_skew_swaps {stage clock limit setup_keep hold_margin rounds} {
     }
     puts "$stage: $swaps clock cells swapped for skew"
     return $swaps
+}
+
+# Worst slew at the register clock pins that a clock cell drives, in ps
+proc vt_clock_load_slew {buffer} {
+    set worst 0
+    foreach pin [get_pins -of_objects [sta::find_instance $buffer] -filter "direction == output"] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} {
+            continue
+        }
+        foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            if {[get_property $load is_register_clock]} {
+                set slew [get_property $load slew_max]
+                if {$slew ne "" && $slew ne "INF" && $slew > $worst} {
+                    set worst $slew
+                }
+            }
+        }
+    }
+    return $worst
 }
 
 # Spread of the late clock arrivals at the clock's register pins, with the
