@@ -45,7 +45,7 @@ vt_snapshot_wires $block
 # held, since the resizer takes a buffer of another layout for their faster
 # flavour.
 global_route -start_incremental
-vt_skew_swaps eco clk 58 3 2 20
+vt_skew_swaps eco clk 58 5 2 20
 eco_slacks "skew swaps"
 set decision_cells {}
 foreach inst [probe_decision_instances $block] {
@@ -54,15 +54,17 @@ foreach inst [probe_decision_instances $block] {
 set delay_cells [get_cells -quiet -filter "ref_name =~ HB*" *]
 set_dont_touch $delay_cells
 set_max_delay 910 -to $decision_cells
-repair_timing -setup -sequence vt_swap -setup_margin 3 -repair_tns 100
+# A margin of 6 ps: in the third pass sign-off read setup at SS 3.2 ps
+# below this session's figure (+0.25 against +3.4 ps)
+repair_timing -setup -sequence vt_swap -setup_margin 6 -repair_tns 100
 unset_path_exceptions -to $decision_cells
 unset_dont_touch $delay_cells
 eco_slacks "setup swaps"
 vt_slew_swaps eco $report_dir/eco_slew.txt
 puts "eco: after slew swaps, [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
-vt_hold_swaps eco 2 3 200
-vt_clock_hold_swaps eco 2 3 20
-vt_hold_swaps eco 2 3 200
+vt_hold_swaps eco 2 5 200
+vt_clock_hold_swaps eco 2 5 20
+vt_hold_swaps eco 2 5 200
 set swapped [vt_check_swaps eco $block]
 puts "eco: $swapped cells swapped to another flavour, none moved or added"
 puts "eco: [vt_count_lost_wires $block] nets lost their wires in this session"
