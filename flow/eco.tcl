@@ -8,6 +8,14 @@ set routed_db [expr {$revision eq "B" ? "eco_b_routed" : "eco_routed"}]
 set eco_db [expr {$revision eq "B" ? "eco_b" : "eco"}]
 
 read_views {slow fast}
+# The RVT views as well, which the flow reads for its clock gates only, so
+# that a swap to RVT is timed: without them a cell swapped to RVT kept its
+# old timing in this session
+foreach corner {slow fast} {
+    foreach lib [corner_libs R $corner] {
+        read_liberty -corner $corner $lib
+    }
+}
 read_db $build_dir/$routed_db.odb
 apply_dont_use
 source $platform_dir/setRC.tcl
@@ -45,7 +53,7 @@ vt_snapshot_wires $block
 # held, since the resizer takes a buffer of another layout for their faster
 # flavour.
 global_route -start_incremental
-vt_skew_swaps eco clk 58 5 2 20
+vt_skew_swaps eco clk 58 5 2 40
 eco_slacks "skew swaps"
 set decision_cells {}
 foreach inst [probe_decision_instances $block] {

@@ -296,10 +296,13 @@ proc vt_hold_kept {before after margin} {
 # one flavour faster, and one ahead of the earliest one flavour slower, from
 # the leaf upwards, until the late arrivals of the clock's registers spread
 # no more than limit ps. The flow's clock gates are RVT and can go to LVT.
-# No clock cell goes to RVT, whose weaker drive would raise the clock pin
-# slew against its 60 ps limit at TT. A swap is also undone where the
-# register clock pins that the cell drives go over vt_clock_slew_keep ps
-# (worst corner loaded) and over what they were.
+# A swap is undone where the register clock pins that the cell drives go
+# over vt_clock_slew_keep ps (worst corner loaded) and over what they were,
+# which guards the 60 ps clock pin slew limit at TT; with that guard an LVT
+# clock cell may go to RVT on the early side. The walk goes up to six
+# cells from the register, past a clock gate: in the fourth pass the
+# earliest registers (name_hash.a) sat five cells below the leaf buffer
+# whose copy had made their whole gated branch early.
 set vt_clock_slew_keep 52
 # Each swap is kept only where the spread shrinks, setup stays at least
 # setup_keep ps or where it was, and hold at each corner above hold_margin
@@ -315,9 +318,9 @@ proc vt_skew_swaps {stage clock limit setup_keep hold_margin rounds} {
         }
         set progress 0
         foreach {pin faster} [list $late 1 $early 0] {
-            set step [expr {$faster ? {R L L SL} : {SL L}}]
+            set step [expr {$faster ? {R L L SL} : {SL L L R}}]
             set level 0
-            while {[incr level] <= 4} {
+            while {[incr level] <= 6} {
                 set buffer [vt_clock_driver $pin]
                 if {$pin eq "" || $buffer eq ""} {
                     break
