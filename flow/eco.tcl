@@ -7,15 +7,9 @@ set_thread_count $route_threads
 set routed_db [expr {$revision eq "B" ? "eco_b_routed" : "eco_routed"}]
 set eco_db [expr {$revision eq "B" ? "eco_b" : "eco"}]
 
+# read_views reads the RVT views as well, so that a swap to RVT is timed:
+# without them a cell swapped to RVT kept its old timing in this session
 read_views {slow fast}
-# The RVT views as well, which the flow reads for its clock gates only, so
-# that a swap to RVT is timed: without them a cell swapped to RVT kept its
-# old timing in this session
-foreach corner {slow fast} {
-    foreach lib [corner_libs R $corner] {
-        read_liberty -corner $corner $lib
-    }
-}
 read_db $build_dir/$routed_db.odb
 apply_dont_use
 source $platform_dir/setRC.tcl

@@ -1,6 +1,7 @@
 # Layout pictures, drawing
 import bisect
 import collections
+import math
 import os
 import re
 
@@ -376,6 +377,12 @@ def draw_clock():
             edges.append((row[1], int(row[2]), row[3], row[4], float(row[5]), float(row[6])))
         elif row[0] == "sink":
             sinks.append((row[2], float(row[3]), float(row[4]), float(row[5])))
+    # A pin that the timer gives no arrival (reported as -inf or inf) is
+    # left out of the colour scale and counted
+    timeless = [sink for sink in sinks if not math.isfinite(sink[3])]
+    sinks = [sink for sink in sinks if math.isfinite(sink[3])]
+    if timeless:
+        print(f"pictures: {len(timeless)} clock pins without an arrival left out")
     arrivals = [sink[3] for sink in sinks]
     low, high = min(arrivals), max(arrivals)
     mean = sum(arrivals) / len(arrivals)

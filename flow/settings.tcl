@@ -115,7 +115,10 @@ proc read_views {{corners slow}} {
         if {[llength $corners] > 1} {
             set flags [list -corner $corner]
         }
-        foreach vt $::vt_all {
+        # The RVT views too: the flow maps no logic to RVT, but its clock
+        # gates are RVT and the swap session slows cells to RVT, so that
+        # every later session must time them
+        foreach vt [lsort -unique [concat $::vt_all R]] {
             foreach lib [corner_libs $vt $corner] {
                 read_liberty {*}$flags $lib
             }
