@@ -396,6 +396,57 @@ The third closure pass (runs/closure_3) changed the classes as follows.
      - Swaps of clock cells for the spread, the RVT clock gates to LVT among them.
      - Own check passes: 54.3 ps at SS, 43.3 ps at FF, port registers within -16.8 to +21.1 ps. Clock pin slew at TT fails in the sign-off run (64.8 ps on 9 pins), cause not yet found.
 
+The fourth closure pass (runs/closure_4) reran the ECO stage on the third
+pass's route and closed the classes that were still open. Figures are
+from the whole sign-off run of its final design (eb9bf32), SIGNOFF PASS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 47 47
+
+   * - Class
+     - Change
+     - Where it stands
+   * - R1
+     - Repair setup margin 10 ps, swap session margin 6 ps.
+     - Closed: +7.78 ps at SS, +108.7 ps at TT, +157.4 ps at FF, both modes.
+   * - R2
+     - None beyond the third pass's.
+     - Closed: +12.1 ps at SS, +6.4 ps at TT, +2.79 ps at FF, both modes.
+   * - R3
+     - None.
+     - 5,442 hold buffers (scan 2,594, functional 2,401, port 388, memory
+       59), 326 driving another; 4.8% of the 112,987 cells.
+   * - R4
+     - None.
+     - Closed: removal +45.6 ps at SS in shift.
+   * - R5
+     - Data nets with a load over 230 ps on the extraction get a buffer
+       between driver and far loads (flow/slew_repair.tcl), since the
+       resizer judges its own fixes by wire load.
+     - Closed: no pin over the limit at any corner or mode; worst 312.2 ps
+       at SS.
+   * - R6
+     - Balance buffers over 45 ps go to BUFx8, and a leaf buffer is
+       copied next to registers more than 20 um away; the skew swaps keep
+       register clock pins under 52 ps.
+     - Closed: 35.2 ps at TT, no pin over.
+   * - R7
+     - None.
+     - Insertion 397.6 to 454.0 ps at SS (mean 426.0 ps), extracted.
+   * - R8
+     - Skew swaps read the RVT views and slow early clock cells to RVT.
+     - Closed: 56.4 ps at SS, 43.8 ps at FF; port registers -26.7 to
+       +19.7 ps at SS (own check); sign-off's port skew 26.7 ps.
+   * - R9
+     - None.
+     - Closed: 124.8 ps at SS into the probe decision registers, from the
+       sign-off run's timing tables.
+   * - R10
+     - None.
+     - Closed: 0 markers after 8 iterations of the new route, no
+       antenna violation, no overflow.
+
 The RTL match failure of both passes has its cause in synthesis: memory_dff
 merged the address registers of 28 register-array read ports, memory_map
 rebuilt them as 21 unnamed copies, and the check could pair neither them nor

@@ -20,16 +20,17 @@ Status
      - Sign-off
      - Database
    * - ``vse``
-     - not signed off: SIGNOFF FAIL in the whole run of the third closure
-       pass (runs/closure_3, flow e97461f) on clock pin slew and a stale
-       pending row, with 9 slew pins open; timing, RTL match, LVS and DRC
-       pass
+     - signed off: SIGNOFF PASS in the whole run of the fourth closure
+       pass's final design (runs/closure_4, ECO swaps of eb9bf32), 28
+       groups at SS, TT and FF in both modes, no pending row; setup +7.78
+       ps at SS, hold +2.79 ps at FF; every own check passes. Hand-off
+       views written from that design by the commands of ``make layout``
      - ``build/flow/final.odb``
    * - ``vse_b``
-     - not run: the revision B ECO session has run on the third pass's
-       first ECO design (68 cells added, 39 removed, 3 spares rewired),
-       and its routing, swap session and sign-off wait for a signed-off
-       revision A
+     - not run: the revision B ECO session has run on the signed-off
+       revision A design (66 cells added, 39 removed, 1 resized, 3 spares
+       rewired, 180 nets to route again), and its new route, swap session,
+       sign-off run and views are not yet run
      - ``build/flow_b/final.odb``
 
 Every open item stands in ``signoff/pending`` with its figure and cause.

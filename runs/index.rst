@@ -119,6 +119,15 @@ Figures that rest on the memories' typical-only views are estimates.
      - 0
      - 0 router markers; DRC 0 on 135 of 672 windows
      - core 205.20 x 308.88 um, 53.5% final
+   * - :doc:`closure_4`
+     - third pass to detailed route; ECO repair 3492b8c, new route 595cb5c, swaps eb9bf32
+     - whole sign-off run of the final design (SIGNOFF PASS)
+     - +7.78
+     - 0
+     - +2.79 (FF)
+     - 0
+     - 0 router markers; DRC 0 on 135 of 672 windows
+     - core 205.20 x 308.88 um, 53.6% final
    * - :doc:`rtl_match_1`
      - abfc36b
      - floorplan, rtl check alone (PASS)

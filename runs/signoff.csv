@@ -7,16 +7,16 @@ vse,bench_wide_batch_end_wait_cycles,0
 vse,bench_wide_batch_ends,0
 vse,bench_wide_beats_per_kcycle,565
 vse,bench_wide_dictionary_wait_cycles,3223
-vse,cell_area_um2,17024.9
+vse,cell_area_um2,17090.1
 vse,core_area_um2,63382.2
 vse,die_area_um2,65621.7
 vse,excepted_endpoints,342
 vse,exceptions,14
-vse,hold_slack_ns,0.002148
+vse,hold_slack_ns,0.002788
 vse,max_delays_ns,11
 vse,period_ns,1
-vse,power_mw,193.885
-vse,setup_slack_ns,0.000248
+vse,power_mw,193.939
+vse,setup_slack_ns,0.00778
 vse,synth_cells,101823
 vse,timed_endpoints,83914
-vse,wire_length_um,1.04275e+06
+vse,wire_length_um,1.04345e+06

@@ -6,30 +6,28 @@ tokens, encodes each record as a variant value against a per-batch field
 dictionary (hashed four-bank probe, bytewise sort at the batch end, field-ID
 and offset arrays back-patched at the smallest width), and shreds the same
 record into typed columns with repetition and definition levels. The block
-is hardened flat in ASAP7 at 1.0 GHz with 22 SRAM macros. It is not signed
-off. The third closure pass (runs/closure_3) is the first routed design
-built from the netlist synthesized with `-nordff`. Its ECO stage repairs
-with sizing and buffers on the extraction of the routed design, routes the
-whole design again and swaps cell flavours on the new extraction. The
-whole sign-off run of that design (flow e97461f) is SIGNOFF FAIL: 25
-groups pass, among them rtl, lvs, drc, ir and routing; setup and hold are
-met at every corner and mode (setup +0.25 ps at SS), and the slack group
-failed only on a stale pending row; clocks fail on 9 register clock pins
-at 64.8 ps of clock slew at TT (limit 60), the worst on a long clock leaf net; and 9
-pins at SS stay over the 320 ps slew limit (electrical, open). All own
-checks pass
-on that design, clock skew among them (54.3 ps at SS). Revision B, the
-fourth-probe batch end, is written and verified in RTL. Its ECO session ran
-on the third pass's first ECO design (68 cells added, 39 removed), and its
-routing and sign-off wait for a signed-off revision A.
+is hardened flat in ASAP7 at 1.0 GHz with 22 SRAM macros. Revision A is
+signed off: the whole sign-off run of the fourth closure pass's final
+design (runs/closure_4, ECO swaps of eb9bf32) is SIGNOFF PASS, 28 groups
+at every corner and in both modes, with no pending row, and every own
+check passes on that design. The pass reran the ECO stage on the third
+pass's detailed route: a repair that acts on the extraction where the
+resizer's own view misses long wires (325 data nets split, 12 balance
+buffers enlarged, 2 leaf buffers copied), a new route of the whole design
+and flavour swaps, whose skew swaps now also slow early clock cells to
+RVT. Revision B, the fourth-probe batch end, is written and verified in
+RTL, and its ECO session ran on the signed-off revision A design (66
+cells added, 39 removed); its routing, sign-off and views are not yet
+run.
 
-![Routed revision A, third closure pass after its ECO stage: cells by unit, memories outlined](doc/images/units.png)
+![Routed revision A, fourth closure pass, final design: cells by unit, memories outlined](doc/images/units.png)
 
 More pictures of the same design: the global route congestion map
 (doc/images/congestion.png) and the clock tree with each register's clock
 arrival at SS on placement estimates (doc/images/clock.png). The pictures
 of the second pass's design, to which runs/closure_2 refers, are in the
-history at 08dc0a3.
+history at 08dc0a3, and those of the third pass's (runs/closure_3) at
+11f333d.
 
 ## Targets and results
 
@@ -40,41 +38,38 @@ that gave it (runs/).
 
 | Target | Required | Measured | Commit, run |
 | --- | --- | --- | --- |
-| Core clock | 1.0 GHz | setup +0.25 ps at SS, +107.4 ps at TT, +155.7 ps at FF, both modes | e97461f, runs/closure_3, sign-off run |
-| Hold, removal | no miss | hold +4.7 ps at SS, +3.3 ps at TT, +2.1 ps at FF; removal met | e97461f, runs/closure_3, sign-off run |
-| Probe decision setup slack | 80 ps kept for revision B | 116.4 ps at global route; not stated from a sign-off run | d42a9fe, runs/closure_3 |
-| Sustained input rate, workload run | 800 beats per 1,000 cycles | 999 | e97461f, runs/closure_3, sign-off run |
-| Bench runs | all pass | 16 of 16 sign-off items, gate-level 24 of 24 | e97461f, runs/closure_3, sign-off run |
-| Mutants caught | 85% of 30, 70% of 20 control | 93.3% (28 of 30), 90% (18 of 20) | e97461f, runs/closure_3, sign-off run |
-| Line and branch coverage | 90% | 97.8% of lines, 97.2% of branches | e97461f, runs/closure_3, sign-off run |
-| Cells | about 103,000, the corrected estimate from trial synthesis with 16 schema entries (ceiling 206,000) | 101,823 after synthesis, 112,465 placed in the final design | e97461f, runs/closure_3 |
-| Hold buffers | as few as the skew allows | 5,247 after the ECO repair: scan inputs 2,576, functional 2,224, port 388, memory pins 59; 222 drive another | e97461f, runs/closure_3 |
-| Utilization | 52% at the floorplan | 50.7% at the floorplan in the frozen outline, 53.5% in the final design | e97461f, runs/closure_3, sign-off run |
+| Core clock | 1.0 GHz | setup +7.78 ps at SS, +108.7 ps at TT, +157.4 ps at FF, both modes | eb9bf32, runs/closure_4, sign-off run |
+| Hold, removal | no miss | hold +12.1 ps at SS, +6.4 ps at TT, +2.79 ps at FF; removal +45.6 ps at SS in shift | eb9bf32, runs/closure_4, sign-off run |
+| Probe decision setup slack | 80 ps kept for revision B | 124.8 ps at SS, from the sign-off run's timing tables | eb9bf32, runs/closure_4, sign-off run |
+| Sustained input rate, workload run | 800 beats per 1,000 cycles | 999 | eb9bf32, runs/closure_4, sign-off run |
+| Bench runs | all pass | 16 of 16 sign-off items, gate-level 24 of 24 | eb9bf32, runs/closure_4, sign-off run |
+| Mutants caught | 85% of 30, 70% of 20 control | 93.3% (28 of 30), 90% (18 of 20) | eb9bf32, runs/closure_4, sign-off run |
+| Line and branch coverage | 90% | 97.8% of lines, 97.2% of branches | eb9bf32, runs/closure_4, sign-off run |
+| Cells | about 103,000, the corrected estimate from trial synthesis with 16 schema entries (ceiling 206,000) | 101,823 after synthesis, 112,987 placed in the final design | eb9bf32, runs/closure_4 |
+| Hold buffers | as few as the skew allows | 5,442 after the ECO repair: scan inputs 2,594, functional 2,401, port 388, memory pins 59; 326 drive another | 3492b8c, runs/closure_4 |
+| Utilization | 52% at the floorplan | 50.7% at the floorplan in the frozen outline, 53.6% in the final design | eb9bf32, runs/closure_4 |
 | Outline | about 1.5:1, long edges west and east; die at most 65,622 um2, as frozen at RTL freeze | die 209.52 x 313.20 um (65,622 um2), core 205.20 x 308.88 um, applied by the floorplan | 55f5d43, runs/closure_2 |
-| SLVT share | at most 35% of cells | 1.19% (1,335 of 112,465) | e97461f, runs/closure_3 |
-| Scan | 16 chains on clk, 1 on pclk | 17 chains shift in the simulation of the final netlist | e97461f, runs/closure_3 |
-| Clock skew of clk | at most 60 ps | 54.3 ps at SS, 43.3 ps at FF (routed, extracted) | e97461f, runs/closure_3 |
-| Port registers about the mean clock arrival | within 30 ps | -16.8 to +21.1 ps at SS, -7.0 to +10.5 ps at FF (routed, extracted) | e97461f, runs/closure_3 |
-| Clock pin slew | at most 60 ps at TT | 64.8 ps on 9 register clock pins (`dict.s1_entry[164]` and others) of one long leaf net behind the `dict.s1` clock gate (12 registers, 13.6 fF of wire) | e97461f, runs/closure_3, sign-off run |
-| Slew | at most 320 ps | 9 pins over at SS (326.6 ps), 8 at TT, 14 at FF (342.1 ps) | e97461f, runs/closure_3, sign-off run |
-| RTL match of the final netlist | proved | 7 of 7 items pass on the routed netlist | e97461f, runs/closure_3, sign-off run |
-| Routing | no marker | 0 markers and no antenna violation; 1,042,748 um of wire, 1,314,848 vias | e97461f, runs/closure_3, sign-off run |
-| DRC, LVS | no violation | DRC 0 on 135 of 672 windows; LVS 7 of 7 items | e97461f, runs/closure_3, sign-off run |
-| Static drop | at most 3% | 1.98% (12.5 mV) | e97461f, runs/closure_3, sign-off run |
-| Power, workload | | 193.9 mW at TT | e97461f, runs/closure_3, sign-off run |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: clocks (clock pin slew) and slack (its stale pending row only); electrical open; 25 groups pass | e97461f, runs/closure_3, sign-off run |
+| SLVT share | at most 35% of cells | 1.20% (1,357 of 112,987) | eb9bf32, runs/closure_4 |
+| Scan | 16 chains on clk, 1 on pclk | 17 chains shift in the simulation of the final netlist | eb9bf32, runs/closure_4 |
+| Clock skew of clk | at most 60 ps | 56.4 ps at SS, 43.8 ps at FF (routed, extracted) | eb9bf32, runs/closure_4 |
+| Port registers about the mean clock arrival | within 30 ps | -26.7 to +19.7 ps at SS, -24.0 to +11.4 ps at FF (routed, extracted) | eb9bf32, runs/closure_4 |
+| Clock pin slew | at most 60 ps at TT | 35.2 ps, no pin over | eb9bf32, runs/closure_4, sign-off run |
+| Slew | at most 320 ps | no pin over at any corner; worst 312.2 ps at SS, 304.3 ps at FF | eb9bf32, runs/closure_4, sign-off run |
+| RTL match of the final netlist | proved | 7 of 7 items pass on the routed netlist (16 of 62,134 points on random runs) | eb9bf32, runs/closure_4, sign-off run |
+| Routing | no marker | 0 markers and no antenna violation; 1,043,449 um of wire, 1,319,862 vias | eb9bf32, runs/closure_4, sign-off run |
+| DRC, LVS | no violation | DRC 0 on 135 of 672 windows; LVS 7 of 7 items | eb9bf32, runs/closure_4, sign-off run |
+| Static drop | at most 3% | 1.98% (12.5 mV) | eb9bf32, runs/closure_4, sign-off run |
+| Power, workload | | 193.9 mW on the workload run, at SS as the run states it | eb9bf32, runs/closure_4, sign-off run |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 groups pass, no pending row | eb9bf32, runs/closure_4, sign-off run |
 
-Open items: signoff/pending lists every miss with its figure and cause.
-The sign-off run in the table is the whole run of the third pass's final
-design (flow e97461f). It read the pending file from before that run's
-results, so its slack group failed on a row that nothing fails under; a
-run of the slack and electrical groups with the current pending file
-passed slack (45 of 45) and left electrical open. The clock slew miss is
-on one long leaf net behind the `dict.s1` clock gate, 12 registers with
-13.6 fF of wire behind a BUFx12 that is already SLVT. The skew swaps did slow four clock buffers to RVT
-inside the swap session, but a later step of that session took them back
-to LVT, so the written database has none, and the flow of 61fb0ba, which
-makes no RVT clock swap, writes a byte-identical database.
+Open items of revision A: none; signoff/pending holds no row. The
+sign-off run in the table is the whole run of the fourth pass's final
+design. A first whole run, on the swap session of 595cb5c, also passed,
+but its design missed the own clock skew limit by 0.2 ps (60.2 ps at SS),
+which the swap session of eb9bf32 closed; runs/closure_4 gives both.
+Known weaknesses: hold at FF is +2.79 ps and setup at SS +7.78 ps; no
+stage was rebuilt after b4c39d8, which moves the swap session's reading
+of the RVT views into every session (the same views).
 
 The floorplan applies the outline frozen at RTL freeze and stops if a
 netlist would need a larger core at 52%.
