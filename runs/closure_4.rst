@@ -189,6 +189,28 @@ The hand-off views of revision A (LEF, SPEF, SDC, netlist and the Liberty
 views at SS, TT and FF, one session a corner) were written from this
 design in 7.5 min.
 
+Worst paths in the recorded run (func mode, endpoint and startpoint, from
+the timing tables of the sign-off run), setup at SS::
+
+    +7.8  serializer.stack_bank[0].bank.macro/addr_in[5]  <-  serializer.event_read$_SDFFE_PN0P_/QN
+    +8.4  serializer.stack_bank[3].bank.macro/addr_in[1]  <-  serializer.event_read$_SDFFE_PN0P_/QN
+    +8.8  serializer.rmq_data[0][5]$_DFFE_PP_/D           <-  serializer.event_read$_SDFFE_PN0P_/QN
+    +9.5  serializer.rmq_data[0][3]$_DFFE_PP_/D           <-  serializer.event_read$_SDFFE_PN0P_/QN
+    +11.2 serializer.stack_bank[0].bank.macro/addr_in[1]  <-  serializer.event_read$_SDFFE_PN0P_/QN
+
+and hold at FF::
+
+    +2.8  dict.decided_entry[166]$_DFF_P_/SI   <-  dict.s3_decision_spec_pointer[9]$_DFF_P_/QN
+    +2.9  dict.s1_entry[185]$_DFF_P_/D         <-  dict.alloc_seq[1]$_SDFFE_PN0P_/QN
+    +3.3  hev_crc32c[11]$_DFF_P_/SI            <-  dict.decided_entry[7]$_DFF_P_/QN
+    +3.3  col_out.bank1.macro/wd_in[52]        <-  col_out.entry_second[116]$_SDFFCE_PN0P_/QN
+    +3.9  dict.s4_entry[11]$_DFF_P_/SI         <-  dict.store.read_offset[1]$_DFF_P_/QN
+
+The five worst setup paths all start at one register,
+``serializer.event_read``, which drives the address of the serializer's
+stack memories; their timing views are typical only, so these figures are
+estimates.
+
 What it shows
 -------------
 
@@ -225,6 +247,11 @@ Left as they are
   after b4c39d8, which reads the same views that the swap session of
   eb9bf32 read.
 * Hold at FF is +2.79 ps and setup at SS +7.78 ps: thin, but met.
+* The router's peak stays at 46.4 GB at eight threads, over the 40 GB
+  that the closure plan aimed at; nothing else ran beside it.
+* The ECO stage still routes the whole design again (130 min) rather than
+  only the changed nets, since incremental routes stopped on DRT-1231 in
+  the earlier passes (runs/closure_3).
 
 Next
 ----
