@@ -117,13 +117,13 @@ proc read_views {{corners slow}} {
         }
         # The RVT views too: the flow maps no logic to RVT, but its clock
         # gates are RVT and the swap session slows cells to RVT, so that
-        # every later session must time them
+        # every later session must time them. Their sequential library is
+        # the clock gates' gate_lib at this corner, read here once.
         foreach vt [lsort -unique [concat $::vt_all R]] {
             foreach lib [corner_libs $vt $corner] {
                 read_liberty {*}$flags $lib
             }
         }
-        read_liberty {*}$flags [string map [list _SS_ _[dict get $::corner_names $corner]_] $::gate_lib]
         foreach lib $::macro_libs {
             read_liberty {*}$flags $lib
         }
