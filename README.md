@@ -68,7 +68,7 @@ design. A first whole run, on the swap session of 595cb5c, also passed,
 but its design missed the own clock skew limit by 0.2 ps (60.2 ps at SS),
 which the swap session of eb9bf32 closed; runs/closure_4 gives both.
 Known weaknesses: hold at FF is +2.79 ps and setup at SS +7.78 ps; no
-stage was rebuilt after b4c39d8, which moves the swap session's reading
+stage was rebuilt after b4c39d8 and e7eb613, which move the swap session's reading
 of the RVT views into every session (the same views).
 
 The floorplan applies the outline frozen at RTL freeze and stops if a
