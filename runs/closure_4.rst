@@ -244,7 +244,8 @@ Left as they are
 * The Makefile tracks scripts by time, so the read_views change of b4c39d8
   (every session reads the RVT views) marks every stage out of date. This
   pass's stages were run by their own commands; no stage was rebuilt
-  after b4c39d8, which reads the same views that the swap session of
+  after b4c39d8 and e7eb613 (which drops a second read of the clock
+  gates' library); both read the same views that the swap session of
   eb9bf32 read.
 * Hold at FF is +2.79 ps and setup at SS +7.78 ps: thin, but met.
 * The router's peak stays at 46.4 GB at eight threads, over the 40 GB
