@@ -39,6 +39,12 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 endef
 
+# Scripts, constraints and the scripts of checks by content as well: each
+# has a stamp under $(STAMPS)/src that changes only with what the file holds
+src = $(patsubst %,$(STAMPS)/src/%.md5,$(1))
+$(STAMPS)/src/%.md5: % FORCE
+	$(call content_stamp,$<)
+
 $(STAMPS)/rtl.md5: FORCE
 	$(call content_stamp,$(RTL))
 
@@ -82,38 +88,38 @@ $(STAMPS)/eco.md5: $(BUILD)/eco.odb
 	$(call content_stamp,$<)
 
 # Stages
-$(BUILD)/synth.v: $(STAMPS)/rtl.md5 flow/synth.tcl flow/settings.tcl
+$(BUILD)/synth.v: $(STAMPS)/rtl.md5 $(call src,flow/synth.tcl) $(call src,flow/settings.tcl)
 	@mkdir -p $(@D)
 	yosys -q -c flow/synth.tcl -l $(BUILD)/synth.log | $(PROGRESS)
 
-$(BUILD)/floorplan.odb: $(STAMPS)/synth.md5 flow/floorplan.tcl flow/settings.tcl constraints/func.sdc
+$(BUILD)/floorplan.odb: $(STAMPS)/synth.md5 $(call src,flow/floorplan.tcl) $(call src,flow/settings.tcl) $(call src,constraints/func.sdc)
 	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(BUILD)/floorplan.log | $(PROGRESS)
 
-$(BUILD)/pdn.odb: $(STAMPS)/floorplan.md5 flow/pdn.tcl flow/settings.tcl
+$(BUILD)/pdn.odb: $(STAMPS)/floorplan.md5 $(call src,flow/pdn.tcl) $(call src,flow/settings.tcl)
 	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(BUILD)/pdn.log | $(PROGRESS)
 
-$(BUILD)/scan.odb: $(STAMPS)/pdn.md5 flow/scan.tcl flow/settings.tcl
+$(BUILD)/scan.odb: $(STAMPS)/pdn.md5 $(call src,flow/scan.tcl) $(call src,flow/settings.tcl)
 	$(OPENROAD) flow/scan.tcl 2>&1 | tee $(BUILD)/scan.log | $(PROGRESS)
 
-$(BUILD)/gpl.odb: $(STAMPS)/scan.md5 flow/gpl.tcl flow/settings.tcl constraints/func.sdc
+$(BUILD)/gpl.odb: $(STAMPS)/scan.md5 $(call src,flow/gpl.tcl) $(call src,flow/settings.tcl) $(call src,constraints/func.sdc)
 	$(OPENROAD) flow/gpl.tcl 2>&1 | tee $(BUILD)/gpl.log | $(PROGRESS)
 
-$(BUILD)/stitch.odb: $(STAMPS)/gpl.md5 flow/stitch.tcl flow/settings.tcl
+$(BUILD)/stitch.odb: $(STAMPS)/gpl.md5 $(call src,flow/stitch.tcl) $(call src,flow/settings.tcl)
 	$(OPENROAD) flow/stitch.tcl 2>&1 | tee $(BUILD)/stitch.log | $(PROGRESS)
 
-$(BUILD)/place.odb: $(STAMPS)/stitch.md5 flow/place.tcl flow/settings.tcl constraints/func.sdc
+$(BUILD)/place.odb: $(STAMPS)/stitch.md5 $(call src,flow/place.tcl) $(call src,flow/settings.tcl) $(call src,constraints/func.sdc)
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD)/place.log | $(PROGRESS)
 
-$(BUILD)/cts.odb: $(STAMPS)/place.md5 flow/cts.tcl flow/clock_balance.tcl flow/settings.tcl constraints/func.sdc
+$(BUILD)/cts.odb: $(STAMPS)/place.md5 $(call src,flow/cts.tcl) $(call src,flow/clock_balance.tcl) $(call src,flow/settings.tcl) $(call src,constraints/func.sdc)
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/cts.log | $(PROGRESS)
 
-$(BUILD)/restitch.odb: $(STAMPS)/cts.md5 flow/restitch.tcl flow/settings.tcl constraints/func.sdc
+$(BUILD)/restitch.odb: $(STAMPS)/cts.md5 $(call src,flow/restitch.tcl) $(call src,flow/settings.tcl) $(call src,constraints/func.sdc)
 	$(OPENROAD) flow/restitch.tcl 2>&1 | tee $(BUILD)/restitch.log | $(PROGRESS)
 
-$(BUILD)/postcts.odb: $(STAMPS)/restitch.md5 flow/postcts.tcl flow/hold_classes.tcl flow/settings.tcl constraints/func.sdc
+$(BUILD)/postcts.odb: $(STAMPS)/restitch.md5 $(call src,flow/postcts.tcl) $(call src,flow/hold_classes.tcl) $(call src,flow/settings.tcl) $(call src,constraints/func.sdc)
 	$(OPENROAD) flow/postcts.tcl 2>&1 | tee $(BUILD)/postcts.log | $(PROGRESS)
 
-$(BUILD)/grt.odb: $(STAMPS)/postcts.md5 flow/grt.tcl flow/clock_balance.tcl flow/hold_classes.tcl flow/settings.tcl constraints/func.sdc
+$(BUILD)/grt.odb: $(STAMPS)/postcts.md5 $(call src,flow/grt.tcl) $(call src,flow/clock_balance.tcl) $(call src,flow/hold_classes.tcl) $(call src,flow/settings.tcl) $(call src,constraints/func.sdc)
 	$(OPENROAD) flow/grt.tcl 2>&1 | tee $(BUILD)/grt.log | $(PROGRESS)
 
 # Detailed routing takes its own thread count from the settings. Its
@@ -123,26 +129,26 @@ $(BUILD)/grt.odb: $(STAMPS)/postcts.md5 flow/grt.tcl flow/clock_balance.tcl flow
 # router and the ECO session run with a fixed mmap threshold instead,
 # which returns large blocks on free; the run records give the peak.
 ROUTE_ENV := MALLOC_MMAP_THRESHOLD_=131072
-$(BUILD)/drt.odb: $(STAMPS)/grt.md5 flow/drt.tcl flow/settings.tcl
+$(BUILD)/drt.odb: $(STAMPS)/grt.md5 $(call src,flow/drt.tcl) $(call src,flow/settings.tcl)
 	$(ROUTE_ENV) $(OPENROAD) flow/drt.tcl 2>&1 | tee $(BUILD)/drt.log | $(PROGRESS)
 
 # Repair on extracted parasitics with sizing and buffers, a new route of
 # the whole design, then flavour swaps on its extraction, which leave the
 # routing as it is
-$(BUILD)/drt.spef: $(STAMPS)/drt.md5 flow/eco_extract.tcl flow/extract.tcl flow/settings.tcl
+$(BUILD)/drt.spef: $(STAMPS)/drt.md5 $(call src,flow/eco_extract.tcl) $(call src,flow/extract.tcl) $(call src,flow/settings.tcl)
 	ROUTED_DB=drt $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(BUILD)/eco_extract.log | $(PROGRESS)
 
-$(BUILD)/eco_placed.odb: $(BUILD)/drt.spef flow/eco_repair.tcl flow/slew_repair.tcl flow/eco_common.tcl flow/hold_classes.tcl flow/settings.tcl constraints/func.sdc
+$(BUILD)/eco_placed.odb: $(BUILD)/drt.spef $(call src,flow/eco_repair.tcl) $(call src,flow/slew_repair.tcl) $(call src,flow/eco_common.tcl) $(call src,flow/hold_classes.tcl) $(call src,flow/settings.tcl) $(call src,constraints/func.sdc)
 	$(OPENROAD) flow/eco_repair.tcl 2>&1 | tee $(BUILD)/eco_repair.log | $(PROGRESS)
 
-$(BUILD)/eco_routed.odb: $(BUILD)/eco_placed.odb flow/eco_route.tcl flow/settings.tcl
+$(BUILD)/eco_routed.odb: $(BUILD)/eco_placed.odb $(call src,flow/eco_route.tcl) $(call src,flow/settings.tcl)
 	$(ROUTE_ENV) $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(BUILD)/eco_route.log | $(PROGRESS)
 
-$(BUILD)/eco.odb: $(BUILD)/eco_routed.odb flow/eco_extract.tcl flow/eco.tcl flow/eco_common.tcl flow/vt_swap.tcl flow/hold_classes.tcl flow/extract.tcl flow/settings.tcl constraints/func.sdc
+$(BUILD)/eco.odb: $(BUILD)/eco_routed.odb $(call src,flow/eco_extract.tcl) $(call src,flow/eco.tcl) $(call src,flow/eco_common.tcl) $(call src,flow/vt_swap.tcl) $(call src,flow/hold_classes.tcl) $(call src,flow/extract.tcl) $(call src,flow/settings.tcl) $(call src,constraints/func.sdc)
 	ROUTED_DB=eco_routed $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(BUILD)/eco_routed_extract.log | $(PROGRESS)
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/eco.log | $(PROGRESS)
 
-$(BUILD)/final.odb: $(STAMPS)/eco.md5 flow/final.tcl flow/settings.tcl
+$(BUILD)/final.odb: $(STAMPS)/eco.md5 $(call src,flow/final.tcl) $(call src,flow/settings.tcl)
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/final.log | $(PROGRESS)
 
 # Revision B: the functional ECO on revision A's routed database. The
@@ -158,27 +164,27 @@ eco_b: $(BUILD_B)/eco_b.odb
 final_b: $(BUILD_B)/final.odb
 gds_b: $(BUILD_B)/final.gds
 
-$(BUILD_B)/synth.v: $(STAMPS)/rtl.md5 flow/synth.tcl flow/settings.tcl
+$(BUILD_B)/synth.v: $(STAMPS)/rtl.md5 $(call src,flow/synth.tcl) $(call src,flow/settings.tcl)
 	@mkdir -p $(@D)
 	REVISION=B yosys -q -c flow/synth.tcl -l $(BUILD_B)/synth.log | $(PROGRESS)
 
-$(BUILD_B)/eco_b_changed.txt: $(BUILD)/synth.v $(BUILD_B)/synth.v flow/eco_b_miter.tcl flow/eco_b_prove.tcl flow/netlist.tcl flow/settings.tcl
+$(BUILD_B)/eco_b_changed.txt: $(BUILD)/synth.v $(BUILD_B)/synth.v $(call src,flow/eco_b_miter.tcl) $(call src,flow/eco_b_prove.tcl) $(call src,flow/netlist.tcl) $(call src,flow/settings.tcl)
 	$(OPENROAD) flow/eco_b_miter.tcl 2>&1 | tee $(BUILD_B)/eco_b_miter.log | $(PROGRESS)
 	yosys -q -c flow/eco_b_prove.tcl -l $(BUILD_B)/eco_b_prove.log | $(PROGRESS)
 
-$(BUILD_B)/eco_b_placed.odb: $(ECO_B_INPUT) $(BUILD_B)/eco_b_changed.txt flow/eco_b.tcl flow/eco_common.tcl flow/eco_b_netlist.tcl flow/netlist.tcl flow/settings.tcl
+$(BUILD_B)/eco_b_placed.odb: $(ECO_B_INPUT) $(BUILD_B)/eco_b_changed.txt $(call src,flow/eco_b.tcl) $(call src,flow/eco_common.tcl) $(call src,flow/eco_b_netlist.tcl) $(call src,flow/netlist.tcl) $(call src,flow/settings.tcl)
 	ECO_B_INPUT=$(ECO_B_INPUT) $(OPENROAD) flow/eco_b.tcl 2>&1 | tee $(BUILD_B)/eco_b.log | $(PROGRESS)
 
-$(BUILD_B)/eco_b_routed.odb: $(BUILD_B)/eco_b_placed.odb flow/eco_route.tcl flow/settings.tcl
+$(BUILD_B)/eco_b_routed.odb: $(BUILD_B)/eco_b_placed.odb $(call src,flow/eco_route.tcl) $(call src,flow/eco_common.tcl) $(call src,flow/slew_repair.tcl) $(call src,flow/hold_classes.tcl) $(call src,flow/settings.tcl) $(call src,constraints/func.sdc)
 	REVISION=B $(ROUTE_ENV) $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(BUILD_B)/eco_b_route.log | $(PROGRESS)
 
 # Timing repair by flavour swaps on the routed revision B database, as for
 # revision A
-$(BUILD_B)/eco_b.odb: $(BUILD_B)/eco_b_routed.odb flow/eco_extract.tcl flow/eco.tcl flow/eco_common.tcl flow/vt_swap.tcl flow/hold_classes.tcl flow/extract.tcl flow/settings.tcl constraints/func.sdc
+$(BUILD_B)/eco_b.odb: $(BUILD_B)/eco_b_routed.odb $(call src,flow/eco_extract.tcl) $(call src,flow/eco.tcl) $(call src,flow/eco_common.tcl) $(call src,flow/vt_swap.tcl) $(call src,flow/hold_classes.tcl) $(call src,flow/extract.tcl) $(call src,flow/settings.tcl) $(call src,constraints/func.sdc)
 	REVISION=B ROUTED_DB=eco_b_routed $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(BUILD_B)/eco_extract.log | $(PROGRESS)
 	REVISION=B $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD_B)/eco.log | $(PROGRESS)
 
-$(BUILD_B)/final.odb: $(BUILD_B)/eco_b.odb flow/final.tcl flow/settings.tcl
+$(BUILD_B)/final.odb: $(BUILD_B)/eco_b.odb $(call src,flow/final.tcl) $(call src,flow/settings.tcl)
 	REVISION=B $(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD_B)/final.log | $(PROGRESS)
 
 # GDS from the final DEF and the kit's cell layouts. The memories are
@@ -202,11 +208,11 @@ $(BUILD)/final.gds $(BUILD_B)/final.gds: %/final.gds: %/final.odb $(BUILD)/klayo
 
 # Views for the parent: abstract, parasitics, constraints and netlist in
 # one session, then a timing model per corner, each in a session of its own
-$(BUILD)/views/vse.spef: $(BUILD)/final.odb flow/views.tcl flow/extract.tcl constraints/func.sdc
+$(BUILD)/views/vse.spef: $(BUILD)/final.odb $(call src,flow/views.tcl) $(call src,flow/extract.tcl) $(call src,constraints/func.sdc)
 	@mkdir -p $(@D)
 	$(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/views.log | $(PROGRESS)
 
-$(BUILD)/views/vse_%.lib: $(BUILD)/views/vse.spef flow/views_lib.tcl
+$(BUILD)/views/vse_%.lib: $(BUILD)/views/vse.spef $(call src,flow/views_lib.tcl)
 	VIEW_CORNER=$* $(OPENROAD) flow/views_lib.tcl 2>&1 | tee $(BUILD)/views_$*.log | $(PROGRESS)
 
 # Slew repair on revision B's swapped database: a buffer before the far
@@ -215,7 +221,7 @@ $(BUILD)/views/vse_%.lib: $(BUILD)/views/vse.spef flow/views_lib.tcl
 # first revision B run (runs/revision_b_1).
 .PHONY: eco_b_slew
 eco_b_slew: $(BUILD_B)/eco_b_slew.odb
-$(BUILD_B)/eco_b_slew.odb: $(BUILD_B)/eco_b.odb flow/eco_b_slew.tcl flow/slew_repair.tcl flow/eco_common.tcl flow/hold_classes.tcl flow/settings.tcl constraints/func.sdc
+$(BUILD_B)/eco_b_slew.odb: $(BUILD_B)/eco_b.odb $(call src,flow/eco_b_slew.tcl) $(call src,flow/slew_repair.tcl) $(call src,flow/eco_common.tcl) $(call src,flow/hold_classes.tcl) $(call src,flow/settings.tcl) $(call src,constraints/func.sdc)
 	REVISION=B $(ROUTE_ENV) $(OPENROAD) flow/eco_b_slew.tcl 2>&1 | tee $(BUILD_B)/eco_b_slew.log | $(PROGRESS)
 
 # Revision B's views, from its final database in the same way
@@ -223,11 +229,11 @@ $(BUILD_B)/eco_b_slew.odb: $(BUILD_B)/eco_b.odb flow/eco_b_slew.tcl flow/slew_re
 views_b: $(BUILD_B)/views/vse.spef $(foreach corner,slow typical fast,$(BUILD_B)/views/vse_$(corner).lib)
 layout_b: gds_b views_b
 
-$(BUILD_B)/views/vse.spef: $(BUILD_B)/final.odb flow/views.tcl flow/extract.tcl constraints/func.sdc
+$(BUILD_B)/views/vse.spef: $(BUILD_B)/final.odb $(call src,flow/views.tcl) $(call src,flow/extract.tcl) $(call src,constraints/func.sdc)
 	@mkdir -p $(@D)
 	REVISION=B $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD_B)/views.log | $(PROGRESS)
 
-$(BUILD_B)/views/vse_%.lib: $(BUILD_B)/views/vse.spef flow/views_lib.tcl
+$(BUILD_B)/views/vse_%.lib: $(BUILD_B)/views/vse.spef $(call src,flow/views_lib.tcl)
 	REVISION=B VIEW_CORNER=$* $(OPENROAD) flow/views_lib.tcl 2>&1 | tee $(BUILD_B)/views_$*.log | $(PROGRESS)
 
 # Pictures of the final layout for the documents: units, global route

@@ -37,7 +37,7 @@ test-four-state:
 # neighbour that it joined, as the session's log states them.
 BUILD_B := build/flow_b
 CHAINS_B := $(BUILD_B)/reports/scan_chains.txt
-$(CHAINS_B): $(BUILD)/reports/scan_chains.txt $(BUILD_B)/eco_b.log scripts/scan_chains_b.py
+$(CHAINS_B): $(BUILD)/reports/scan_chains.txt $(BUILD_B)/eco_b.log $(call src,scripts/scan_chains_b.py)
 	@mkdir -p $(@D)
 	python3 scripts/scan_chains_b.py --chains $(BUILD)/reports/scan_chains.txt --eco-log $(BUILD_B)/eco_b.log --output $@
 
