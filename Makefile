@@ -215,15 +215,6 @@ $(BUILD)/views/vse.spef: $(BUILD)/final.odb $(call src,flow/views.tcl) $(call sr
 $(BUILD)/views/vse_%.lib: $(BUILD)/views/vse.spef $(call src,flow/views_lib.tcl)
 	VIEW_CORNER=$* $(OPENROAD) flow/views_lib.tcl 2>&1 | tee $(BUILD)/views_$*.log | $(PROGRESS)
 
-# Slew repair on revision B's swapped database: a buffer before the far
-# loads of each data net over 316 ps, routed with every other wire kept.
-# Not part of final_b: its incremental route stopped on DRT-1231 in the
-# first revision B run (runs/revision_b_1).
-.PHONY: eco_b_slew
-eco_b_slew: $(BUILD_B)/eco_b_slew.odb
-$(BUILD_B)/eco_b_slew.odb: $(BUILD_B)/eco_b.odb $(call src,flow/eco_b_slew.tcl) $(call src,flow/slew_repair.tcl) $(call src,flow/eco_common.tcl) $(call src,flow/hold_classes.tcl) $(call src,flow/settings.tcl) $(call src,constraints/func.sdc)
-	REVISION=B $(ROUTE_ENV) $(OPENROAD) flow/eco_b_slew.tcl 2>&1 | tee $(BUILD_B)/eco_b_slew.log | $(PROGRESS)
-
 # Revision B's views, from its final database in the same way
 .PHONY: views_b layout_b
 views_b: $(BUILD_B)/views/vse.spef $(foreach corner,slow typical fast,$(BUILD_B)/views/vse_$(corner).lib)
@@ -249,6 +240,19 @@ pictures: $(BUILD)/final.odb
 	PICTURE_DB=$< PICTURE_SPEF=$(PICTURE_SPEF) PICTURE_DIR=$(PICTURE_DIR) $(OPENROAD) flow/pictures.tcl 2>&1 \
 		| tee $(BUILD)/pictures.log | { grep --line-buffered -E '^pictures:|ERROR|Error' || true; }
 	PICTURE_DIR=$(PICTURE_DIR) QT_QPA_PLATFORM=offscreen klayout -z -r flow/pictures.py 2>&1 | tee -a $(BUILD)/pictures.log
+
+# Pictures of revision B's final layout: units and the ECO's cells (from
+# the ECO count's list of changed cells), in build/flow_b/pictures
+PICTURE_DIR_B := $(BUILD_B)/pictures
+PICTURE_SPEF_B ?= $(shell test $(BUILD_B)/views/vse.spef -nt $(BUILD_B)/final.odb && echo $(BUILD_B)/views/vse.spef)
+.PHONY: pictures_b
+pictures_b: $(BUILD_B)/final.odb
+	@mkdir -p $(PICTURE_DIR_B)
+	$(MAKE) --no-print-directory eco-count
+	PICTURE_DB=$< PICTURE_SPEF=$(PICTURE_SPEF_B) PICTURE_DIR=$(PICTURE_DIR_B) $(OPENROAD) flow/pictures.tcl 2>&1 \
+		| tee $(BUILD_B)/pictures.log | { grep --line-buffered -E '^pictures:|ERROR|Error' || true; }
+	PICTURES="units eco" ECO_LIST=build/eco_count/changed.tsv PICTURE_DIR=$(PICTURE_DIR_B) QT_QPA_PLATFORM=offscreen \
+		klayout -z -r flow/pictures.py 2>&1 | tee -a $(BUILD_B)/pictures.log
 
 # Whole sign-off of revision A: rebuild to GDS and views, then run the
 # sign-off command and the project's own checks. Every step runs, and the

@@ -467,5 +467,63 @@ def draw_clock():
     finish_picture(image, painter, notes, "clock.png")
 
 
+# ECO picture: the cells that an ECO added, resized, moved or removed, as
+# the ECO count lists them (ECO_LIST), over the density of all cells
+def draw_eco():
+    print("pictures: eco")
+    list_file = os.environ.get("ECO_LIST", "")
+    if not list_file or not os.path.exists(list_file):
+        raise RuntimeError(f"pictures: no ECO list (ECO_LIST={list_file!r}); run make eco-count first")
+    with open(list_file) as handle:
+        changes = [line.rstrip("\n").split("\t") for line in handle if line.strip()]
+    rows = read_rows("cells.tsv")
+
+    # Cell density as a light grey raster
+    area = collections.Counter()
+    for name, master, cell_class, x0, y0, x1, y1, output, net_ids in rows:
+        px0, py1 = to_pixel(float(x0), float(y0))
+        px1, py0 = to_pixel(float(x1), float(y1))
+        for px in range(int(px0), int(px1) + 1):
+            cover_x = min(px1, px + 1) - max(px0, px)
+            if cover_x <= 0:
+                continue
+            for py in range(int(py0), int(py1) + 1):
+                cover_y = min(py1, py + 1) - max(py0, py)
+                if cover_y > 0:
+                    area[(px - margin, py - title_height)] += cover_x * cover_y
+    pixels = bytearray(b"\xff" * (plot_width * plot_height * 3))
+    for (px, py), covered in area.items():
+        if 0 <= px < plot_width and 0 <= py < plot_height:
+            level = 255 - int(min(1.0, covered) * 45)
+            offset = (py * plot_width + px) * 3
+            pixels[offset:offset + 3] = bytes((level, level, level))
+
+    image, painter = new_picture(f"Severn-VSE ECO cells, {block['database'][0]}")
+    draw_raster(painter, pixels)
+    draw_macros(painter, True, colour("#ffffff", 200))
+    styles = {"added": "#d62728", "resized": "#1f77b4", "moved": "#2ca02c", "removed": "#000000"}
+    counts = collections.Counter(change[1] for change in changes)
+    for kind in ("removed", "resized", "moved", "added"):
+        painter.setPen(pen(colour(styles[kind]), 1.4))
+        painter.setBrush(pya.QBrush(colour(styles[kind], 160)) if kind != "removed" else pya.QBrush())
+        for name, change, master, x, y in changes:
+            if change != kind:
+                continue
+            px, py = to_pixel(float(x), float(y))
+            if kind == "removed":
+                painter.drawLine(pya.QPointF(px - 3, py - 3), pya.QPointF(px + 3, py + 3))
+                painter.drawLine(pya.QPointF(px - 3, py + 3), pya.QPointF(px + 3, py - 3))
+            else:
+                painter.drawEllipse(pya.QPointF(px, py), 2.5, 2.5)
+    painter.setFont(font(10))
+    for row, kind in enumerate(kind for kind in styles if counts[kind]):
+        legend_entry(painter, row, colour(styles[kind]), f"{kind} {counts[kind]}")
+    print("pictures: " + ", ".join(f"{kind} {counts[kind]}" for kind in styles))
+    finish_picture(image, painter, [
+        f"Cells that the ECO changed against the database before it ({os.path.basename(list_file)}), "
+        "removed ones where they stood,",
+        f"over the density of all {len(rows):,} standard cells (grey); memories outlined."], "eco.png")
+
+
 for picture in pictures:
-    {"units": draw_units, "congestion": draw_congestion, "clock": draw_clock}[picture]()
+    {"units": draw_units, "congestion": draw_congestion, "clock": draw_clock, "eco": draw_eco}[picture]()

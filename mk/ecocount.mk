@@ -6,9 +6,11 @@ ECO_COUNT_AFTER ?= build/flow_b/final.odb
 .PHONY: eco-count test-eco-count
 
 # Cells that revision B's ECO added, resized or moved on the routed
-# revision A database, at most 300
+# revision A database, at most 300; the list of changed cells goes to
+# build/eco_count/changed.tsv (for the ECO picture)
 eco-count:
-	BEFORE_ODB=$(ECO_COUNT_BEFORE) AFTER_ODB=$(ECO_COUNT_AFTER) openroad -no_init -no_splash -threads 4 -exit scripts/eco_count.tcl
+	@mkdir -p build/eco_count
+	ECO_COUNT_LIST=build/eco_count/changed.tsv BEFORE_ODB=$(ECO_COUNT_BEFORE) AFTER_ODB=$(ECO_COUNT_AFTER) openroad -no_init -no_splash -threads 4 -exit scripts/eco_count.tcl
 
 # The count must pass 300 moved cells and fail 301
 test-eco-count:

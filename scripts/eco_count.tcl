@@ -18,6 +18,7 @@ proc read_cells {file} {
         exit 1
     }
     set cells {}
+    set ::dbu [[$chip getBlock] getDbUnitsPerMicron]
     foreach inst [[$chip getBlock] getInsts] {
         set master [$inst getMaster]
         if {[$master getType] eq "CORE_SPACER"} {
@@ -36,23 +37,43 @@ set after [read_cells $after_file]
 set added 0
 set resized 0
 set moved 0
+set rows {}
+proc list_row {name kind cell} {
+    lassign $cell master x y
+    return [list $name $kind $master [format %.3f [expr {double($x) / $::dbu}]] [format %.3f [expr {double($y) / $::dbu}]]]
+}
 dict for {name now} $after {
     if {![dict exists $before $name]} {
         incr added
+        lappend rows [list_row $name added $now]
         continue
     }
     lassign [dict get $before $name] master x y
     if {$master ne [lindex $now 0]} {
         incr resized
+        lappend rows [list_row $name resized $now]
     } elseif {[list $x $y] ne [lrange $now 1 2]} {
         incr moved
+        lappend rows [list_row $name moved $now]
     }
 }
 set removed 0
 dict for {name was} $before {
     if {![dict exists $after $name]} {
         incr removed
+        lappend rows [list_row $name removed $was]
     }
+}
+
+# The changed cells, one a line (name, change, master, x and y in um, of
+# the removed cells where they stood), where ECO_COUNT_LIST names a file
+if {[info exists ::env(ECO_COUNT_LIST)] && $::env(ECO_COUNT_LIST) ne ""} {
+    set handle [open $::env(ECO_COUNT_LIST) w]
+    foreach row $rows {
+        puts $handle [join $row \t]
+    }
+    close $handle
+    puts "eco_count: [llength $rows] changed cells listed in $::env(ECO_COUNT_LIST)"
 }
 puts "eco_count: $added added, $removed removed, $resized resized, $moved moved"
 

@@ -133,8 +133,8 @@ memories at 52% or less, so these figures can join the limits as a goal.
 | `make ci-bench` | Case check, model tests, and `signoff run --only lock,design,bench,coverage,mutants` |
 | `make ci-flow ci-early` | Synthesis through global placement with scan flops, the floorplan check, and the sign-off tool's early run |
 | `make place`, `cts`, `restitch`, `postcts`, `grt`, `drt`, `eco` | One stage each, restarted from the stage whose inputs changed; reports in `build/flow/reports/`. `eco` repairs the routed database on extracted parasitics in one session and routes the changed nets in another, freeing any net whose pin the router finds without access (DRT-1231) and routing again |
-| `make synth_b`, `eco_b`, `final_b`, `gds_b`, `views_b` | Revision B as a functional ECO on the routed revision A database (`ECO_B_INPUT=` names another): the ECO session, a new route of the whole design and flavour swaps of data cells, then its fill, GDS and views in `build/flow_b/` |
-| `make eco_b_slew` | Revision B's slew stage: a buffer before the far loads of each data net over 316 ps, routed with every other wire kept; stopped on DRT-1231 in its first run and not part of `final_b` |
+| `make synth_b`, `eco_b`, `final_b`, `gds_b`, `views_b` | Revision B as a functional ECO on the routed revision A database (`ECO_B_INPUT=` names another): the ECO session, a new route of the whole design (with a buffer before the far loads of each data net over 300 ps on its global route) and flavour swaps of data cells, then its fill, GDS and views in `build/flow_b/` |
+| `make pictures_b` | Pictures of revision B's final layout in `build/flow_b/pictures/`: units, and the cells that the ECO added, resized or removed (from `make eco-count`'s list) |
 | `make scan-shift-b four-state-b test-scan-chains-b` | The own simulation checks on revision B, and the chain list's check on a damaged ECO log |
 | `make test-vt-swap` | The revision A ECO's check that only flavours changed, on a placed database with one cell swapped (passes), one moved and one changed to another cell (both fail) |
 | `make eco-count`, `test-eco-count` | The cells that the revision B ECO added, resized or moved, at most 300; and that count on copies with 300 and 301 moved cells |
@@ -153,8 +153,11 @@ what it does not measure. Detailed routing of the full design takes
 about 1 h 50 min at 8 threads and peaked at 43.7 GB in the second closure
 pass (44.3 GB at 10 threads in the first), and the ECO stage's router holds
 as much, so nothing else may run beside either. On a 48 GB machine, add swap
-as a guard. Stages are redone when a script's date is newer than their
-database, so after a checkout run `make -o` on the stages to keep.
+as a guard. Stages are redone when the content of their inputs changes: each
+database, the RTL and each script, constraint file and check script has
+a content stamp under `build/flow/stamps/`, so a checkout or a file saved
+again unchanged starts nothing; a stage's database from another build
+can be kept with `make -o`.
 `build/` holds every output and is not committed.
 
 The documents in `doc/` are the Specification, the Interface (ports,
