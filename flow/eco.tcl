@@ -31,6 +31,29 @@ foreach corner {slow fast} {
 eco_slacks "routed"
 puts "eco: routed, [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
 
+# Cells that the resizer sized instead of swapping go back to their own
+# size, in SLVT; returns them as timer cells
+proc eco_undo_sizing {block} {
+    set cells {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set master [lindex [dict get $::before $name] 0]
+        set now [[$inst getMaster] getName]
+        if {$now eq $master || [regsub {(L|R|SL)$} $now {}] eq [regsub {(L|R|SL)$} $master {}]} {
+            continue
+        }
+        set target [vt_master_name $master SL]
+        if {$target eq ""} {
+            set target $master
+        }
+        set cell [sta::find_instance $name]
+        replace_cell $cell [lindex [get_lib_cells */$target] 0]
+        puts "eco: $name sized from $master to $now, set back to $target"
+        lappend cells $cell
+    }
+    return $cells
+}
+
 # Cells as routed, to confirm afterwards that only flavours changed
 source flow/vt_swap.tcl
 eco_snapshot $block
@@ -64,6 +87,26 @@ set_max_delay 910 -to $decision_cells
 # A margin of 6 ps: in the third pass sign-off read setup at SS 3.2 ps
 # below this session's figure (+0.25 against +3.4 ps)
 repair_timing -setup -sequence vt_swap -setup_margin 6 -repair_tns 100
+# The swap sequence still sized two cells up in revision B's second route
+# (AO21x1 to AO21x2 among them), which would need new wires: such a cell
+# goes back to its own size in SLVT and is held, and the repair runs again
+# without it, at most three times
+for {set round 1} {$round <= 3} {incr round} {
+    set resized [eco_undo_sizing $block]
+    if {[llength $resized] == 0} {
+        break
+    }
+    set_dont_touch $resized
+    lappend held_sizes {*}$resized
+    puts "eco: repair round $round sized [llength $resized] cells, set back and held"
+    repair_timing -setup -sequence vt_swap -setup_margin 6 -repair_tns 100
+}
+if {[llength [eco_undo_sizing $block]] > 0} {
+    puts "eco: sizing set back after the last repair round"
+}
+if {[info exists held_sizes]} {
+    unset_dont_touch $held_sizes
+}
 unset_path_exceptions -to $decision_cells
 unset_dont_touch $delay_cells
 eco_slacks "setup swaps"
