@@ -30,11 +30,13 @@ Status
        (record 23 of 23)
      - ``build/flow/final.odb``
    * - ``vse_b``
-     - open: one pin over the slew limit (321.7 ps at SS against 320,
-       ``signoff/pending``); every other group of the whole run passes
-       (runs/revision_b_1): setup +6.38 ps at SS, hold +2.13 ps at FF,
-       frozen 7 of 7, equiv 6 of 6; own checks pass. Views written from
-       that design by the commands of ``make views_b``
+     - signed off: SIGNOFF PASS in the whole ``--record`` run of revision
+       B's final design (runs/revision_b_2, route session of 6a6efb2 and
+       swaps of 0133023 on the ECO session of runs/revision_b_1), 29
+       groups at SS, TT and FF in both modes, no pending row: setup
+       +6.86 ps at SS, hold +2.19 ps at FF, worst slew 314.9 ps, frozen 7
+       of 7, equiv 6 of 6; every own check passes. Views written from
+       that design by the commands of ``make views_b``.
      - ``build/flow_b/final.odb``
 
 Every open item stands in ``signoff/pending`` with its figure and cause.
@@ -64,11 +66,68 @@ database under ``build/flow/`` and is redone only when its inputs change.
    * - ``make views_b``
      - revision B's hand-off views in ``build/flow_b/views/``, as for
        revision A
+   * - ``make pictures_b``
+     - pictures of revision B's final layout (units, and the cells that
+       the ECO changed) in ``build/flow_b/pictures/``
    * - ``make eco-count``
      - the cells that the ECO added, resized or moved, against the limit
        of 300
    * - ``make scan-shift-b four-state-b``, ``make layout-checks ODB=build/flow_b/final.odb``
      - the own checks on revision B
+
+Run time and peak memory
+------------------------
+
+Each OpenROAD session prints its peak resident memory and its run time at
+its end (``report_resources``); Yosys prints its own. Every figure below is
+at eight threads on this machine (15 cores, 47 GB), from the stage logs of
+the build behind each signed-off design. Revision A's stages up to
+detailed routing ran in the third closure pass (runs/closure_3), its ECO
+stage in the fourth (runs/closure_4); revision B's stages are those of
+runs/revision_b_2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Revision A
+     - Revision B
+   * - Synthesis (Yosys)
+     - 1.3 min, 0.5 GB
+     - 1.2 min, 0.5 GB (``make synth_b``)
+   * - Floorplan, power grid, scan flops
+     - 0.2, 0.1 and 0.1 min, at most 0.7 GB
+     - revision A's
+   * - Global placement, stitching, placement
+     - 19.7 min, 1.2 GB; 0.1 min, 0.5 GB; 20.4 min, 2.7 GB
+     - revision A's
+   * - Clock tree, restitch, post-tree repair
+     - 5.3 min, 1.5 GB; 0.5 min, 1.0 GB; 4.1 min, 2.2 GB
+     - revision A's
+   * - Global routing and repair
+     - 19.6 min, 4.1 GB
+     - revision A's
+   * - Detailed routing
+     - 125.6 min, 43.9 GB
+     - revision A's
+   * - ECO repair (A) or ECO session (B)
+     - 4.1 min, 4.5 GB
+     - 2.3 min, 4.1 GB (runs/revision_b_1)
+   * - New route of the whole design
+     - 130.2 min, 46.4 GB
+     - 133.2 min, 46.7 GB, with the slew split
+   * - Flavour swaps
+     - 4.1 min, 4.9 GB
+     - 3.1 min, 5.5 GB
+   * - Fill and final files; GDS
+     - 0.4 min, 1.4 GB; under 1 min
+     - 0.4 min, 1.5 GB; 0.3 min
+   * - Whole sign-off run, eight jobs
+     - about 48 min (runs/closure_4); release run 40 min
+     - 64 min (runs/revision_b_2)
+
+Nothing else may run beside either router on a 48 GB machine: a second
+large session beside it was killed for memory (runs/revision_b_1).
 
 Revision A ECO stage
 --------------------
@@ -166,8 +225,10 @@ five sessions:
      - copies the changed cones into the database and places them, then
        writes ``eco_b_placed.odb`` with the changed nets unrouted
    * - ``flow/eco_route.tcl`` with ``REVISION=B``
-     - removes every wire and routes the whole design again on its guides,
-       then writes ``eco_b_routed.odb``
+     - removes every wire and routes the whole design again globally;
+       buffers the far loads of each data net over 300 ps on the global
+       route's parasitics (below); routes in detail and writes
+       ``eco_b_routed.odb``
    * - ``flow/eco_extract.tcl`` and ``flow/eco.tcl`` with ``REVISION=B``
      - extract the routed database and repair its timing by flavour swaps,
        as for revision A, then write ``eco_b.odb``
@@ -200,19 +261,27 @@ The session stops when revision B drops an endpoint of A, changes a
 register's clock, or changes more than 40 registers, ports and macros,
 since the two netlists then differ for another reason than the RTL change.
 
+In the routing session, between the global and the detailed route, each
+data net with a load over 300 ps on the global route's parasitics at SS
+(20 ps under the limit, for the detailed route's detours) gets a buffer
+between its driver and its far loads (``flow/slew_repair.tcl``, as in
+revision A's repair). The new buffers are legalized with every other cell
+locked, and their nets get guides from an incremental global route. The
+first revision B run had left one such pin at 321.7 ps after the swaps
+(runs/revision_b_1), and a buffer for it on the routed database could not
+be routed incrementally (DRT-1231); so the buffers now go in before the
+detailed route. A legalization with every cell locked runs first in the
+session, because the buffer insertion otherwise stopped with SIGFPE in the
+placer (``dpl::Opendp::pointOffMacro``).
+
 After the routing session, the swap session repairs setup, slew and hold
 by flavour swaps of data cells, as for revision A, but leaves every clock
 cell as revision A signed it off: the sign-off's frozen check counts the
-flavours of the clock tree's cells. A last stage, ``flow/eco_b_slew.tcl``
-(``make eco_b_slew``), puts a buffer before the far loads of each data
-net over 316 ps on the extraction, legalizes the new buffers alone and
-routes their nets with every other net's wires kept. Its route did not
-finish in the first run (DRT-1231), so it is not part of ``final_b``,
-which fills the swap session's ``eco_b.odb``; one pin stays over the
-slew limit (``signoff/pending``).
+flavours of the clock tree's cells.
 
-The figures of the run on the signed-off revision A design are in
-runs/revision_b_1:
+The figures of the ECO session, on the signed-off revision A design, are in
+runs/revision_b_1; those of the route and swap sessions that make the
+signed-off revision B design in runs/revision_b_2:
 
 .. list-table::
    :header-rows: 1
@@ -223,20 +292,21 @@ runs/revision_b_1:
      - 2 (``dict.armed``, ``dict.s3_decision_take``), 24 (12 registers:
        ``dict.{s1,decided,s3_decision,s4,s5,s6}_entry[182]`` and ``[183]``)
    * - Cells added, of them flops
-     - 66, 12 in the ECO session; 2 buffers in the slew stage, which did not finish
+     - 72: 66 in the ECO session (12 flops), 6 slew buffers in the route
+       session
    * - Spare gates rewired
      - 3, one of them (``spare_020``) resized and moved by one site
    * - Cells removed
      - 39 (31 gates of the old cones, 8 buffers on their nets)
-   * - Cells resized by the swap session
-     - 48
+   * - Cells swapped by the swap session
+     - 50 (flavours only; two cells that the resizer sized were set back)
    * - Added, resized or moved, by ``make eco-count``
-     - 114 (66 added, 48 resized, 0 moved) of at most 300
+     - 121 (72 added, 49 resized, 0 moved) of at most 300
    * - Worst setup at the changed registers, placement estimate at SS
      - -160.1 ps before the repair of the new cells, +18.0 ps after it
    * - Run time, peak memory
-     - ECO session 2.3 min, 4.1 GB; routing session 116.5 min, 47.0 GB;
-       swap session 2.5 min, 5.5 GB; slew stage 50 min, about 45 GB, stopped on DRT-1231
+     - ECO session 2.3 min, 4.1 GB; routing session 133.2 min, 46.7 GB;
+       swap session 3.1 min, 5.5 GB
 
 The ECO session's netlist was proved equal to revision B's synthesized
 netlist by the sign-off's equivalence check (equiv, 6 of 6 items, with
@@ -250,13 +320,17 @@ Limits
 The reuse of existing nets rests on random simulation; a wrong match is
 only found by the equivalence proof, which the sign-off run makes.
 
-The routing session routes the whole design again (116.5 min, 47.0 GB at
+The routing session routes the whole design again (133.2 min, 46.7 GB at
 eight threads), since incremental routing stopped on DRT-1231 in revision
-A's attempts; nothing else may run beside it on a 48 GB machine. The slew
-stage's incremental route of four nets still takes the router through the
-whole die (50 min, about 45 GB) and stopped on DRT-1231 in its second
-iteration; it was also killed for memory once when a sign-off run ran
-beside it.
+A's attempts and in revision B's first slew stage on the routed database
+(runs/revision_b_1); so the ECO does not route the changed nets alone,
+and every net of revision B has new wires. Nothing else may run beside the router on a 48 GB
+machine: once a sign-off run beside it got the router killed for memory.
+
+The slew split judges nets on the global route's parasitics with a 20 ps
+margin. The global route read over 100 ps more than the detailed route's
+extraction on some nets, so it buffers more nets than the limit needs (6
+in the second run).
 
 The twelve new registers all joined scan chain 0, which is now 12
 registers longer than before (1,246).

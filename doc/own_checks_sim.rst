@@ -122,7 +122,8 @@ netlist with that list, ``make four-state-b`` the four-state run on the
 RTL with ``VSE_REVISION_B`` defined, and ``make test-scan-chains-b``
 passes only when the chain list refuses a log whose first join names a
 register that is in no chain. On revision B's final design
-(runs/revision_b_1) all three pass: 17 chains shift, chain 0 with 1,246
+(runs/revision_b_1, and again on the signed-off design of
+runs/revision_b_2) all three pass: 17 chains shift, chain 0 with 1,246
 registers.
 
 Running the checks

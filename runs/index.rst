@@ -137,6 +137,15 @@ Figures that rest on the memories' typical-only views are estimates.
      - 0
      - 0 router markers; DRC 0 on 135 of 672 windows
      - core 205.20 x 308.88 um, 53.6% final
+   * - :doc:`revision_b_2`
+     - route session 6a6efb2, swaps 0133023, on revision_b_1's ECO session
+     - revision B: whole sign-off run, SIGNOFF PASS
+     - +6.86
+     - 0
+     - +2.19 (FF)
+     - 0
+     - 0 router markers; DRC 0 on 135 of 672 windows
+     - core 205.20 x 308.88 um, 53.6% final
    * - :doc:`rtl_match_1`
      - abfc36b
      - floorplan, rtl check alone (PASS)

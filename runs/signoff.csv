@@ -28,16 +28,16 @@ vse_b,bench_wide_batch_end_wait_cycles,27217
 vse_b,bench_wide_batch_ends,1
 vse_b,bench_wide_beats_per_kcycle,113
 vse_b,bench_wide_dictionary_wait_cycles,3401
-vse_b,cell_area_um2,17096.1
+vse_b,cell_area_um2,17096.7
 vse_b,core_area_um2,63382.2
 vse_b,die_area_um2,65621.7
 vse_b,excepted_endpoints,342
 vse_b,exceptions,14
-vse_b,hold_slack_ns,0.002131
+vse_b,hold_slack_ns,0.002187
 vse_b,max_delays_ns,11
 vse_b,period_ns,1
-vse_b,power_mw,193.978
-vse_b,setup_slack_ns,0.006377
+vse_b,power_mw,193.979
+vse_b,setup_slack_ns,0.006858
 vse_b,synth_cells,101630
 vse_b,timed_endpoints,83962
-vse_b,wire_length_um,1.04935e+06
+vse_b,wire_length_um,1.04893e+06

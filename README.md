@@ -17,22 +17,24 @@ buffers enlarged, 2 leaf buffers copied), a new route of the whole design
 and flavour swaps, whose skew swaps now also slow early clock cells to
 RVT. A release run of revision A (`signoff run signoff/vse.toml
 --release`, commit c8660e4) passed as well. Revision B, the fourth-probe
-batch end, was built as a functional ECO on the signed-off revision A
-database (runs/revision_b_1): 66 cells added, 39 removed, a new route of
-the whole design and 48 flavour swaps. Its whole sign-off run passes every
-group but one: one data pin reads 321.7 ps of slew at SS against the 320
-ps limit, and stands as a pending row; a buffer for it is scripted
-(`make eco_b_slew`), but its incremental route stopped on DRT-1231. So
-revision B is open and release 1.0 of both revisions is not made.
+batch end, is signed off as well: built as a functional ECO on the
+signed-off revision A database (66 cells added, 39 removed, runs/revision_b_1),
+then a new route of the whole design that buffers six slow data nets
+before its detailed route, and 50 flavour swaps (runs/revision_b_2). Its
+whole sign-off run (`signoff run signoff/vse_b.toml --record`, design of
+0133023) is SIGNOFF PASS, 29 groups, with no pending row. The release runs of both levels and the tag v1.0 are in the hand-off notes (doc/handoff.rst).
 
 ![Routed revision A, fourth closure pass, final design: cells by unit, memories outlined](doc/images/units.png)
+
+![Revision B's final design: the cells that its ECO added, resized and removed against revision A](doc/images/eco_b.png)
 
 More pictures of the same design: the global route congestion map
 (doc/images/congestion.png) and the clock tree with each register's clock
 arrival at SS on placement estimates (doc/images/clock.png). The pictures
 of the second pass's design, to which runs/closure_2 refers, are in the
 history at 08dc0a3, and those of the third pass's (runs/closure_3) at
-11f333d.
+11f333d. The ECO picture of revision B (doc/images/eco_b.png) is made by
+`make pictures_b` from the final design of runs/revision_b_2.
 
 ## Targets and results
 
@@ -71,23 +73,29 @@ that gave it (runs/).
 
 | Target | Required | Measured | Commit, run |
 | --- | --- | --- | --- |
-| Core clock | 1.0 GHz | setup +6.38 ps at SS, +114.6 ps at TT, +161.6 ps at FF | 73c78b7, runs/revision_b_1, first sign-off run |
-| Hold | no miss | +14.3 ps at SS, +7.6 ps at TT, +2.13 ps at FF | 73c78b7, runs/revision_b_1, first sign-off run |
-| ECO size | at most 300 cells added or moved | 114 added, resized or moved (66, 48, 0; own count); sign-off: 66 added, 39 removed, 48 resized, 1 moved | 73c78b7, runs/revision_b_1 |
-| Frozen revision A | macros, placement, clock tree, ports, pins, outline | frozen 7 of 7 | 73c78b7, runs/revision_b_1, first sign-off run |
-| Function | revision B's RTL | equiv 6 of 6 against its synthesized netlist, rtl 7 of 7, bench 16 of 16 | 73c78b7, runs/revision_b_1, first sign-off run |
-| Slew | at most 320 ps | one pin over: `_126662_/A` 321.7 ps at SS (pending row) | 73c78b7, runs/revision_b_1, first sign-off run |
-| Clock skew of clk (own) | at most 60 ps | 57.7 ps at SS, 45.1 ps at FF | 73c78b7, runs/revision_b_1 |
-| Power, IR, wire | | 193.98 mW; 1.98%; 1,049,348 um, 1,321,359 vias | 73c78b7, runs/revision_b_1, first sign-off run |
-| Sign-off | SIGNOFF PASS | FAIL on electrical alone in the first run; OPEN with the pending row in the second (29 groups pass) | runs/revision_b_1 |
+| Core clock | 1.0 GHz | setup +6.86 ps at SS, +113.9 ps at TT, +162.3 ps at FF, both modes | 0133023, runs/revision_b_2, sign-off run |
+| Hold, removal | no miss | hold +14.2 ps at SS, +8.4 ps at TT, +2.19 ps at FF; removal +45.9 ps at SS in shift | 0133023, runs/revision_b_2, sign-off run |
+| Probe decision setup slack | stated beside revision A's | 105.1 ps at SS (revision A: 124.8 ps); `dict.armed`, which the ECO changes, 28.4 ps | 0133023, runs/revision_b_2, sign-off run's timing tables |
+| ECO size | at most 300 cells added or moved | 121 added, resized or moved (72, 49, 0; own count); sign-off: 72 added, 39 removed, 49 resized, 1 moved | 0133023, runs/revision_b_2 |
+| Frozen revision A | macros, placement, clock tree, ports, pins, outline | frozen 7 of 7 | 0133023, runs/revision_b_2, sign-off run |
+| Function | revision B's RTL | equiv 6 of 6 against its synthesized netlist, rtl 7 of 7, bench 16 of 16, gate-level 24 of 24 | 0133023, runs/revision_b_2, sign-off run |
+| Input rate, wide schema | A and B on the same records | revision B 113 beats per 1,000 cycles, one batch end stalling 27,217 cycles; revision A 565 | runs/revision_b_2 and closure_4, sign-off runs' bench figures |
+| Slew | at most 320 ps | no pin over at any corner; worst 314.9 ps at SS, 304.2 ps at FF | 0133023, runs/revision_b_2, sign-off run |
+| Clock skew of clk (own) | at most 60 ps | 57.4 ps at SS, 45.8 ps at FF; port registers -26.1 to +20.8 ps at SS | 0133023, runs/revision_b_2 |
+| Scan (own) | chains shift with the new lengths | 17 chains, chain 0 1,246 registers | 0133023, runs/revision_b_2 |
+| Routing, DRC, LVS | no violation | 0 markers, 1,048,927 um, 1,320,119 vias; DRC 0 on 135 of 672 windows; LVS 7 of 7 | 0133023, runs/revision_b_2, sign-off run |
+| Power, IR | | 193.98 mW on the workload run; 1.98% | 0133023, runs/revision_b_2, sign-off run |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 groups pass, no pending row | 0133023, runs/revision_b_2, sign-off run |
 
-Open items of revision A: none. Of revision B: the slew pin above, in
-signoff/pending. The
+Open items: none for either revision (signoff/pending is empty). The
 sign-off run in revision A's table is the whole run of the fourth pass's final
 design. A first whole run, on the swap session of 595cb5c, also passed,
 but its design missed the own clock skew limit by 0.2 ps (60.2 ps at SS),
 which the swap session of eb9bf32 closed; runs/closure_4 gives both.
-Known weaknesses: hold at FF is +2.79 ps and setup at SS +7.78 ps; no
+Known weaknesses: hold at FF is +2.79 ps (B: +2.19 ps) and setup at SS
++7.78 ps (B: +6.86 ps); the ECO route session routes the whole design
+again (133 min, 46.7 GB), since incremental routes stopped on DRT-1231;
+the twelve new registers of revision B all joined scan chain 0; no
 stage was rebuilt after b4c39d8 and e7eb613, which move the swap session's reading
 of the RVT views into every session (the same views).
 
