@@ -36,10 +36,16 @@ Status
        groups at SS, TT and FF in both modes, no pending row: setup
        +6.86 ps at SS, hold +2.19 ps at FF, worst slew 314.9 ps, frozen 7
        of 7, equiv 6 of 6; every own check passes. Views written from
-       that design by the commands of ``make views_b``.
+       that design by the commands of ``make views_b``. The release run,
+       ``signoff run signoff/vse_b.toml --release``, on 173dabb: SIGNOFF
+       PASS, 30 groups, record 23 of 23
      - ``build/flow_b/final.odb``
 
-Every open item stands in ``signoff/pending`` with its figure and cause.
+Release 1.0 is both levels as above. Revision A's release run was made
+again on 173dabb, beside revision B's, and passed as on c8660e4 (29
+groups, record 23 of 23). The annotated tag v1.0 stands on the commit
+after 173dabb, which adds only these release lines to README and this
+page. Nothing is open for either level: ``signoff/pending`` is empty.
 
 How to rebuild
 --------------
@@ -122,9 +128,11 @@ runs/revision_b_2.
    * - Fill and final files; GDS
      - 0.4 min, 1.4 GB; under 1 min
      - 0.4 min, 1.5 GB; 0.3 min
-   * - Whole sign-off run, eight jobs
-     - about 48 min (runs/closure_4); release run 40 min
-     - 64 min (runs/revision_b_2)
+   * - Whole sign-off run
+     - about 48 min at eight jobs (runs/closure_4); release runs 40 min
+       (c8660e4) and 42 min (173dabb, six jobs, beside revision B's)
+     - 64 min at eight jobs (runs/revision_b_2); release run 67 min (six
+       jobs, beside revision A's)
 
 Nothing else may run beside either router on a 48 GB machine: a second
 large session beside it was killed for memory (runs/revision_b_1).

@@ -128,6 +128,16 @@ ps of setup slack at SS in this run's timing tables
 changes, has 28.4 ps (from ``apb_regs.dict_names[7]``), and
 ``dict.s3_decision_take`` 196.9 ps.
 
+Release runs
+------------
+
+On 173dabb, which records this run, ``signoff run signoff/vse_b.toml
+--release -j 6`` passed: SIGNOFF PASS, 30 groups, record 23 of 23 against
+the figures above, in 67 min. Revision A's ``signoff run signoff/vse.toml
+--release -j 6`` ran beside it, started ten minutes later, and passed: 29
+groups, record 23 of 23, in 42 min. The two runs together peaked at 37.8
+GB of the machine's memory.
+
 Own checks on revision B's final design
 ----------------------------------------
 

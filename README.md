@@ -22,13 +22,17 @@ signed-off revision A database (66 cells added, 39 removed, runs/revision_b_1),
 then a new route of the whole design that buffers six slow data nets
 before its detailed route, and 50 flavour swaps (runs/revision_b_2). Its
 whole sign-off run (`signoff run signoff/vse_b.toml --record`, design of
-0133023) is SIGNOFF PASS, 29 groups, with no pending row. The release runs of both levels and the tag v1.0 are in the hand-off notes (doc/handoff.rst).
+0133023) is SIGNOFF PASS, 29 groups, with no pending row. Release 1.0: `signoff run --release` passed for both levels on
+commit 173dabb (`vse`: SIGNOFF PASS, 29 groups, record 23 of 23; `vse_b`:
+SIGNOFF PASS, 30 groups, record 23 of 23), and the annotated tag v1.0
+stands on the commit that adds these lines, which changes only README
+and the hand-off notes. Nothing is open for either revision.
 
 ![Routed revision A, fourth closure pass, final design: cells by unit, memories outlined](doc/images/units.png)
 
 ![Revision B's final design: the cells that its ECO added, resized and removed against revision A](doc/images/eco_b.png)
 
-More pictures of the same design: the global route congestion map
+More pictures of revision A's final design: the global route congestion map
 (doc/images/congestion.png) and the clock tree with each register's clock
 arrival at SS on placement estimates (doc/images/clock.png). The pictures
 of the second pass's design, to which runs/closure_2 refers, are in the
