@@ -135,8 +135,8 @@ On 173dabb, which records this run, ``signoff run signoff/vse_b.toml
 --release -j 6`` passed: SIGNOFF PASS, 30 groups, record 23 of 23 against
 the figures above, in 67 min. Revision A's ``signoff run signoff/vse.toml
 --release -j 6`` ran beside it, started ten minutes later, and passed: 29
-groups, record 23 of 23, in 42 min. The two runs together peaked at 37.8
-GB of the machine's memory.
+groups, record 23 of 23, in 42 min. The machine's used memory peaked at 42.7 GB
+with both runs going.
 
 Own checks on revision B's final design
 ----------------------------------------
