@@ -111,6 +111,23 @@ registers in the serializer, dictionary and shredder, so the core grew
 from the plan's 176 by 264 um, and the schema table was set to 16
 entries, the smallest the plan allows.
 
+## Hand-off views
+
+Each revision's views are made by the flow from committed files; build
+output is not committed. Revision A's come from the final design of
+runs/closure_4 (swaps of eb9bf32), made with `make layout` (views
+written at c8660e4); revision B's from the final design of
+runs/revision_b_2 (flow of 0133023), made with `make gds_b views_b`.
+
+| View | Revision A (`vse`) | Revision B (`vse_b`) |
+| --- | --- | --- |
+| GDS | `build/flow/final.gds` | `build/flow_b/final.gds` |
+| LEF abstract | `build/flow/views/vse.lef` | `build/flow_b/views/vse.lef` |
+| Liberty at SS, TT, FF (one session a corner) | `build/flow/views/vse_slow.lib`, `vse_typical.lib`, `vse_fast.lib` | `build/flow_b/views/vse_slow.lib`, `vse_typical.lib`, `vse_fast.lib` |
+| Gate netlist | `build/flow/views/vse.v` | `build/flow_b/views/vse.v` |
+| SPEF (one set of extraction rules serves every corner) | `build/flow/views/vse.spef` | `build/flow_b/views/vse.spef` |
+| SDC, functional and scan shift | `build/flow/views/vse.sdc`, `constraints/shift.sdc` | `build/flow_b/views/vse.sdc`, `constraints/shift.sdc` |
+
 ## RTL freeze
 
 The RTL is frozen at commit bbac2e5. Later RTL changes need a reason from
