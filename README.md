@@ -116,7 +116,7 @@ entries, the smallest the plan allows.
 Each revision's views are made by the flow from committed files; build
 output is not committed. Revision A's come from the final design of
 runs/closure_4 (swaps of eb9bf32), made with `make layout` (views
-written at c8660e4); revision B's from the final design of
+written with the flow of b4c39d8); revision B's from the final design of
 runs/revision_b_2 (flow of 0133023), made with `make gds_b views_b`.
 
 | View | Revision A (`vse`) | Revision B (`vse_b`) |
