@@ -198,6 +198,21 @@ def interpolate(stops, fraction):
     return stops[-1][1]
 
 
+# Pixels of the plot that a cell box covers, each with the covered share
+# of the pixel, as ((x, y) in plot pixels, share)
+def box_coverage(x0, y0, x1, y1):
+    px0, py1 = to_pixel(x0, y0)
+    px1, py0 = to_pixel(x1, y1)
+    for px in range(int(px0), int(px1) + 1):
+        cover_x = min(px1, px + 1) - max(px0, px)
+        if cover_x <= 0:
+            continue
+        for py in range(int(py0), int(py1) + 1):
+            cover_y = min(py1, py + 1) - max(py0, py)
+            if cover_y > 0:
+                yield (px - margin, py - title_height), cover_x * cover_y
+
+
 def rgb(text):
     value = pya.QColor(text)
     return (value.red, value.green, value.blue)
@@ -270,17 +285,9 @@ def draw_units():
 
     # Colour each pixel after the class with most cell area in it
     area = collections.defaultdict(collections.Counter)
-    for label, (x0, y0, x1, y1) in zip(labels, boxes):
-        px0, py1 = to_pixel(x0, y0)
-        px1, py0 = to_pixel(x1, y1)
-        for px in range(int(px0), int(px1) + 1):
-            cover_x = min(px1, px + 1) - max(px0, px)
-            if cover_x <= 0:
-                continue
-            for py in range(int(py0), int(py1) + 1):
-                cover_y = min(py1, py + 1) - max(py0, py)
-                if cover_y > 0:
-                    area[(px - margin, py - title_height)][label] += cover_x * cover_y
+    for label, box in zip(labels, boxes):
+        for pixel, share in box_coverage(*box):
+            area[pixel][label] += share
     pixels = bytearray(b"\xff" * (plot_width * plot_height * 3))
     rgb_of = {label: rgb(text) for label, text in colours.items()}
     for (px, py), counts in area.items():
@@ -481,16 +488,8 @@ def draw_eco():
     # Cell density as a light grey raster
     area = collections.Counter()
     for name, master, cell_class, x0, y0, x1, y1, output, net_ids in rows:
-        px0, py1 = to_pixel(float(x0), float(y0))
-        px1, py0 = to_pixel(float(x1), float(y1))
-        for px in range(int(px0), int(px1) + 1):
-            cover_x = min(px1, px + 1) - max(px0, px)
-            if cover_x <= 0:
-                continue
-            for py in range(int(py0), int(py1) + 1):
-                cover_y = min(py1, py + 1) - max(py0, py)
-                if cover_y > 0:
-                    area[(px - margin, py - title_height)] += cover_x * cover_y
+        for pixel, share in box_coverage(float(x0), float(y0), float(x1), float(y1)):
+            area[pixel] += share
     pixels = bytearray(b"\xff" * (plot_width * plot_height * 3))
     for (px, py), covered in area.items():
         if 0 <= px < plot_width and 0 <= py < plot_height:
