@@ -43,8 +43,8 @@ Status
 
 Release 1.0 is both levels as above. Revision A's release run was made
 again on 173dabb, beside revision B's, and passed as on c8660e4 (29
-groups, record 23 of 23). The annotated tag v1.0 stands on the last of
-the commits after 173dabb, which add only these release lines to README,
+groups, record 23 of 23). The annotated tag v1.0 stands on d5014c1;
+the commits from 173dabb to it add only these release lines to README,
 this page and runs/revision_b_2. Nothing is open for either level: ``signoff/pending`` is empty.
 
 How to rebuild

@@ -25,7 +25,7 @@ whole sign-off run (`signoff run signoff/vse_b.toml --record`, design of
 0133023) is SIGNOFF PASS, 29 groups, with no pending row. Release 1.0: `signoff run --release` passed for both levels on
 commit 173dabb (`vse`: SIGNOFF PASS, 29 groups, record 23 of 23; `vse_b`:
 SIGNOFF PASS, 30 groups, record 23 of 23), and the annotated tag v1.0
-stands on the last of the commits after it, which change only README,
+stands on d5014c1; the commits from 173dabb to it change only README,
 the hand-off notes and runs/revision_b_2. Nothing is open for either revision.
 
 ![Routed revision A, fourth closure pass, final design: cells by unit, memories outlined](doc/images/units.png)
