@@ -7,9 +7,18 @@ set_thread_count $route_threads
 set routed_db [expr {$revision eq "B" ? "eco_b_routed" : "eco_routed"}]
 set eco_db [expr {$revision eq "B" ? "eco_b" : "eco"}]
 
-# read_views reads the RVT views as well, so that a swap to RVT is timed:
-# without them a cell swapped to RVT kept its old timing in this session
+# The RVT views as well, so that a swap to RVT is timed: without them a
+# cell swapped to RVT kept its old timing in this session. Revision B's
+# read_views reads them among the others; revision A's session reads them
+# after the others, as it did when revision A was signed off.
 read_views {slow fast}
+if {$rvt_views ne "all"} {
+    foreach corner {slow fast} {
+        foreach lib [corner_libs R $corner] {
+            read_liberty -corner $corner $lib
+        }
+    }
+}
 read_db $build_dir/$routed_db.odb
 apply_dont_use
 source $platform_dir/setRC.tcl
@@ -122,11 +131,33 @@ puts "eco: $swapped cells swapped to another flavour, none moved or added"
 puts "eco: [vt_count_lost_wires $block] nets lost their wires in this session"
 
 # Timing after the swaps, on the routed parasitics
-eco_slacks "swapped"
+set swapped_slacks [eco_slacks "swapped"]
 puts "eco: swapped, [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
 report_checks -path_delay max -group_path_count 10 -digits 1 > $report_dir/eco_setup.txt
 report_checks -path_delay min -corner fast -sort_by_slack -group_path_count 10 -digits 1 > $report_dir/eco_hold.txt
 report_check_types -max_slew -max_capacitance -violators > $report_dir/eco_electrical.txt
+
+# The session hands on no violation that it measured: swaps alone cannot
+# mend a slew or capacitance violation whose driver is already SLVT, nor
+# a negative slack that the repair left, so the stage fails and writes no
+# database, rather than leave it to sign-off
+set left {}
+foreach {corner setup hold} [list slow {*}[lrange $swapped_slacks 0 1] fast {*}[lrange $swapped_slacks 2 3]] {
+    if {$setup < 0} {
+        lappend left [format "setup %.1f ps at %s" $setup $corner]
+    }
+    if {$hold < 0} {
+        lappend left [format "hold %.1f ps at %s" $hold $corner]
+    }
+}
+foreach {kind count} [list slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count]] {
+    if {$count > 0} {
+        lappend left "$count $kind violations"
+    }
+}
+if {[llength $left] > 0} {
+    error "eco: the swaps leave [join $left {, }] (reports in $report_dir/eco_*.txt); no database written"
+}
 
 # Database: the swaps applied to a fresh copy of the routed database, since
 # in this session the resizer's swaps drop the detailed wires of some of

@@ -7,6 +7,8 @@ set picture_dir $::env(PICTURE_DIR)
 set spef_file [expr {[info exists ::env(PICTURE_SPEF)] ? $::env(PICTURE_SPEF) : ""}]
 file mkdir $picture_dir
 
+# Every RVT view, since the design may hold RVT cells of any kind
+set rvt_views all
 read_views
 read_db $database
 set block [ord::get_db_block]

@@ -95,6 +95,17 @@ set tap_reach 30
 set min_signal_layer M2
 set max_signal_layer M7
 
+# RVT views. The flow maps no logic to RVT, but its clock gates are RVT,
+# and revision A's swap session slows clock cells to RVT, so that every
+# later session must time them. Revision A's sessions from the floorplan
+# to the fill read the clock gates' sequential RVT library alone
+# ("gates"), and its swap session reads the RVT views after all the
+# others: so they read them when revision A was signed off (release 1.0),
+# and with all RVT views read among the others the repairs from the clock
+# tree on came out otherwise (runs/rebuild_1). Revision B's sessions, and
+# the views, pictures and tests of either revision, read them all ("all").
+set rvt_views [expr {$revision eq "B" ? "all" : "gates"}]
+
 # Load the kit's views into an OpenROAD session, at the slow corner alone
 # or at several corners. The memories have a typical view only, which
 # serves every corner under the SDC's wider derate.
@@ -115,14 +126,23 @@ proc read_views {{corners slow}} {
         if {[llength $corners] > 1} {
             set flags [list -corner $corner]
         }
-        # The RVT views too: the flow maps no logic to RVT, but its clock
-        # gates are RVT and the swap session slows cells to RVT, so that
-        # every later session must time them. Their sequential library is
-        # the clock gates' gate_lib at this corner, read here once.
-        foreach vt [lsort -unique [concat $::vt_all R]] {
-            foreach lib [corner_libs $vt $corner] {
-                read_liberty {*}$flags $lib
+        if {$::rvt_views eq "all"} {
+            # The RVT views too, among the others. Their sequential
+            # library is the clock gates' gate_lib at this corner.
+            foreach vt [lsort -unique [concat $::vt_all R]] {
+                foreach lib [corner_libs $vt $corner] {
+                    read_liberty {*}$flags $lib
+                }
             }
+        } else {
+            # The clock gates' sequential RVT library alone, after the
+            # others
+            foreach vt $::vt_all {
+                foreach lib [corner_libs $vt $corner] {
+                    read_liberty {*}$flags $lib
+                }
+            }
+            read_liberty {*}$flags [string map [list _SS_ _[dict get $::corner_names $corner]_] $::gate_lib]
         }
         foreach lib $::macro_libs {
             read_liberty {*}$flags $lib

@@ -2,6 +2,8 @@
 source flow/settings.tcl
 set_thread_count $threads
 
+# Every RVT view, since the design may hold RVT cells of any kind
+set rvt_views all
 read_views
 read_db $build_dir/final.odb
 set ::clock_tree_built 1

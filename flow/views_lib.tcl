@@ -5,6 +5,8 @@ set_thread_count $threads
 # Load one corner only. With several loaded, the fast view takes the slow
 # clock-to-output and hides hold misses in the parent.
 set corner $::env(VIEW_CORNER)
+# Every RVT view, since the design may hold RVT cells of any kind
+set rvt_views all
 read_views $corner
 read_db $build_dir/final.odb
 set view_dir $build_dir/views

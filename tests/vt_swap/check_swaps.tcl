@@ -1,6 +1,8 @@
 # Flavour swap check on a placed database
 source flow/settings.tcl
 set_thread_count 2
+# Every RVT view, since the design may hold RVT cells of any kind
+set rvt_views all
 read_views
 read_db $::env(SOURCE_ODB)
 source flow/eco_common.tcl
