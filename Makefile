@@ -9,7 +9,10 @@ STAMPS := $(BUILD)/stamps
 THREADS := 8
 RTL := $(sort $(wildcard rtl/*.v))
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
-PROGRESS := { grep --line-buffered -E '^(synth|floorplan|pdn|scan|gpl|stitch|place|cts|restitch|postcts|grt|drt|eco|eco_b|netlist|final|views):|ERROR|Error' || true; }
+# Time and peak memory of a stage whose tool does not report them
+# (KLayout), appended to its log
+measure = /usr/bin/time -a -o $(1) -f '$(notdir $(1)): %e s, peak memory %M kB'
+PROGRESS := { grep --line-buffered -E '^(synth|floorplan|pdn|scan|gpl|stitch|place|cts|restitch|postcts|grt|drt|eco|eco_b|eco_extract|netlist|final|views):|ERROR|Error' || true; }
 
 .PHONY: synth floorplan pdn scan gpl stitch place cts restitch postcts grt drt eco final gds views layout ci ci-bench ci-flow ci-early check-floorplan test-check-floorplan FORCE
 
@@ -200,10 +203,11 @@ $(BUILD)/klayout.lyt: $(KIT)/KLayout/asap7.lyt
 # Revision B's DEF stands in a sibling folder, so the LEF paths of the
 # same layer file, which count from the DEF's folder, serve it too
 $(BUILD)/final.gds $(BUILD_B)/final.gds: %/final.gds: %/final.odb $(BUILD)/klayout.lyt
-	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=vse -rd in_def=$*/final.def \
+	GDS_ALLOW_EMPTY='fakeram.*' $(call measure,$*/gds.log) klayout -zz -rd design_name=vse -rd in_def=$*/final.def \
 		-rd in_files="$(KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT)/gds/asap7sc7p5t_28_R_220121a.gds $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds" \
 		-rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map="" \
-		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $*/gds.log | grep -E 'ERROR|Error|Writing' || true
+		-r $(FLOW_HOME)/util/def2stream.py > $*/gds.log 2>&1 || { tail -n 20 $*/gds.log; exit 1; }
+	grep -E 'ERROR|Error|Writing|peak memory' $*/gds.log || true
 	test -s $@
 
 # Views for the parent: abstract, parasitics, constraints and netlist in
@@ -254,17 +258,27 @@ pictures_b: $(BUILD_B)/final.odb
 	PICTURES="units eco" ECO_LIST=build/eco_count/changed.tsv PICTURE_DIR=$(PICTURE_DIR_B) QT_QPA_PLATFORM=offscreen \
 		klayout -z -r flow/pictures.py 2>&1 | tee -a $(BUILD_B)/pictures.log
 
-# Whole sign-off of revision A: rebuild to GDS and views, then run the
-# sign-off command and the project's own checks. Every step runs, and the
-# target fails at the end if any of them failed.
-OWN_CHECKS := scan-shift four-state layout-checks
-.PHONY: signoff
-signoff: layout
+# Whole sign-off: every level rebuilt to GDS and views, in order, then
+# the sign-off command and the own checks of each. Every step runs. An own
+# check that fails counts as open where its name stands as a key in
+# signoff/pending, and any other failure fails the target at the end.
+SIGNOFF_LEVELS := vse vse_b
+LAYOUT_vse := layout
+LAYOUT_vse_b := layout_b
+OWN_CHECKS_vse := scan-shift four-state layout-checks erratum-vse
+OWN_CHECKS_vse_b := scan-shift-b four-state-b layout-checks-b eco-count test-scan-chains-b erratum-vse_b
+SIGNOFF_JOBS := 8
+
+.PHONY: signoff $(addprefix signoff-,$(SIGNOFF_LEVELS))
+
+signoff:
 	@failed=""; \
-	signoff run signoff/vse.toml -j 8 --out build/signoff/vse || failed="$$failed signoff"; \
-	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	$(foreach level,$(SIGNOFF_LEVELS),scripts/signoff_level.sh $(level) $(LAYOUT_$(level)) $(SIGNOFF_JOBS) $(OWN_CHECKS_$(level)) || failed="$$failed $(level)"; ) \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: the command and the own checks passed"
+	echo "signoff: every level passed, or is open only on its pending rows"
+
+$(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%:
+	scripts/signoff_level.sh $* $(LAYOUT_$*) $(SIGNOFF_JOBS) $(OWN_CHECKS_$*)
 
 # Floorplan targets on the globally placed design
 check-floorplan: $(BUILD)/gpl.odb

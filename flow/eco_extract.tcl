@@ -12,3 +12,4 @@ read_db $build_dir/$routed_db.odb
 source flow/extract.tcl
 extract_routed $build_dir/$routed_db.spef
 puts "eco: wrote $build_dir/$routed_db.spef"
+report_resources eco_extract

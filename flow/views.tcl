@@ -22,3 +22,4 @@ extract_routed $view_dir/vse.spef
 write_sdc -no_timestamp $view_dir/vse.sdc
 file copy -force $build_dir/final.v $view_dir/vse.v
 puts "views: wrote vse.lef, vse.spef, vse.sdc and vse.v in $view_dir"
+report_resources views

@@ -18,3 +18,4 @@ read_constraints constraints/func.sdc
 read_spef $view_dir/vse.spef
 write_timing_model -library_name vse_$corner -cell_name vse $view_dir/vse_$corner.lib
 puts "views: wrote vse_$corner.lib"
+report_resources "views $corner"

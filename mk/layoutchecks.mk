@@ -7,7 +7,7 @@ LAYOUT_CHECKS_DIR := build/layoutchecks
 LAYOUT_CHECKS_OPENROAD := openroad -no_init -no_splash -threads 4 -exit
 LAYOUT_CHECKS_PROGRESS := { grep --line-buffered -E '^(layout_checks|slvt_share|utilization|outline|clock_skew):|ERROR|Error' || true; }
 
-.PHONY: layout-checks test-layout-checks
+.PHONY: layout-checks layout-checks-b test-layout-checks
 
 # Cell mix, utilization and outline on ODB, then clock skew on CTS_ODB at
 # both corners. Every check runs before the first failure is reported.
@@ -28,3 +28,7 @@ layout-checks:
 # Each check must pass its good design and fail its bad one
 test-layout-checks:
 	@tests/layout_checks/run.sh
+
+# The same checks on revision B's final design
+layout-checks-b:
+	@$(MAKE) --no-print-directory layout-checks ODB=build/flow_b/final.odb LAYOUT_CHECKS_DIR=build/layoutchecks_b
