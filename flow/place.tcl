@@ -125,7 +125,9 @@ puts "place: wrote $build_dir/place.odb and $build_dir/place.def"
 
 # Congestion from a global route estimate of the signal nets. The clock
 # nets have no tree yet, so they are set aside for this session only, after
-# the database is written.
+# the database is written. The estimate takes no rip-up iterations: in a
+# rebuild its first extra iteration ran for over 30 minutes, for a report
+# that nothing else reads.
 foreach net [$block getNets] {
     foreach iterm [$net getITerms] {
         if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
@@ -134,7 +136,7 @@ foreach net [$block getNets] {
         }
     }
 }
-global_route -verbose -allow_congestion -congestion_report_file $report_dir/place_congestion.rpt
+global_route -verbose -allow_congestion -congestion_iterations 0 -congestion_report_file $report_dir/place_congestion.rpt
 puts "place: global route estimate done"
 
 report_resources place
