@@ -298,11 +298,15 @@ ci-flow: test-check-floorplan check-floorplan
 ci-early: $(BUILD)/gpl.odb
 	signoff run signoff/vse.toml --early $(BUILD)/gpl.odb -j $(THREADS) --out build/signoff/early
 
-# Sources, bench and mutants, by the sign-off tool
+# Sources, bench and mutants, by the sign-off tool, for revision A and for
+# the patched copy of revisions A1 and B1; the spill cases on all four levels
 ci-bench:
 	python3 tests/gen_cases.py --check
 	python3 tests/model/test_model.py
 	signoff run signoff/vse.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci
+	$(MAKE) --no-print-directory test-erratum
+	signoff run signoff/vse_a1.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci_a1
+	signoff run signoff/vse_b1.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci_b1
 
 # Everything that CI runs
 ci: ci-bench ci-flow ci-early

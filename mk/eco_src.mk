@@ -4,16 +4,20 @@
 # take a copy with the patches of eco/v4_spill applied in name order.
 ECO_SRC := build/eco_src
 ECO_PATCHES := $(sort $(wildcard eco/v4_spill/*.patch))
-ECO_SOURCES := $(RTL) $(wildcard tb/* tests/cases/* tests/models/* tests/unit/dict/* model/*)
+ECO_SOURCES := $(RTL) tests/gen_cases.py $(wildcard tb/* tests/cases/* tests/models/* tests/unit/dict/* model/*)
 
 .PHONY: eco-src
 eco-src: $(ECO_SRC)/applied
 
+# The bench patch changes the case generator, so the copy's cases are
+# written again by the copy's own generator rather than patched
 $(ECO_SRC)/applied: $(ECO_PATCHES) $(ECO_SOURCES)
 	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	@tar -cf - rtl tb tests/cases tests/models tests/unit/dict model | tar -xf - -C $(ECO_SRC)
+	@tar -cf - rtl tb tests/gen_cases.py tests/cases tests/models tests/unit/dict model | tar -xf - -C $(ECO_SRC)
 	@for patch in $(ECO_PATCHES); do \
 		echo "eco-src: applying $$patch"; \
 		patch -s -p1 -d $(ECO_SRC) --no-backup-if-mismatch < $$patch || exit 1; \
 	done
+	@echo "eco-src: writing the cases of $(ECO_SRC)/tests/cases"
+	@python3 $(ECO_SRC)/tests/gen_cases.py > $(ECO_SRC)/gen_cases.log || { cat $(ECO_SRC)/gen_cases.log; exit 1; }
 	@ls $(ECO_PATCHES) > $@
