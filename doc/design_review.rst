@@ -6,7 +6,8 @@ before any design work, by working concrete cases through it and recomputing
 its budgets. Only faults with a failing case were kept. A second review of the
 revised plan followed, then the changes that the project made to the plan,
 and then a review of the Specification page in the same way. The findings
-of the revision B verification come last. Each row gives
+of the revision B verification and the review of the plan for revisions A1
+and B1 follow. Each row gives
 the failing case, its severity, the fix or the reason for none, and the
 bench run or flow run that covers it. Bench runs are the top-level testbench
 runs named in the table. A flow run that does not exist yet is marked as
@@ -266,8 +267,8 @@ Findings from the revision B verification
    * - V1
      - A key found at its second probe stalls the input 7 cycles, and 20 new names that alternate with 20 hits take 82 beats in 176 cycles. The Interface page gave one beat a cycle for short names, and the Specification page a hold only where keys share a row, but the decision holds every insert behind any name compare.
      - Minor
-     - The Interface page gives the dictionary waits (6 cycles a further probe, at most 8 for a new name behind a hit, at most 16 for a new name over 16 bytes), and the Specification page describes the wider hold. The RTL stays as it is.
-     - dictionary run, which holds the waits to those figures
+     - The Interface page gives the dictionary waits (6 cycles a further probe, at most 8 for a new name behind a hit, at most 16 for a new name over 16 bytes), and the Specification page describes the wider hold. The RTL stays as it is. In revisions A1 and B1 the fix of V4 holds a key that spills within two keys behind a hit for one more lap, so it waits 6\ *p* + 1 cycles at probe *p* (13 instead of 7 at the second probe). The other two bounds hold there too, and the 20 new names with 20 hits still take 82 beats in 176 cycles.
+     - dictionary run, which holds the waits to those figures (41 cycles in its probe section on A and B, 71 on A1 and B1)
    * - V2
      - Revision B on 30 records of 64 names drawn from 600: one batch end after 509 names stalls the input for 27,217 cycles, and the other dictionary waits stay at 3,401 cycles against 3,223 on revision A. Revision B takes 113 beats per 1,000 cycles, revision A 565.
      - Serious, as a property of the rule
@@ -279,10 +280,53 @@ Findings from the revision B verification
      - Open. The cause and a bound that a run can hold are still to be found.
      - None yet, measured outside the bench runs
    * - V4
-     - Found by reading the dictionary's RTL during the revision B work, not reproduced. A ``CTRL.FLUSH`` write lands after a key of the next record has moved on to a later row, and an older key's name compare then fails, so the batch end is taken at the older record's end. The younger key enters the new batch with a row from the old one, and a later key with the same name could insert it a second time.
-     - Unknown until reproduced
-     - Open. It needs a false tag match and a flush inside a window of a few cycles. A directed case with CRC-32 twins, as in the fourth_probe run, and a flush swept across that window would show whether it occurs.
-     - None yet
+     - Reproduced. Name T is in row 10, key K_old has T's CRC-32 and length but other bytes, and row 20 holds four other names. K_old, the end of its record R1, the start of R2 and K_young (row 20) reach the dictionary in cycles *c* to *c* + 3, which happens after a drop (a ``RECORD`` token right after K_old's name). K_old's compare is pending from *c* + 2, and R1's end is decided at *c* + 3 with no batch end. K_young spills to row 21 at *c* + 5, because a spill, unlike an insert, did not wait behind a pending key. K_old's compare fails at *c* + 6, K_old is inserted at *c* + 8, and R1's end, decided again at *c* + 9, takes the batch end that a ``CTRL.FLUSH`` reaching the dictionary at *c* + 3 to *c* + 8 armed. K_young enters the new batch in row 21 with ID 0, and a later key of its name misses in row 20 and is inserted again with ID 1. The new batch's metadata frame lists the name twice and its name count is one too high. K_old as the sixth name with ``NAME_MARK`` at 6, no space and, in revision B, the fourth-probe end do the same without a flush.
+     - Serious
+     - A spill waits behind a pending older key as an insert does (``spill`` in ``vse_dict`` gains ``~older_pending``), so a key that spills right behind a hit waits one lap more, six cycles. Revisions A1 and B1 carry the fix as a metal-only ECO of spare gates on each released routed database. The physical ECO has not been made yet. Revisions A and B keep the fault, and the Interface page lists it as their erratum.
+     - ``make erratum``: A fails 8 of 12 cases (a flush at *c* + 3 to *c* + 8, ``NAME_MARK``, no space), B 9 of 13 (also the fourth-probe end), A1 and B1 pass every case. The same cases in the dictionary run and the fourth-probe runs of the A1 and B1 benches. The dictionary unit bench's back-to-back mode fails all 4 of its runs on the released RTL and passes all 9 runs of the unit bench on the fixed RTL. Unbiased random traffic never reached the case, and whether output backpressure can pack the requests the same way was not examined.
+
+Review of the plan for revisions A1 and B1
+------------------------------------------
+
+The plan for the metal-only ECO was reviewed in the same way, against the
+requirements, the released design and the notes of the sign-off command.
+E1, E4 and E5 concern the physical ECO, which has not been run yet, so their
+fixes are still plans.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - The ECO routes of revision A rerouted every net and stopped on DRT-1231 at untouched scan pins, so an incremental route holds no wire on this design, and the held-layer check of sign-off would fail.
+     - Serious
+     - The changed nets are routed in a scratch session that reads the DEF, with every held net made special and routing limited to the chosen layers. Its result is spliced into the patched database.
+     - ECO of A1 and B1 (planned)
+   * - E2
+     - A flush's record is free by the Interface page, so a fixed expected output for each flush offset would fail a correct design.
+     - Serious
+     - The cases judge what the fault breaks: every name once in each metadata frame, the right name count, and one field ID for every occurrence of a name within a batch. Where the output is fixed (``NAME_MARK``, no space, fourth probe), the model must also agree.
+     - ``make erratum``, dictionary and fourth-probe runs of A1 and B1
+   * - E3
+     - The bench already holds twelve runs, the most that sign-off allows. A thirteenth run fails every level, and a failing case inside a released run would hide later regressions of A and B.
+     - Serious
+     - The cases join the existing dictionary and fourth-probe runs of the A1 and B1 benches through the ECO patch. The released revisions keep their bench, and ``make erratum`` runs the cases on all four levels.
+     - Sign-off function groups of ``vse_a1`` and ``vse_b1`` (bench 16 of 16, lines 97.96%, branches 97.28%, mutants 28 of 30 and 18 of 20 control, for each), ``make erratum``
+   * - E4
+     - A rebuilt start database may not be the released one, and the metal masks of A1 and B1 must fit the base layers of A and B.
+     - Serious
+     - The ECO stage checks its start database against the recorded sums of the released one and stops on a mismatch.
+     - ECO of A1 and B1 (planned)
+   * - E5
+     - A rerouted net loses its wires on every layer, so a changed net or spare tie net with wires on M4 or above changes those masks even where its new wire stays low.
+     - Serious
+     - The spare gates, tap points and tie connections are chosen by the layers that their nets use in the released DEF, and the frozen layers (V3 and M4 up) are committed before the route.
+     - ECO of A1 and B1 (planned)
 
 Closure of revision A
 ---------------------

@@ -286,6 +286,31 @@ Revision A never arms an end this way, and otherwise the two revisions behave
 alike at every port. No register selects the revision or reports it. It is
 fixed at build, and ``ID`` reads the same in both.
 
+Revisions A1 and B1 are revisions A and B with one change in the probe
+decision. They behave as their parents at every port, except that the fault
+below is gone and a key that spills close behind a hit waits longer, as the
+Throughput section gives. ``ID`` reads the same in all four.
+
+Erratum of revisions A and B
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In revisions A and B a batch can hold one name twice. Its metadata frame
+then lists the name twice, and its name count is one too high. The first key of that name in the batch
+carries one provisional ID and the later keys another, so the table writer
+maps one field name to two final IDs.
+
+It takes all of the following:
+
+* a key K whose name has the CRC-32 and length of a name already in the batch but other bytes, so that its name compare fails,
+* the end of K's record, the start of the next record and that record's first key reaching the dictionary on the cycles right after K, with that key's first row full of other names, so that it moves on to the next row while K's compare is pending,
+* a batch end taken at the end of K's record, armed by a ``CTRL.FLUSH`` write that reaches the dictionary 3 to 8 cycles after K does, by K's insert reaching ``NAME_MARK``, by K finding no dictionary space or, in revision B, by K needing a fourth probe.
+
+A well-formed record leaves an idle cycle after its last value beat, so in the
+cases examined the requests come this close only where K's record is
+dropped, for example by a ``RECORD`` token right after K's name. Whether
+output backpressure can bring them together in the same way has not been
+examined. Revisions A1 and B1 fix the fault.
+
 Variant encoding
 ----------------
 
@@ -537,13 +562,21 @@ found at their first probe.
    :header-rows: 1
 
    * - Key
-     - Input waits
+     - Input waits, revisions A and B
+     - Input waits, revisions A1 and B1
    * - Found or inserted at probe *p*, *p* > 1
      - 6 (*p* - 1) + 1 cycles, one lap of the probe ring for each further probe
+     - 6\ *p* + 1 cycles, one lap more while the hit ahead waits for its name compare
    * - New name that follows a hit within two keys
      - At most 8 cycles, while the hit waits for its name compare
+     - At most 8 cycles
    * - New name longer than 16 bytes
      - At most 16 cycles
+     - At most 16 cycles
+
+The neighbours assumed above are hits, so every key of the table's first
+row spills behind one. In revisions A1 and B1 a key that spills with only new
+names ahead of it within two keys waits as in revisions A and B.
 
 Where such keys follow each other closely, their waits do not simply add
 up, and a crowded dictionary can cost more than their sum. In revision B, a

@@ -259,9 +259,16 @@ The insert arms the end, not the spill from the third probe. A key may
 spill while an older key still waits for its name compare, and that older
 key may belong to the previous record. If its compare fails, the decision
 goes back to it and then to its record end, which would take an end that a
-younger record armed, and the younger keys would enter the next batch with
-rows from the old one. An insert is made only when no older key waits, so
-that cannot happen.
+younger record armed. An insert is made only when no older key waits, so no
+younger insert can arm an end ahead of a waiting key.
+
+The waiting key's own insert, decided again after its failed compare, can
+still arm an end at its record end, by a high-water mark or, in revision
+B, a fourth probe, and a flush or a drop for dictionary space can meet its
+record in the same way. In revisions A and B a younger key may by then have spilled past it.
+That key enters the new batch holding a row of the old one, and a later key
+of its name inserts the name again (Design review page, finding V4).
+Revisions A1 and B1 close this with the spill hold below.
 
 The probe decision itself is unchanged. The count passes through the
 decision stage as part of the entry, and ``commit_arm`` reads it from the
@@ -321,6 +328,25 @@ as revision A.
    * - Netlist
      - ``build/flow/synth.v``
      - ``build/flow_b/synth.v``
+
+Spill hold in revisions A1 and B1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revisions A1 and B1 hold a spill behind a waiting older key, as inserts
+and no-space results are already held. The decision's ``spill`` term gains
+``~older_pending``, which is high while stage ``s3``, ``s4`` or ``s5``
+holds a key that waits for its name compare. A held key goes round the
+probe ring once more, so a key that spills right behind a hit waits one
+more lap (six cycles). No younger key has left its row when the older
+key's insert arms an end. Revisions A and B as released hold only inserts
+and no-space results.
+
+The change adds no flop, only gates in the fan-in of
+``dict.s3_decision_spill``, so it is made from spare gates in metal. It
+stands as a patch in ``eco/v4_spill``, which ``make eco-src`` applies to a
+copy of the sources in ``build/eco_src``. The levels ``vse_a1`` and
+``vse_b1`` (``design_a1.json`` and ``design_b1.json``) build from that copy,
+and the released sources stay as they are.
 
 Delay line and merged events
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

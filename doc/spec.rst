@@ -13,7 +13,8 @@ specification's cell ceiling is twice the planned size, 206,000, since
 synthesis settings alone move the count by half. The outline stays the one
 frozen at RTL freeze, die 209.52 x 313.20 um (65,622 um2).
 Revision A is the frozen design. Revision B adds one functional ECO on the
-routed revision A database.
+routed revision A database. Revisions A1 and B1 add a metal-only fix of the
+dictionary to A and B.
 
 The ports, frames, encodings and registers are given in the Interface page,
 and the units, their buses and the memory layouts in the Microarchitecture
@@ -29,6 +30,8 @@ page wins.
      - ``vse``
    * - Sign-off level, revision B
      - ``vse_b``
+   * - Sign-off levels, revisions A1 and B1
+     - ``vse_a1`` and ``vse_b1``
    * - Clocks
      - ``clk`` (core, 1.0 GHz) and ``pclk`` (APB, 100 MHz, asynchronous to ``clk``)
    * - Resets
@@ -172,10 +175,10 @@ A spilled key goes once round the probe ring for each further probe, and keys
 are decided strictly in order, so the keys behind it wait for that lap. The
 decision holds every insert while an older key still waits for its name
 compare, whatever the rows, because the older key may still miss and must then
-take the earlier provisional ID. A failed compare sends that key and the
-younger keys round again. The plan asked only for a hold where the rows are
-equal or adjacent, and the wider hold costs a new name that follows a hit a
-few cycles. Single-port banks take inserts in cycles that carry no probe,
+take the earlier provisional ID. Revisions A1 and B1 hold a spill in the
+same way. A failed compare sends that key and the younger keys round again.
+The plan asked only for a hold where the rows are equal or adjacent, and the
+wider hold costs a new name that follows a hit a few cycles. Single-port banks take inserts in cycles that carry no probe,
 through a write buffer that the probe also reads. Each insert also writes the
 name pointer and length into the ID remap word of its provisional ID, so that
 the sorter can find every name.
@@ -386,7 +389,7 @@ block than one beat of work for each input beat. You can expect stalls in
 these cases:
 
 * A hit on a name longer than 16 bytes stalls the input for about one cycle for every 16 bytes after the first 16, while the name store compares the rest.
-* A key that needs more than one probe, a new name that follows a hit within a few keys, and a new name longer than 16 bytes each make the input wait a few cycles, as the Interface page gives. In a crowded dictionary these waits add up. A wide schema of 600 names drawn 64 to a record ran at 565 beats per 1,000 cycles.
+* A key that needs more than one probe, a new name that follows a hit within a few keys, and a new name longer than 16 bytes each make the input wait a few cycles, as the Interface page gives. In a crowded dictionary these waits add up. A wide schema of 600 names drawn 64 to a record ran at 565 beats per 1,000 cycles in revision A and 530 in revision A1.
 * An event that fills more than one null beat (more than seven leaf columns below an array with null or empty elements) writes more column beats than it takes input beats, and the input stalls once column staging is full.
 * An array of strings that are a multiple of 16 bytes long encodes about 19 bytes for every input beat, so the variant output, at 16 bytes a beat, sets the rate at about 842 beats per 1,000 cycles.
 
@@ -699,10 +702,12 @@ beside the compare with the high-water marks. The insert arms it rather than
 the third spill, because a key can spill while an older key, possibly of the
 previous record, still waits for its name compare. If that compare fails, the
 decision goes back to the older key and its record end, which would take the
-end too early. An insert is made only when no older key waits. A hit never
-needs a fourth probe unless an insert of the same batch needed one first, and
-that insert has armed the end already, so arming on inserts alone loses
-nothing.
+end too early. An insert is made only when no older key waits. That alone
+does not stop a younger key that has already spilled from entering the new
+batch with a row of the old one, the fault that revision B1 fixes (Design
+review page, finding V4). A hit never needs a fourth probe unless an insert
+of the same batch needed one first, and that insert has armed the end
+already, so arming on inserts alone loses nothing.
 
 All causes arm the same end, so a new name that needs a fourth probe and also
 reaches a high-water mark, meets a flush or finds no dictionary space gives one
@@ -735,37 +740,57 @@ names, 6% at 400, 36% at 500 and 87% at 600.
 The fourth_probe run measures both revisions on the same wide-schema records
 (30 records of 64 fields, the names drawn at random from 600 names of 4 to 14
 bytes, from an empty dictionary). Revision B ends its batch once, after the
-16th record with 509 names.
+16th record with 509 names. The benches of revisions A1 and B1 run the same
+records.
 
-.. list-table:: Wide schema on both revisions
+.. list-table:: Wide schema on each revision
    :header-rows: 1
 
    * - Figure
      - Revision A
      - Revision B
+     - Revision A1
+     - Revision B1
    * - Input beats
+     - 3,900
+     - 3,900
      - 3,900
      - 3,900
    * - Cycles
      - 6,896
      - 34,293
+     - 7,352
+     - 34,497
    * - Beats per 1,000 cycles
      - 565
      - 113
+     - 530
+     - 113
    * - Keys that needed more than one probe (model)
+     - 106
+     - 61
      - 106
      - 61
    * - Batch ends
      - 0
      - 1
+     - 0
+     - 1
    * - Input waits in batch ends (cycles)
      - 0
      - 27,217
+     - 0
+     - 27,223
    * - Other dictionary waits (cycles)
      - 3,223
      - 3,401
+     - 3,679
+     - 3,599
 
 On this workload revision B halves the keys that need more than one probe but
 not the dictionary waits, because every name goes in again after the batch end
 and new names that follow hits wait for their compares. The sort and the
 dictionary clear cost more than eight times the waits that revision A had.
+Revision A1 runs about 6% slower than revision A, because a key that spills
+right behind a hit waits one more lap. In revision B1 the batch end still
+sets the rate.
