@@ -45,7 +45,42 @@ Release 1.0 is both levels as above. Revision A's release run was made
 again on 173dabb, beside revision B's, and passed as on c8660e4 (29
 groups, record 23 of 23). The annotated tag v1.0 stands on d5014c1;
 the commits from 173dabb to it add only these release lines to README,
-this page and runs/revision_b_2. Nothing is open for either level: ``signoff/pending`` is empty.
+this page and runs/revision_b_2.
+
+Two items are open. First, release 1.0 is not yet shown to rebuild: a
+clean rebuild of 775c741 gave another revision A from the clock tree on,
+because every session then read all RVT views, and a7b7a4a restores the
+released reading (runs/rebuild_1). Second, both released levels carry the
+spill erratum below, which ``signoff/pending`` lists under the project's
+own keys ``erratum-vse`` and ``erratum-vse_b``.
+
+Erratum of revisions A and B
+----------------------------
+
+A batch can list one field name twice in its metadata frame, with a name
+count one too high and two field IDs for the one name (Design review,
+finding V4; Interface, Erratum of revisions A and B). It needs a failed
+name compare of a CRC-32 twin, the next record's first key spilling past
+that key while its compare is pending, and a batch end taken at the older
+record's end (a flush reaching the dictionary 3 to 8 cycles after the
+key, ``NAME_MARK``, no dictionary space or, in revision B, a fourth probe).
+The requests come that close only after a drop in the cases examined.
+``make erratum`` shows it: ``vse`` fails 8 of 12 cases and ``vse_b`` 9 of
+13. Revisions A1 and B1 fix it (``eco/v4_spill``), and pass every case.
+
+Reference databases
+-------------------
+
+The databases of release 1.0 were not kept, and their sums were not
+recorded when they were made, so they cannot be compared byte for byte.
+A rebuild is compared with the stage figures of runs/closure_3,
+runs/closure_4, runs/revision_b_1 and runs/revision_b_2 instead
+(runs/rebuild_1). ``make sums`` prints the sha256 sums of every stage's
+output of both revisions; once a rebuild matches the released figures at
+every stage and passes sign-off, its sums become the reference for the
+metal-only ECOs of revisions A1 and B1, whose stages stop on a start
+database with other sums. Placement is repeatable: ``place.def`` came out
+byte for byte the same in two sessions of the rebuild.
 
 How to rebuild
 --------------
@@ -59,8 +94,9 @@ database under ``build/flow/`` and is redone only when its inputs change.
    * - Command
      - What it makes
    * - ``make signoff``
-     - revision A from RTL to GDS and views, then the whole sign-off run of
-       ``vse`` and the own checks
+     - every level in order, ``vse`` and then ``vse_b``, from RTL to GDS
+       and views, each followed by its whole sign-off run and its own
+       checks (``make signoff-vse`` or ``signoff-vse_b`` for one level)
    * - ``make layout``
      - revision A's GDS and hand-off views, without the sign-off run
    * - ``make synth_b``

@@ -155,3 +155,12 @@ Figures that rest on the memories' typical-only views are estimates.
      - not run
      - not run
      - core 205.20 x 308.88 um, 13,769 um2 of cells
+   * - :doc:`rebuild_1`
+     - a7b7a4a (flow), from a clean build folder
+     - revision A rebuilt as released, compared stage by stage (in progress)
+     - +3.8 (global route)
+     - 0
+     - +9.1 (FF)
+     - 0
+     - not reached
+     - as released

@@ -26,7 +26,27 @@ whole sign-off run (`signoff run signoff/vse_b.toml --record`, design of
 commit 173dabb (`vse`: SIGNOFF PASS, 29 groups, record 23 of 23; `vse_b`:
 SIGNOFF PASS, 30 groups, record 23 of 23), and the annotated tag v1.0
 stands on d5014c1; the commits from 173dabb to it change only README,
-the hand-off notes and runs/revision_b_2. Nothing is open for either revision.
+the hand-off notes and runs/revision_b_2.
+
+Release 1.0 does not yet rebuild from a clean checkout. A clean `make
+signoff` of 775c741 gave another revision A from the clock tree on, and
+its sign-off failed on two slew pins, because every session had read all
+RVT views since b4c39d8, where the released stages had read the clock
+gates' library alone. With a7b7a4a the sessions read them as released,
+and a clean rebuild matches every released stage figure that it has
+reached (runs/rebuild_1). Until one whole `make signoff` passes at every
+level, the release is not shown to rebuild. The databases of release 1.0
+were not kept and no sums of them were recorded, so the stage figures are
+the only reference.
+
+Revisions A and B as released carry the spill fault of design review V4
+as an erratum: a batch can list one name twice with two field IDs
+(`make erratum`, and the pending rows `erratum-vse` and `erratum-vse_b`).
+Revisions A1 and B1 (levels `vse_a1` and `vse_b1`) fix it with a spill
+held behind a pending older key, to be made as a metal-only ECO of spare
+gates on each released database. Their RTL and bench stand as patches in
+`eco/v4_spill`; their function checks pass, and their ECO is not yet
+made.
 
 ![Routed revision A, fourth closure pass, final design: cells by unit, memories outlined](doc/images/units.png)
 
@@ -91,7 +111,20 @@ that gave it (runs/).
 | Power, IR | | 193.98 mW on the workload run; 1.98% | 0133023, runs/revision_b_2, sign-off run |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 groups pass, no pending row | 0133023, runs/revision_b_2, sign-off run |
 
-Open items: none for either revision (signoff/pending is empty). The
+### Revisions A1 and B1
+
+| Target | Required | Measured | Commit, run |
+| --- | --- | --- | --- |
+| Spill cases of design review V4 | every name once in each metadata frame, one field ID per name in a batch | `make erratum`: `vse_a1` 12 of 12, `vse_b1` 13 of 13 cases pass; `vse` fails 8 of 12, `vse_b` 9 of 13 | 965fe62 |
+| Bench runs | all pass | 16 of 16 sign-off items for each | 965fe62, `signoff run --only lock,design,bench,coverage,mutants` |
+| Line and branch coverage | 90% | 97.96% of lines, 97.28% of branches, each | 965fe62, the same run |
+| Mutants caught | 85% of 30, 70% of 20 control | 28 of 30, 18 of 20, each | 965fe62, the same run |
+| Wide-schema input rate | stated beside A and B | A1 530 beats per 1,000 cycles (A 565), B1 113 (B 113) | 965fe62, the benches' figures |
+| Metal-only ECO, sign-off | SIGNOFF PASS, spares rewired, base layers frozen | not yet made: it starts from the released databases, which must first rebuild | |
+
+Open items: the spill erratum of both revisions (signoff/pending, project
+rows `erratum-vse` and `erratum-vse_b`), and the rebuild of the release
+(runs/rebuild_1). The
 sign-off run in revision A's table is the whole run of the fourth pass's final
 design. A first whole run, on the swap session of 595cb5c, also passed,
 but its design missed the own clock skew limit by 0.2 ps (60.2 ps at SS),
@@ -99,9 +132,12 @@ which the swap session of eb9bf32 closed; runs/closure_4 gives both.
 Known weaknesses: hold at FF is +2.79 ps (B: +2.19 ps) and setup at SS
 +7.78 ps (B: +6.86 ps); the ECO route session routes the whole design
 again (133 min, 46.7 GB), since incremental routes stopped on DRT-1231;
-the twelve new registers of revision B all joined scan chain 0; no
-stage was rebuilt after b4c39d8 and e7eb613, which move the swap session's reading
-of the RVT views into every session (the same views).
+the twelve new registers of revision B all joined scan chain 0; the
+released databases were not kept, so a rebuild is judged by stage figures,
+not by sums; the spill fault of design review V4 (erratum above), found
+by reading the RTL and not by the bench, shows only with back-to-back
+requests after a drop, and whether output backpressure can bring it about
+was not examined.
 
 The floorplan applies the outline frozen at RTL freeze and stops if a
 netlist would need a larger core at 52%.
@@ -168,7 +204,11 @@ memories at 52% or less, so these figures can join the limits as a goal.
 | `make test-vt-swap` | The revision A ECO's check that only flavours changed, on a placed database with one cell swapped (passes), one moved and one changed to another cell (both fail) |
 | `make eco-count`, `test-eco-count` | The cells that the revision B ECO added, resized or moved, at most 300; and that count on copies with 300 and 301 moved cells |
 | `make layout` | Fill, GDS (`build/flow/final.gds`) and the hand-off views in `build/flow/views/`: LEF abstract, Liberty at SS, TT and FF (one session a corner), netlist, SPEF and SDC |
-| `make signoff` | Rebuilds revision A to GDS and views, then runs `signoff run signoff/vse.toml` and the own checks; takes hours, outside CI |
+| `make signoff` | Rebuilds every level in order (`vse`, then `vse_b`) to GDS and views, and runs `signoff run` and the own checks of each; an own check that fails counts as open only where signoff/pending names it; takes hours, outside CI (`make signoff-vse` for one level) |
+| `make eco-src` | The copy of the sources with the patches of `eco/v4_spill` for revisions A1 and B1, in `build/eco_src/` |
+| `make erratum`, `erratum-LEVEL`, `test-erratum` | The spill cases of design review V4 on `vse`, `vse_b`, `vse_a1` and `vse_b1`; the test requires the released levels to fail them and A1 and B1 to pass |
+| `make sums` | The sha256 sums of each stage's output of both revisions, to compare a rebuild |
+| `make layout-checks-b` | The layout checks on revision B's final design |
 | `make pictures` | The pictures of the final database in `build/flow/pictures/`: units, global route congestion, clock arrival |
 | `make scan-shift four-state layout-checks` | The own checks: scan shift simulation of every chain, the four-state reset run, SLVT share, utilization, outline and clock skew |
 | `make test-scan-shift test-four-state test-layout-checks` | Each own check on a damaged input, where it must fail |
