@@ -8,6 +8,11 @@ if {$revision eq "B"} {
     lappend define_args -DVSE_REVISION_B
 }
 puts "synth: revision $revision"
+
+# Another output folder where SYNTH_DIR names one (revisions A1 and B1)
+if {[info exists ::env(SYNTH_DIR)]} {
+    set build_dir $::env(SYNTH_DIR)
+}
 file mkdir $build_dir
 
 # Cell views as black boxes
