@@ -12,7 +12,7 @@ OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 # Time and peak memory of a stage whose tool does not report them
 # (KLayout), appended to its log
 measure = /usr/bin/time -a -o $(1) -f '$(notdir $(1)): %e s, peak memory %M kB'
-PROGRESS := { grep --line-buffered -E '^(synth|floorplan|pdn|scan|gpl|stitch|place|cts|restitch|postcts|grt|drt|eco|eco_b|eco_extract|netlist|final|views):|ERROR|Error' || true; }
+PROGRESS := { grep --line-buffered -E '^(synth|floorplan|pdn|scan|gpl|stitch|place|cts|restitch|postcts|grt|drt|eco|eco_b|eco_extract|eco_v4|eco_v4_route|eco_v4_final|netlist|final|views):|ERROR|Error' || true; }
 
 .PHONY: synth floorplan pdn scan gpl stitch place cts restitch postcts grt drt eco final gds views layout ci ci-bench ci-flow ci-early check-floorplan test-check-floorplan FORCE
 
@@ -200,9 +200,10 @@ $(BUILD)/klayout.lyt: $(KIT)/KLayout/asap7.lyt
 		$(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(wildcard $(KIT)/lef/fakeram*.lef) \
 		--reference-dir $(BUILD)
 
-# Revision B's DEF stands in a sibling folder, so the LEF paths of the
-# same layer file, which count from the DEF's folder, serve it too
-$(BUILD)/final.gds $(BUILD_B)/final.gds: %/final.gds: %/final.odb $(BUILD)/klayout.lyt
+# The DEFs of revisions B, A1 and B1 stand in sibling folders, so the LEF
+# paths of the same layer file, which count from the DEF's folder, serve
+# them too
+$(BUILD)/final.gds $(BUILD_B)/final.gds build/flow_a1/final.gds build/flow_b1/final.gds: %/final.gds: %/final.odb $(BUILD)/klayout.lyt
 	GDS_ALLOW_EMPTY='fakeram.*' $(call measure,$*/gds.log) klayout -zz -rd design_name=vse -rd in_def=$*/final.def \
 		-rd in_files="$(KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT)/gds/asap7sc7p5t_28_R_220121a.gds $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds" \
 		-rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map="" \

@@ -378,3 +378,49 @@ in the second run).
 
 The twelve new registers all joined scan chain 0, which is now 12
 registers longer than before (1,246).
+
+Revisions A1 and B1 ECO
+-----------------------
+
+Revisions A1 and B1 hold a spill behind an older key that waits for its
+name compare (Microarchitecture, Spill hold in revisions A1 and B1). The
+fix adds one AND2 in front of the D pin of ``dict.s3_decision_spill``,
+whose other input is the output of the OA222 that reads the six pend and
+valid registers of stages s3 to s5 (low while an older key is pending).
+It is made of a spare gate in metal, in these stages of ``make final_a1``
+(and ``final_b1`` on revision B):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - What it does
+   * - ``start.ok``
+     - checks the parent's final database and DEF against the sums in
+       ``eco/v4_spill/start_vse_a1.sha256`` (``start_vse_b1``), and stops
+       on a mismatch or a missing file
+   * - ``flow/eco_v4.tcl``
+     - rewires the nearest free AND2 spare (its inputs off their tie net),
+       checks the OA222's six inputs register by register, writes the
+       patched design and the list of changed nets, and lists the layers
+       that those nets use before the change
+   * - ``flow/eco_v4_route.tcl``
+     - a session from the patched DEF, in which every other net becomes
+       special wiring and is held, routes the changed nets on M2 and M3
+       alone; ``scripts/net_layers.py`` then fails if a changed net uses
+       a layer above M3
+   * - ``scripts/def_splice.py``, ``flow/eco_v4_final.tcl``
+     - put the new routing of the changed nets into the patched DEF and
+       write the final database and netlist; the GDS follows as for the
+       other levels
+
+On the rebuild's global-route database the patch took spare ``spare_120``
+(AND2x2), 66.8 um from the register, and changed four nets: the old next
+state (``_031954_``), the OA222's output (``_063204_``), the new
+``eco_v4_spill_next`` and the spares' tie net ``spare_tie_12_net``. The
+route session and the splice were tried on the flow scripts' routed
+example design outside the project, and no stage has yet run on a
+released database: the sums file does not exist until a rebuild of
+release 1.0 matches it at every stage and passes sign-off. The timing of
+the changed path at SS and hold at FF on the changed nets are still to
+be measured.

@@ -207,6 +207,7 @@ memories at 52% or less, so these figures can join the limits as a goal.
 | `make signoff` | Rebuilds every level in order (`vse`, then `vse_b`) to GDS and views, and runs `signoff run` and the own checks of each; an own check that fails counts as open only where signoff/pending names it; takes hours, outside CI (`make signoff-vse` for one level) |
 | `make eco-src` | The copy of the sources with the patches of `eco/v4_spill` for revisions A1 and B1, in `build/eco_src/` |
 | `make erratum`, `erratum-LEVEL`, `test-erratum` | The spill cases of design review V4 on `vse`, `vse_b`, `vse_a1` and `vse_b1`; the test requires the released levels to fail them and A1 and B1 to pass |
+| `make synth_a1`, `final_a1`, `gds_a1` (and `_b1`) | Revisions A1 and B1: the fixed RTL synthesized for the equivalence, and the metal-only spill fix on the parent's released database (start checked against `eco/v4_spill/start_LEVEL.sha256`, spare rewired, changed nets routed on M2 and M3 with every other wire held, spliced), in `build/flow_a1/` and `build/flow_b1/`; not yet run on a released database |
 | `make sums` | The sha256 sums of each stage's output of both revisions, to compare a rebuild |
 | `make layout-checks-b` | The layout checks on revision B's final design |
 | `make pictures` | The pictures of the final database in `build/flow/pictures/`: units, global route congestion, clock arrival |
