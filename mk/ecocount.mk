@@ -15,3 +15,11 @@ eco-count:
 # The count must pass 300 moved cells and fail 301
 test-eco-count:
 	tests/eco_count/run.sh build/flow/place.odb build/eco_count/tests
+
+# Revisions A1 and B1: nothing added, removed, resized or moved against
+# the parent's released database, and the spares that the fix rewired
+.PHONY: eco-count-a1 eco-count-b1
+eco-count-a1 eco-count-b1: eco-count-%1:
+	@mkdir -p build/eco_count
+	ECO_COUNT_METAL_ONLY=1 BEFORE_ODB=$(if $(filter a,$*),build/flow,build/flow_b)/final.odb AFTER_ODB=build/flow_$*1/final.odb \
+		openroad -no_init -no_splash -threads 4 -exit scripts/eco_count.tcl

@@ -25,11 +25,22 @@ proc read_cells {file} {
             continue
         }
         dict set cells [$inst getName] [list [$master getName] {*}[$inst getLocation]]
+        if {[string match spare_* [$inst getName]]} {
+            set pins {}
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial]} {
+                    lappend pins [[$iterm getMTerm] getName] [$net getName]
+                }
+            }
+            dict set ::spare_pins $file [$inst getName] $pins
+        }
     }
     odb::dbDatabase_destroy $db
     puts "eco_count: read [dict size $cells] cells from $file"
     return $cells
 }
+set spare_pins {}
 set before [read_cells $before_file]
 set after [read_cells $after_file]
 
@@ -76,6 +87,28 @@ if {[info exists ::env(ECO_COUNT_LIST)] && $::env(ECO_COUNT_LIST) ne ""} {
     puts "eco_count: [llength $rows] changed cells listed in $::env(ECO_COUNT_LIST)"
 }
 puts "eco_count: $added added, $removed removed, $resized resized, $moved moved"
+
+# Spare gates whose connections changed
+set rewired {}
+dict for {name pins} [dict get $::spare_pins $before_file] {
+    set now [expr {[dict exists $::spare_pins $after_file $name] ? [dict get $::spare_pins $after_file $name] : ""}]
+    if {$now ne $pins} {
+        lappend rewired $name
+        puts "eco_count: spare $name rewired, now $now"
+    }
+}
+puts "eco_count: [llength $rewired] spare gates rewired"
+
+# A metal-only change adds, removes, resizes and moves nothing
+if {[info exists ::env(ECO_COUNT_METAL_ONLY)] && $::env(ECO_COUNT_METAL_ONLY) eq "1"} {
+    set changed [expr {$added + $removed + $resized + $moved}]
+    if {$changed > 0} {
+        puts "eco_count: metal only, $changed cells added, removed, resized or moved, FAIL"
+        exit 1
+    }
+    puts "eco_count: metal only, 0 cells added, removed, resized or moved, PASS"
+    exit 0
+}
 
 # Added, resized and moved cells count against the limit; removed ones
 # leave only free sites behind

@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# ECO count on copies of a placed database with 300 and 301 cells moved
+# ECO count on copies of a placed database with 300 and 301 cells moved,
+# and in metal-only mode
 set -u -o pipefail
 
 source_odb=${1:-build/flow/place.odb}
@@ -37,8 +38,23 @@ expect() {
 expect 300 PASS 0
 expect 301 FAIL 1
 
+# Metal-only mode: the database against itself passes, 300 moved cells fail
+metal() {
+    local after=$1 verdict=$2 wanted=$3 log=$out/metal_$(basename $1 .odb).log
+    ECO_COUNT_METAL_ONLY=1 BEFORE_ODB=$source_odb AFTER_ODB=$after "${openroad[@]}" scripts/eco_count.tcl > $log 2>&1
+    local status=$?
+    if [ $status -eq $wanted ] && grep -Eq "^eco_count: metal only, .*, $verdict\$" $log; then
+        echo "test-eco-count: metal only, $(basename $after) gives $verdict as expected"
+    else
+        echo "test-eco-count: MISS metal only, $(basename $after): exit $status, expected $wanted and $verdict (see $log)"
+        misses=$((misses + 1))
+    fi
+}
+metal $source_odb PASS 0
+metal $out/moved_300.odb FAIL 1
+
 if [ $misses -gt 0 ]; then
-    echo "test-eco-count: $misses of 2 cases missed"
+    echo "test-eco-count: $misses of 4 cases missed"
     exit 1
 fi
-echo "test-eco-count: both cases as expected"
+echo "test-eco-count: all 4 cases as expected"
