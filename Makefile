@@ -12,7 +12,7 @@ OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 # Time and peak memory of a stage whose tool does not report them
 # (KLayout), appended to its log
 measure = /usr/bin/time -a -o $(1) -f '$(notdir $(1)): %e s, peak memory %M kB'
-PROGRESS := { grep --line-buffered -E '^(synth|floorplan|pdn|scan|gpl|stitch|place|cts|restitch|postcts|grt|drt|eco|eco_b|eco_extract|eco_v4|eco_v4_route|eco_v4_final|netlist|final|views):|ERROR|Error' || true; }
+PROGRESS := { grep --line-buffered -E '^(synth|floorplan|pdn|scan|gpl|stitch|place|cts|restitch|postcts|grt|drt|eco|eco_b|eco_extract|eco_v4|eco_v4_route|eco_v4_final|eco_v4_timing|netlist|final|views):|ERROR|Error' || true; }
 
 .PHONY: synth floorplan pdn scan gpl stitch place cts restitch postcts grt drt eco final gds views layout ci ci-bench ci-flow ci-early check-floorplan test-check-floorplan FORCE
 

@@ -49,3 +49,9 @@ build/flow_a1/final.def build/flow_b1/final.def: build/flow_%1/final.def: build/
 
 build/flow_a1/final.odb build/flow_b1/final.odb: build/flow_%1/final.odb: build/flow_%1/final.def $(call src,flow/eco_v4_final.tcl)
 	ECO_OUT=$(@D) $(OPENROAD) flow/eco_v4_final.tcl 2>&1 | tee $(@D)/eco_v4_final.log | $(PROGRESS)
+
+# Setup at SS and hold at FF through each changed net, on the extraction
+# of the final database
+.PHONY: eco-timing-a1 eco-timing-b1
+eco-timing-a1 eco-timing-b1: eco-timing-%1: build/flow_%1/final.odb
+	REVISION=$(REVISION_vse_$*1) ECO_OUT=build/flow_$*1 $(OPENROAD) flow/eco_v4_timing.tcl 2>&1 | tee build/flow_$*1/eco_v4_timing.log | $(PROGRESS)
