@@ -88,9 +88,10 @@ folder, alone on the machine but for short simulations.
 Placement took 6.8 minutes to its database in this rebuild, and global
 routing with its repair 35.7 minutes against 19.6 in the third closure
 pass. Detailed routing ran 73 minutes for its first iteration (40,340
-markers), and its second was about half done after 36 minutes, where the
-third pass's whole route had taken 125.6 minutes, so the machine was
-slower than the one of the closure passes. The rest of revision A and
+markers) and 68 for its second (5,588 markers), at up to 43.5 GB, where
+the third pass's whole route had taken 125.6 minutes, so the machine was
+slower than the one of the closure passes. The third iteration was
+running when this record was written. The rest of revision A and
 all of revision B had not run when this record was written.
 
 What is not shown
