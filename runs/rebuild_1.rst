@@ -84,14 +84,20 @@ folder, alone on the machine but for short simulations.
        (2,569, 2,210, 388, 59), 221 driving another; -37.9 ps before
        repair; registers 496.2 to 553.2 ps; probe decision 116.4 ps;
        35.7 min, 4.1 GB
+   * - Detailed routing
+     - 0 markers after 6 iterations, no antenna violation, 1,040,360 um,
+       1,313,673 vias; 125.6 min, 43.9 GB
+     - 113.9 min, 44.1 GB; setup -12.1 ps, hold -5.1 ps on the flow's
+       extraction
+     - 0 markers after 6 iterations (40,340, 5,588, 4,404, 169, 2, 0),
+       no antenna violation, 1,040,360 um, 1,313,673 vias; 243.7 min,
+       43.3 GB
 
 Placement took 6.8 minutes to its database in this rebuild, and global
 routing with its repair 35.7 minutes against 19.6 in the third closure
-pass. Detailed routing ran 73 minutes for its first iteration (40,340
-markers) and 68 for its second (5,588 markers), at up to 43.5 GB, where
-the third pass's whole route had taken 125.6 minutes, so the machine was
-slower than the one of the closure passes. The third iteration was
-running when this record was written. The rest of revision A and
+pass. Detailed routing took 243.7 minutes (peak 43.3 GB), where the
+third pass's had taken 125.6, so the machine was slower than the one of
+the closure passes. The rest of revision A and
 all of revision B had not run when this record was written.
 
 What is not shown
@@ -101,8 +107,8 @@ What is not shown
   are all that a stage can show. Placement's DEF was the same byte for
   byte in two sessions of this rebuild, so the flow is repeatable on one
   machine.
-* Detailed routing, the ECO repair, the new route, the swap session and
-  the sign-off run of revision A, and every stage of revision B, are still
-  to be compared. The new route alone took over two hours in every earlier
+* The ECO repair, the new route, the swap session and the sign-off run
+  of revision A, and every stage of revision B, are still to be
+  compared. The new route alone took over two hours in every earlier
   run, and a whole ``make signoff`` of both levels about ten, which is more
   than one working session on this machine.
