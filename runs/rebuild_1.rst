@@ -92,6 +92,16 @@ folder, alone on the machine but for short simulations.
      - 0 markers after 6 iterations (40,340, 5,588, 4,404, 169, 2, 0),
        no antenna violation, 1,040,360 um, 1,313,673 vias; 243.7 min,
        43.3 GB
+   * - ECO repair, on the first route's extraction
+     - routed: setup -12.4 ps at SS, TNS -21.3, hold -2.3 (SS), -5.7
+       (FF), 3,321 slew violations; repaired: +11.0 ps at SS, hold +13.1
+       (SS), +5.0 (FF); 12 balance buffers and 2 leaf copies, 325 data
+       nets split, 276 nets by ``repair_design``, 772 cells new or
+       resized; 5,442 hold buffers (2,594, 2,401, 388, 59), 326 driving
+       another
+     - 595 cells; +11.7 ps, +5.0 ps; 5,248 hold buffers
+     - the same as released in every figure (14 clock drivers resized or
+       copied); 8.6 min, 4.5 GB
 
 Placement took 6.8 minutes to its database in this rebuild, and global
 routing with its repair 35.7 minutes against 19.6 in the third closure
@@ -107,8 +117,9 @@ What is not shown
   are all that a stage can show. Placement's DEF was the same byte for
   byte in two sessions of this rebuild, so the flow is repeatable on one
   machine.
-* The ECO repair, the new route, the swap session and the sign-off run
-  of revision A, and every stage of revision B, are still to be
-  compared. The new route alone took over two hours in every earlier
+* The new route, the swap session and the sign-off run of revision A,
+  and every stage of revision B, are still to be compared. The new route
+  was stopped as it began, since it could not end inside the session
+  (over two hours in every earlier run, and longer on this machine). The new route alone took over two hours in every earlier
   run, and a whole ``make signoff`` of both levels about ten, which is more
   than one working session on this machine.

@@ -33,9 +33,10 @@ signoff` of 775c741 gave another revision A from the clock tree on, and
 its sign-off failed on two slew pins, because every session had read all
 RVT views since b4c39d8, where the released stages had read the clock
 gates' library alone. With a7b7a4a the sessions read them as released,
-and a clean rebuild matches every released stage figure through detailed
-routing, whose wire length and via count (1,040,360 um, 1,313,673 vias)
-are the released ones; its ECO stages had not yet run (runs/rebuild_1). Until one whole `make signoff` passes at every
+and a clean rebuild matches every released stage figure through the
+detailed route (1,040,360 um, 1,313,673 vias, as released) and the ECO
+repair (772 cells, +11.0 ps at SS, 5,442 hold buffers, as released). Its
+new route, swaps and sign-off run have not yet run (runs/rebuild_1). Until one whole `make signoff` passes at every
 level, the release is not shown to rebuild. The databases of release 1.0
 were not kept and no sums of them were recorded, so the stage figures are
 the only reference.
