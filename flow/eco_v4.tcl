@@ -61,48 +61,137 @@ foreach {pin stage kind} {A1 s3_decision pend A2 s3_decision valid B1 s4 pend B2
 set hold_net [[$hold_gate findITerm Y] getNet]
 puts "eco_v4: no older key pending on [$hold_net getName]"
 
-# Nearest free AND2 spare, whose inputs still sit on their tie net
-lassign [$spill getLocation] spill_x spill_y
-set best ""
-set best_distance 0
-foreach inst [$block getInsts] {
-    if {![string match spare_* [$inst getName]] || [[$inst getMaster] getName] ne "AND2x2_ASAP7_75t_L"} {
-        continue
+# Metal layers of a net's wires
+proc wire_layers {net} {
+    set layers {}
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return $layers
     }
-    set tie [[$inst findITerm A] getNet]
-    if {$tie eq "NULL" || ![string match spare_tie_* [$tie getName]] || [[$inst findITerm B] getNet] ne $tie} {
-        continue
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    set iterator [odb::dbWirePathItr]
+    $iterator begin $wire
+    while {[$iterator getNextPath $path]} {
+        while {[$iterator getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            if {![$shape isVia]} {
+                lappend layers [[$shape getTechLayer] getName]
+            }
+        }
     }
-    lassign [$inst getLocation] x y
-    set distance [expr {abs($x - $spill_x) + abs($y - $spill_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-        set best $inst
-        set best_distance $distance
-    }
+    return [lsort -unique $layers]
 }
-if {$best eq ""} {
-    error "eco_v4: no free AND2 spare"
-}
-set tie_net [[$best findITerm A] getNet]
-puts [format "eco_v4: spare %s, %.1f um from the register, tie net %s" [$best getName] [expr {$best_distance / double($dbu)}] [$tie_net getName]]
 
-# Rewire: the register's old next state and the hold term into the spare,
-# the spare into the register
+# Every changed net is routed again on M1 to M3 alone, so none may use a
+# higher layer now, or that layer's mask would change
+set low_layers {M1 M2 M3}
+proc stays_low {net} {
+    foreach layer [wire_layers $net] {
+        if {$layer ni $::low_layers} {
+            return 0
+        }
+    }
+    return 1
+}
+foreach net [list $data_net $hold_net] {
+    if {![stays_low $net]} {
+        error "eco_v4: [$net getName] uses [wire_layers $net], above M3"
+    }
+}
+
+# Free spares of a master, nearest the register first: every input still
+# on a spare tie net that stays on M1 to M3
+lassign [$spill getLocation] spill_x spill_y
+proc free_spares {block master} {
+    set found {}
+    foreach inst [$block getInsts] {
+        if {![string match spare_* [$inst getName]] || [[$inst getMaster] getName] ne $master} {
+            continue
+        }
+        set ties {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend ties [$iterm getNet]
+            }
+        }
+        set tie [lindex $ties 0]
+        if {$tie eq "NULL" || ![string match spare_tie_* [$tie getName]] || [llength [lsort -unique $ties]] != 1} {
+            continue
+        }
+        if {![stays_low $tie]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        lappend found [list [expr {abs($x - $::spill_x) + abs($y - $::spill_y)}] $inst $tie]
+    }
+    return [lsort -integer -index 0 $found]
+}
+proc describe_spare {entry} {
+    lassign $entry distance inst tie
+    return [format "%s (%s), %.1f um from the register, tie net %s" [$inst getName] \
+        [[$inst getMaster] getName] [expr {$distance / double($::dbu)}] [$tie getName]]
+}
+proc rewire {inst pin net} {
+    set iterm [$inst findITerm $pin]
+    if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+    }
+    $iterm connect $net
+}
+
+# The fix takes an AND2 spare, or else two AOI21 spares, the first as a
+# NAND2 and the second as an inverter, since the inputs that stay on the
+# tie net hold their AND terms low. The AND2 spares share one tie net,
+# which may run above M3.
 set fix_net [odb::dbNet_create $block eco_v4_spill_next]
-$best setDoNotTouch 0
-$tie_net setDoNotTouch 0
-[$best findITerm A] disconnect
-[$best findITerm B] disconnect
+set changed [list $data_net $hold_net $fix_net]
+set and_spares [free_spares $block AND2x2_ASAP7_75t_L]
+set aoi_spares [free_spares $block AOI21x1_ASAP7_75t_L]
+foreach entry [concat [lrange $and_spares 0 0] [lrange $aoi_spares 0 1]] {
+    [lindex $entry 2] setDoNotTouch 0
+}
+if {[llength $and_spares] > 0} {
+    set used [lrange $and_spares 0 0]
+    lassign [lindex $used 0] distance gate tie
+    $gate setDoNotTouch 0
+    rewire $gate A $data_net
+    rewire $gate B $hold_net
+    rewire $gate Y $fix_net
+} else {
+    puts "eco_v4: no AND2 spare on a tie net that stays on M1 to M3"
+    set used [lrange $aoi_spares 0 1]
+    if {[llength $used] < 2} {
+        error "eco_v4: fewer than two free AOI21 spares on tie nets that stay on M1 to M3"
+    }
+    set nand [lindex $used 0 1]
+    set inverter [lindex $used 1 1]
+    set nand_net [odb::dbNet_create $block eco_v4_spill_nand]
+    lappend changed $nand_net
+    $nand setDoNotTouch 0
+    $inverter setDoNotTouch 0
+    rewire $nand A1 $data_net
+    rewire $nand A2 $hold_net
+    rewire $nand Y $nand_net
+    rewire $inverter B $nand_net
+    rewire $inverter Y $fix_net
+}
 [$spill findITerm D] disconnect
-[$best findITerm A] connect $data_net
-[$best findITerm B] connect $hold_net
-[$best findITerm Y] connect $fix_net
 [$spill findITerm D] connect $fix_net
-$tie_net setDoNotTouch 1
+foreach entry [concat [lrange $and_spares 0 0] [lrange $aoi_spares 0 1]] {
+    [lindex $entry 2] setDoNotTouch 1
+}
+foreach entry $used {
+    puts "eco_v4: spare [describe_spare $entry]"
+    set tie [lindex $entry 2]
+    if {$tie ni $changed} {
+        lappend changed $tie
+    }
+}
 
 # Nets whose pins changed, for the route session
 set handle [open $out_dir/eco_v4_nets.txt w]
-foreach net [list $data_net $hold_net $fix_net $tie_net] {
+foreach net $changed {
     puts $handle [$net getName]
     puts "eco_v4: net [$net getName] rewired, pins [net_pins $net]"
 }
