@@ -101,12 +101,19 @@ foreach net [list $data_net $hold_net] {
 }
 
 # Free spares of a master, nearest the register first: every input still
-# on a spare tie net that stays on M1 to M3
+# on a spare tie net that stays on M1 to M3. ECO_SKIP_SPARES names spares
+# to pass over, such as one whose pin the held wiring leaves the router no
+# access to.
 lassign [$spill getLocation] spill_x spill_y
+set skip_spares [expr {[info exists ::env(ECO_SKIP_SPARES)] ? $::env(ECO_SKIP_SPARES) : ""}]
 proc free_spares {block master} {
     set found {}
     foreach inst [$block getInsts] {
         if {![string match spare_* [$inst getName]] || [[$inst getMaster] getName] ne $master} {
+            continue
+        }
+        if {[$inst getName] in $::skip_spares} {
+            puts "eco_v4: [$inst getName] passed over, as ECO_SKIP_SPARES asks"
             continue
         }
         set ties {}

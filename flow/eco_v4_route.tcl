@@ -69,6 +69,19 @@ foreach name $changed {
 set_routing_layers -signal M2-M3
 global_route -congestion_report_file $out_dir/eco_v4_congestion.rpt
 detailed_route -output_drc $out_dir/eco_v4_drc.rpt -droute_end_iter 20 -or_seed 1
+# Violations that the router leaves stop the stage: the held wiring cannot
+# move, so such a marker stays in the layout
+set markers 0
+set handle [open $out_dir/eco_v4_drc.rpt]
+foreach line [split [read $handle] \n] {
+    if {[string match "violation type:*" $line]} {
+        incr markers
+    }
+}
+close $handle
+if {$markers > 0} {
+    error "eco_v4: $markers violations left after routing the changed nets, in $out_dir/eco_v4_drc.rpt"
+}
 write_def $out_dir/eco_v4_scratch.def
 puts "eco_v4: routed [llength $changed] nets, wrote $out_dir/eco_v4_scratch.def"
 report_resources eco_v4_route
