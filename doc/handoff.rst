@@ -384,10 +384,10 @@ Revisions A1 and B1 ECO
 
 Revisions A1 and B1 hold a spill behind an older key that waits for its
 name compare (Microarchitecture, Spill hold in revisions A1 and B1). The
-fix adds one AND2 in front of the D pin of ``dict.s3_decision_spill``,
+fix puts an AND in front of the D pin of ``dict.s3_decision_spill``,
 whose other input is the output of the OA222 that reads the six pend and
 valid registers of stages s3 to s5 (low while an older key is pending).
-It is made of a spare gate in metal, in these stages of ``make final_a1``
+It is made of spare gates in metal, in these stages of ``make final_a1``
 (and ``final_b1`` on revision B):
 
 .. list-table::
@@ -400,7 +400,7 @@ It is made of a spare gate in metal, in these stages of ``make final_a1``
        ``eco/v4_spill/start_vse_a1.sha256`` (``start_vse_b1``), and stops
        on a mismatch or a missing file
    * - ``flow/eco_v4.tcl``
-     - rewires the nearest free AND2 spare (its inputs off their tie net),
+     - rewires the nearest free AND2 spare, or else two AOI21 spares,
        checks the OA222's six inputs register by register, writes the
        patched design and the list of changed nets, and lists the layers
        that those nets use before the change
@@ -414,13 +414,16 @@ It is made of a spare gate in metal, in these stages of ``make final_a1``
        write the final database and netlist; the GDS follows as for the
        other levels
 
-On the rebuild's global-route database the patch took spare ``spare_120``
-(AND2x2), 66.8 um from the register, and changed four nets: the old next
-state (``_031954_``), the OA222's output (``_063204_``), the new
-``eco_v4_spill_next`` and the spares' tie net ``spare_tie_12_net``. The
-route session and the splice were tried on the flow scripts' routed
-example design outside the project, and no stage has yet run on a
-released database: the sums file does not exist until a rebuild of
-release 1.0 matches it at every stage and passes sign-off. The timing of
-the changed path at SS and hold at FF on the changed nets are still to
-be measured.
+The patch takes spares only where their tie net stays on M1 to M3,
+because every changed net loses its old wires and is routed again on M1
+to M3. On the rebuild's detailed route, whose figures equal the released
+first route's, the ten AND2 spares share a tie net that runs on M4, so the
+fix takes two AOI21 spares (a NAND2 and an inverter, the inputs left on
+the tie net holding their AND terms low). The stages were tried there by
+hand, not yet through make on a released database (runs/eco_v4_trial_1):
+an AND2 trial held every other wire, with 4 nets rerouted and only the tie
+net's M4 shape changed, which the frozen check caught; an AOI21 trial
+left one short at a spare's pin against a held net, so the route stage now
+stops on any violation it leaves, and ``ECO_SKIP_SPARES`` passes over a
+spare. The sums file of each start database does not exist until a
+rebuild of release 1.0 matches it at every stage and passes sign-off.

@@ -164,3 +164,12 @@ Figures that rest on the memories' typical-only views are estimates.
      - 0
      - not reached
      - as released
+   * - :doc:`eco_v4_trial_1`
+     - 2a98cf2 to 94256db, by hand on the rebuild's detailed route
+     - spill fix in metal, three trials (route, frozen check, timing)
+     - -56.5 (spill path, AOI21 pair); +24.4 (AND2)
+     - not run
+     - +134.3 (FF, spill path)
+     - 0
+     - 0 router violations (trials 1 and 3), 1 short (trial 2)
+     - 0 cells added, removed, resized or moved
