@@ -70,7 +70,9 @@ this trial's final database passed all 19 items, every layer from V3 up
 unchanged, with 0 cells added, removed, resized or moved and 5 nets
 rerouted. With ``ECO_SKIP_SPARES=spare_070`` a third trial took
 ``spare_071`` and ``spare_072`` (71.1 and 72.1 um away), whose five nets
-routed on M2 and M3 with 0 violations (8.5 min at eight threads, 12.4 GB).
+routed on M2 and M3 with 0 violations (8.5 min at eight threads, 12.4 GB),
+and whose final database passed the frozen check (19 of 19, 5 nets
+rerouted) but missed setup on the spill path by 58.3 ps at SS.
 
 The same trial's timing shows the larger problem. With two AOI21x1
 gates and about 70 um of M2 and M3 to and from the spares, the spill
@@ -113,8 +115,9 @@ Summary
    * - 3
      - ``spare_071``, ``spare_072`` (AOI21x1)
      - 5 nets, 0 violations, 8.5 min, 12.4 GB
-     - not run before this record
-     - not run before this record
+     - 19 of 19, 5 nets rerouted; own count 0 cells changed, 2 spares
+       rewired
+     - -58.3 ps / +147.2 ps
 
 Not run in these trials: the sign-off command's other groups, the own
 scan and ECO count checks of make, and any stage on a released database.

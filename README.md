@@ -122,7 +122,7 @@ that gave it (runs/).
 | Line and branch coverage | 90% | 97.96% of lines, 97.28% of branches, each | 965fe62, the same run |
 | Mutants caught | 85% of 30, 70% of 20 control | 28 of 30, 18 of 20, each | 965fe62, the same run |
 | Wide-schema input rate | stated beside A and B | A1 530 beats per 1,000 cycles (A 565), B1 113 (B 113) | 965fe62, the benches' figures |
-| Metal-only ECO, sign-off | SIGNOFF PASS, spares rewired, base layers frozen | not yet made: it starts from the released databases, which must first rebuild. Trials of its stages on the rebuild's detailed route held every other wire (frozen 19 of 19 with two AOI21 spares, 5 nets rerouted), but that fix missed setup on the spill path by 56.5 ps at SS, and the AND2 spares' tie net runs on M4 | 74c382a, runs/eco_v4_trial_1 |
+| Metal-only ECO, sign-off | SIGNOFF PASS, spares rewired, base layers frozen | not yet made: it starts from the released databases, which must first rebuild. Trials of its stages on the rebuild's detailed route held every other wire (frozen 19 of 19 with two AOI21 spares, 5 nets rerouted, 0 router violations), but that fix missed setup on the spill path by 56.5 to 58.3 ps at SS, and the AND2 spares' tie net runs on M4 | 74c382a, runs/eco_v4_trial_1 |
 
 Open items: the spill erratum of both revisions (signoff/pending, project
 rows `erratum-vse` and `erratum-vse_b`), and the rebuild of the release
