@@ -22,36 +22,28 @@ for count in 300 301; do
     fi
 done
 
-# Run the count and compare its exit status and verdict with the expected one
+# Run the count and compare its exit status and verdict with the expected
+# one: label, database after, verdict line, exit status, and any variable
+# settings for the count
 misses=0
-expect() {
-    local count=$1 verdict=$2 wanted=$3 log=$out/count_$1.log
-    BEFORE_ODB=$source_odb AFTER_ODB=$out/moved_$count.odb "${openroad[@]}" scripts/eco_count.tcl > $log 2>&1
+check() {
+    local label=$1 after=$2 line=$3 wanted=$4 log=$out/count_${1// /_}.log
+    shift 4
+    env "$@" BEFORE_ODB=$source_odb AFTER_ODB=$after "${openroad[@]}" scripts/eco_count.tcl > $log 2>&1
     local status=$?
-    if [ $status -eq $wanted ] && grep -Eq "^eco_count: $count cells added, resized or moved, .*, $verdict\$" $log; then
-        echo "test-eco-count: $count moved cells give $verdict as expected"
+    if [ $status -eq $wanted ] && grep -Eq "^eco_count: $line\$" $log; then
+        echo "test-eco-count: $label as expected"
     else
-        echo "test-eco-count: MISS $count moved cells: exit $status, expected $wanted and $verdict (see $log)"
+        echo "test-eco-count: MISS $label: exit $status, expected $wanted and '$line' (see $log)"
         misses=$((misses + 1))
     fi
 }
-expect 300 PASS 0
-expect 301 FAIL 1
+check "300 moved cells" $out/moved_300.odb "300 cells added, resized or moved, .*, PASS" 0
+check "301 moved cells" $out/moved_301.odb "301 cells added, resized or moved, .*, FAIL" 1
 
 # Metal-only mode: the database against itself passes, 300 moved cells fail
-metal() {
-    local after=$1 verdict=$2 wanted=$3 log=$out/metal_$(basename $1 .odb).log
-    ECO_COUNT_METAL_ONLY=1 BEFORE_ODB=$source_odb AFTER_ODB=$after "${openroad[@]}" scripts/eco_count.tcl > $log 2>&1
-    local status=$?
-    if [ $status -eq $wanted ] && grep -Eq "^eco_count: metal only, .*, $verdict\$" $log; then
-        echo "test-eco-count: metal only, $(basename $after) gives $verdict as expected"
-    else
-        echo "test-eco-count: MISS metal only, $(basename $after): exit $status, expected $wanted and $verdict (see $log)"
-        misses=$((misses + 1))
-    fi
-}
-metal $source_odb PASS 0
-metal $out/moved_300.odb FAIL 1
+check "metal only, unchanged" $source_odb "metal only, .*, PASS" 0 ECO_COUNT_METAL_ONLY=1
+check "metal only, 300 moved cells" $out/moved_300.odb "metal only, .*, FAIL" 1 ECO_COUNT_METAL_ONLY=1
 
 if [ $misses -gt 0 ]; then
     echo "test-eco-count: $misses of 4 cases missed"
