@@ -295,16 +295,23 @@ test-check-floorplan:
 
 ci-flow: test-check-floorplan check-floorplan
 
-# Constraints and taps of the placed design, by the sign-off tool
-ci-early: $(BUILD)/gpl.odb
+# Constraints of every level by the sign-off tool's early run: revision A
+# on its placed design, with taps, and the other levels, which CI does not
+# place, on their synthesized netlists
+ci-early: $(BUILD)/gpl.odb $(BUILD_B)/synth.v build/flow_a1/synth.v build/flow_b1/synth.v
 	signoff run signoff/vse.toml --early $(BUILD)/gpl.odb -j $(THREADS) --out build/signoff/early
+	signoff run signoff/vse_b.toml --early $(BUILD_B)/synth.v -j $(THREADS) --out build/signoff/early_b
+	signoff run signoff/vse_a1.toml --early build/flow_a1/synth.v -j $(THREADS) --out build/signoff/early_a1
+	signoff run signoff/vse_b1.toml --early build/flow_b1/synth.v -j $(THREADS) --out build/signoff/early_b1
 
-# Sources, bench and mutants, by the sign-off tool, for revision A and for
-# the patched copy of revisions A1 and B1; the spill cases on all four levels
+# Sources, bench and mutants, by the sign-off tool, for revisions A and B
+# and for the patched copy of revisions A1 and B1; the spill cases on all
+# four levels
 ci-bench:
 	python3 tests/gen_cases.py --check
 	python3 tests/model/test_model.py
 	signoff run signoff/vse.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci
+	signoff run signoff/vse_b.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci_b
 	$(MAKE) --no-print-directory test-erratum
 	signoff run signoff/vse_a1.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci_a1
 	signoff run signoff/vse_b1.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci_b1

@@ -197,8 +197,8 @@ memories at 52% or less, so these figures can join the limits as a goal.
 | Command | What it does |
 | --- | --- |
 | `bash .ci/run` | The test command: `make -j 2 ci` |
-| `make ci-bench` | Case check, model tests, and `signoff run --only lock,design,bench,coverage,mutants` |
-| `make ci-flow ci-early` | Synthesis through global placement with scan flops, the floorplan check, and the sign-off tool's early run |
+| `make ci-bench` | Case check, model tests, `signoff run --only lock,design,bench,coverage,mutants` of `vse`, `vse_b`, `vse_a1` and `vse_b1`, and the spill cases of every level (`test-erratum`) |
+| `make ci-flow ci-early` | Synthesis through global placement with scan flops, the floorplan check, and the sign-off tool's early run of every level: `vse` on its placed design, the other three on their synthesized netlists |
 | `make place`, `cts`, `restitch`, `postcts`, `grt`, `drt`, `eco` | One stage each, restarted from the stage whose inputs changed; reports in `build/flow/reports/`. `eco` repairs the routed database on extracted parasitics in one session and routes the changed nets in another, freeing any net whose pin the router finds without access (DRT-1231) and routing again |
 | `make synth_b`, `eco_b`, `final_b`, `gds_b`, `views_b` | Revision B as a functional ECO on the routed revision A database (`ECO_B_INPUT=` names another): the ECO session, a new route of the whole design (with a buffer before the far loads of each data net over 300 ps on its global route) and flavour swaps of data cells, then its fill, GDS and views in `build/flow_b/` |
 | `make pictures_b` | Pictures of revision B's final layout in `build/flow_b/pictures/`: units, and the cells that the ECO added, resized or removed (from `make eco-count`'s list) |
