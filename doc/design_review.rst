@@ -277,13 +277,188 @@ Findings from the revision B verification
    * - V3
      - One record holding an array of 300 strings of 16 bytes runs at 962 beats per 1,000 cycles, two records of 400 such strings back to back at 548, and one record of 300 strings of 32 bytes at 452. The Specification page derives 842 from the variant output for the first two.
      - Minor
-     - Open. The cause and a bound that a run can hold are still to be found.
-     - None yet, measured outside the bench runs
+     - Open for a fix. The cause, a bound on the rate of a run and the measurements follow this table. The figure of 842 on the Specification and Interface pages is wrong for these records and is not corrected yet.
+     - None of the bench runs. Measured on the testbench with string-array cases that are not among its runs (below)
    * - V4
      - Reproduced. Name T is in row 10, key K_old has T's CRC-32 and length but other bytes, and row 20 holds four other names. K_old, the end of its record R1, the start of R2 and K_young (row 20) reach the dictionary in cycles *c* to *c* + 3, which happens after a drop (a ``RECORD`` token right after K_old's name). K_old's compare is pending from *c* + 2, and R1's end is decided at *c* + 3 with no batch end. K_young spills to row 21 at *c* + 5, because a spill, unlike an insert, did not wait behind a pending key. K_old's compare fails at *c* + 6, K_old is inserted at *c* + 8, and R1's end, decided again at *c* + 9, takes the batch end that a ``CTRL.FLUSH`` reaching the dictionary at *c* + 3 to *c* + 8 armed. K_young enters the new batch in row 21 with ID 0, and a later key of its name misses in row 20 and is inserted again with ID 1. The new batch's metadata frame lists the name twice and its name count is one too high. K_old as the sixth name with ``NAME_MARK`` at 6, no space and, in revision B, the fourth-probe end do the same without a flush.
      - Serious
      - A spill waits behind a pending older key as an insert does (``spill`` in ``vse_dict`` gains ``~older_pending``), so a key that spills right behind a hit waits one lap more, six cycles. Revisions A1 and B1 carry the fix as a metal-only ECO of spare gates on each released routed database. The physical ECO has not been made yet. Revisions A and B keep the fault, and the Interface page lists it as their erratum.
      - ``make erratum``: A fails 8 of 12 cases (a flush at *c* + 3 to *c* + 8, ``NAME_MARK``, no space), B 9 of 13 (also the fourth-probe end), A1 and B1 pass every case. The same cases in the dictionary run and the fourth-probe runs of the A1 and B1 benches. The dictionary unit bench's back-to-back mode fails all 4 of its runs on the released RTL and passes all 9 runs of the unit bench on the fixed RTL. Unbiased random traffic never reached the case, and whether output backpressure can pack the requests the same way was not examined.
+
+The stalls of finding V3 have three causes, in the serializer and the
+variant output. Within a record, a 16-byte string adds 17 bytes to the
+serializer's packer, which passes one 16-byte line a cycle to the staging
+write queue. Every sixteenth string therefore finds the packer full
+(``room_value`` low at a ``pk_fill`` of 32), and the input takes 16 strings in
+17 cycles, 941 beats per 1,000 cycles. The single record of 300 strings
+shows 962 because the queues ahead of the packer absorb its first stalls.
+
+Between records two waits add up. At the array's close the header builder
+reads the offsets back from the object stack, eight every three cycles (156
+cycles for 400 strings), and the root close right behind it waits for that
+job (``close_free`` low while ``job_active``). Values and headers also share
+only the lower half of staging, an 8 KB ring, because the upper half holds
+the descriptor slots, and the variant output frees a record's lines only at
+its frame end (``free_line`` at ``end_item``). A record of 400 such strings
+encodes 7,614 bytes, so the next record places 34 strings and then waits with
+``ring_value`` low until the whole record has left. Two such records take
+1,476 cycles: 423 for the first record's input, 196 until its frame starts,
+487 for its output and 371 for the rest of the second record.
+
+A string of 17 to 63 bytes takes a descriptor slot, and its header byte is
+filled by a read-modify-write of the slot's staging line (``rm_state``, five
+cycles) behind a queue of two. The string's last beat waits at ``ev_hole``
+while ``rmq_count`` is 2, so each such string costs five cycles. The variant
+output then spends about 6.6 cycles on each 32-byte string (a generated
+header, a container end, three line reads, and one descriptor read with two
+cycles of wait for every two strings), more than the serializer. The record
+of 300 strings of 32 bytes encodes 10,514 bytes. It breaks the 8,192-byte
+limit after about 250 strings and is dropped with reason 4, so its 452 mixes
+two beats in five cycles before the drop with the discard after it.
+
+For a run of records that each hold one array of *N* strings of *L* bytes, a
+record takes no more than the largest of the periods below, in cycles. Here
+*c* is the serializer's cost of a string (1 cycle up to 15 bytes, 17/16 at 16
+bytes, 5 from 17 to 63 bytes), *S* is the encoded record in bytes and *w* its
+offset width.
+
+* Serializer: *N* (*c* + 3/8) + 16.
+* Variant output: *S*/16 + 12 for strings of one beat, and *N* (3.5 + (*L* + 15)/16 + *w*/16) + 10 for strings of 17 to 63 bytes.
+* Value ring, where fewer than *N* strings of the next record fit in 8,192 - *S* bytes: *c* for each string that does not fit, plus 3\ *N*/8 + 55, plus the variant output's period.
+
+The terms for each string follow from the units above. The constants are the
+pipeline's latencies as measured, rounded up so that every measured period
+stays under the bound. A run of such records therefore holds at least
+1,000 (*N* *b* + 5) / *P* beats per 1,000 cycles, where *P* is that period
+and a string takes *b* beats (one up to 16 bytes, two up to 32 and so on).
+At eleven further sizes, from 20 to 700 strings of 8 to 48 bytes, the
+measured period was also under the bound, by 0.3% to 13%.
+
+.. list-table:: String arrays, in beats per 1,000 cycles unless stated
+   :header-rows: 1
+   :widths: 10 10 9 9 9 12 12 11 18
+
+   * - Strings
+     - Record (bytes)
+     - One record
+     - Two records
+     - Eight records
+     - Record period, measured (cycles)
+     - Record period, bound (cycles)
+     - Bound for a run
+     - Limit
+   * - 100 x 8
+     - 1,111
+     - 1,000
+     - 846
+     - 739
+     - 147
+     - 154
+     - 684
+     - serializer
+   * - 300 x 8
+     - 3,314
+     - 1,000
+     - 843
+     - 748
+     - 422
+     - 429
+     - 711
+     - serializer
+   * - 400 x 8
+     - 4,414
+     - 1,000
+     - 841
+     - 747
+     - 561
+     - 566
+     - 715
+     - serializer
+   * - 100 x 16
+     - 1,911
+     - 1,000
+     - 810
+     - 702
+     - 156
+     - 160
+     - 657
+     - serializer
+   * - 300 x 16
+     - 5,714
+     - 962
+     - 614
+     - 484
+     - 674
+     - 702
+     - 434
+     - value ring
+   * - 400 x 16
+     - 7,614
+     - 957
+     - 548
+     - 415
+     - 1,053
+     - 1,082
+     - 374
+     - value ring
+   * - 100 x 32
+     - 3,511
+     - 441
+     - 399
+     - 322
+     - 653
+     - 667
+     - 307
+     - variant output
+   * - 200 x 32
+     - 7,011
+     - 420
+     - 251
+     - 193
+     - 2,257
+     - 2,278
+     - 177
+     - value ring
+   * - 300 x 32
+     - 10,514
+     - 452
+     - 451
+     - 450
+     - none
+     - none
+     - none
+     - dropped, reason 4
+   * - 400 x 32
+     - 14,014
+     - 523
+     - 522
+     - 522
+     - none
+     - none
+     - none
+     - dropped, reason 4
+
+The rates were measured on the testbench of the released RTL
+(``+period_ns=1.0``, both outputs always ready, no schema entries), with
+cases built from the case generator's record helpers and not kept among its
+runs. Each case first inserts the name ``s`` with one record and drains, so
+every measured key hits. A rate is the bench's own figure, from the first to
+the last measured beat. The measured period is the mean spacing of the record starts from the
+second record to the eighth, taken from signal traces of the same cases.
+
+The figure of 842 is wrong for these records. It stands on the
+Specification page (section Throughput, the last case in the list of
+stalls), on the Interface page (section Throughput) and in F13 above. A
+record leaves only after its root close, so the variant output does not run
+while the record's own values come in, and inside a record the packer sets
+941 for 16-byte strings. Over a run the rate falls to 673 for records of 100
+such strings and 384 for records of 400, set by the header build and, above
+about 4 KB, by the value ring. Strings of 32 bytes, also a multiple of 16,
+run at about 300 or less, and 300 of them break the record limit. The reason
+that the Specification page gives for that limit (section Serializer, staging
+and variant output, half of the staging so that one record drains while the
+next is built) does not hold either. Values have only the 8 KB ring, so a
+record over about 4 KB does not drain while the next one is built.
 
 Review of the plan for revisions A1 and B1
 ------------------------------------------
