@@ -548,9 +548,10 @@ With both outputs ready, the input takes one beat a cycle between object
 closes, for records whose names are at most 16 bytes long and found at
 their first probe, whose strings are short, and whose events need no more
 than one null beat each. A hit on a longer name stalls about one cycle for each further 16 bytes, an event
-with many null entries stalls one cycle for each further null beat, and a
-long run of 16-byte strings is limited by the variant output to about 842
-beats per 1,000 cycles. A close stalls the input for at most three cycles where no earlier
+with many null entries stalls one cycle for each further null beat, and
+arrays of strings of 16 bytes or more run well below one beat a cycle (about
+400 beats per 1,000 cycles for records of 400 strings of 16 bytes, design
+review V3). A close stalls the input for at most three cycles where no earlier
 header is pending. A record of eight scalar fields (18 beats) takes at most
 21 cycles. Batch ends stall the input for the sort and the metadata frame.
 

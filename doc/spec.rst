@@ -233,7 +233,7 @@ headers apart, and the variant output splices each header in front of its
 values. A record can leave only after its root has closed, so the block sets
 two record limits from that:
 
-* 8,192 bytes of encoded value, half of the 16 KB staging, so that one record drains while the next is built,
+* 8,192 bytes of encoded value, the half of the 16 KB staging that holds values and headers (the other half holds the descriptor slots), so that a record of over about 4 KB makes the next one wait until it has left,
 * 512 containers, the size of the table that holds each header's position until the record has left.
 
 A record that breaks a limit is dropped. The variant output sends an error
@@ -391,7 +391,7 @@ these cases:
 * A hit on a name longer than 16 bytes stalls the input for about one cycle for every 16 bytes after the first 16, while the name store compares the rest.
 * A key that needs more than one probe, a new name that follows a hit within a few keys, and a new name longer than 16 bytes each make the input wait a few cycles, as the Interface page gives. In a crowded dictionary these waits add up. A wide schema of 600 names drawn 64 to a record ran at 565 beats per 1,000 cycles in revision A and 530 in revision A1.
 * An event that fills more than one null beat (more than seven leaf columns below an array with null or empty elements) writes more column beats than it takes input beats, and the input stalls once column staging is full.
-* An array of strings that are a multiple of 16 bytes long encodes about 19 bytes for every input beat, so the variant output, at 16 bytes a beat, sets the rate at about 842 beats per 1,000 cycles.
+* Arrays of strings. Within a record, 16-byte strings fill the serializer's packer every sixteenth string (941 beats per 1,000 cycles), and each string of 17 to 63 bytes waits about five cycles for its header fill. Between records the array's header build and the 8 KB value ring, which a record frees only at its frame end, add more. A run of records of 400 such 16-byte strings holds about 400 beats per 1,000 cycles, and strings of 32 bytes about 300 or less. Design review V3 gives the cause and a bound for such runs.
 
 A batch end stalls the input for the sort and the metadata frame.
 
