@@ -277,7 +277,7 @@ Findings from the revision B verification
    * - V3
      - One record holding an array of 300 strings of 16 bytes runs at 962 beats per 1,000 cycles, two records of 400 such strings back to back at 548, and one record of 300 strings of 32 bytes at 452. The Specification page derives 842 from the variant output for the first two.
      - Minor
-     - Open for a fix. The cause, a bound on the rate of a run and the measurements follow this table. The figure of 842 on the Specification and Interface pages is wrong for these records and is not corrected yet.
+     - Open for a fix. The cause, a bound on the rate of a run and the measurements follow this table. The Specification and Interface pages now give the measured rates in place of 842.
      - None of the bench runs. Measured on the testbench with string-array cases that are not among its runs (below)
    * - V4
      - Reproduced. Name T is in row 10, key K_old has T's CRC-32 and length but other bytes, and row 20 holds four other names. K_old, the end of its record R1, the start of R2 and K_young (row 20) reach the dictionary in cycles *c* to *c* + 3, which happens after a drop (a ``RECORD`` token right after K_old's name). K_old's compare is pending from *c* + 2, and R1's end is decided at *c* + 3 with no batch end. K_young spills to row 21 at *c* + 5, because a spill, unlike an insert, did not wait behind a pending key. K_old's compare fails at *c* + 6, K_old is inserted at *c* + 8, and R1's end, decided again at *c* + 9, takes the batch end that a ``CTRL.FLUSH`` reaching the dictionary at *c* + 3 to *c* + 8 armed. K_young enters the new batch in row 21 with ID 0, and a later key of its name misses in row 20 and is inserted again with ID 1. The new batch's metadata frame lists the name twice and its name count is one too high. K_old as the sixth name with ``NAME_MARK`` at 6, no space and, in revision B, the fourth-probe end do the same without a flush.
@@ -446,9 +446,9 @@ every measured key hits. A rate is the bench's own figure, from the first to
 the last measured beat. The measured period is the mean spacing of the record starts from the
 second record to the eighth, taken from signal traces of the same cases.
 
-The figure of 842 is wrong for these records. It stands on the
-Specification page (section Throughput, the last case in the list of
-stalls), on the Interface page (section Throughput) and in F13 above. A
+The figure of 842 in F13 above, which the Specification and Interface
+pages (sections Throughput) gave until these measurements, is wrong for
+these records. A
 record leaves only after its root close, so the variant output does not run
 while the record's own values come in, and inside a record the packer sets
 941 for 16-byte strings. Over a run the rate falls to 673 for records of 100
@@ -457,8 +457,9 @@ about 4 KB, by the value ring. Strings of 32 bytes, also a multiple of 16,
 run at about 300 or less, and 300 of them break the record limit. The reason
 that the Specification page gives for that limit (section Serializer, staging
 and variant output, half of the staging so that one record drains while the
-next is built) does not hold either. Values have only the 8 KB ring, so a
-record over about 4 KB does not drain while the next one is built.
+next is built) did not hold either. Values have only the 8 KB ring, so a
+record over about 4 KB does not drain while the next one is built, and the
+Specification page now says so.
 
 Review of the plan for revisions A1 and B1
 ------------------------------------------
