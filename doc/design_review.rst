@@ -280,10 +280,10 @@ Findings from the revision B verification
      - Open for a fix. The cause, a bound on the rate of a run and the measurements follow this table. The Specification and Interface pages now give the measured rates in place of 842.
      - None of the bench runs. Measured on the testbench with string-array cases that are not among its runs (below)
    * - V4
-     - Reproduced. Name T is in row 10, key K_old has T's CRC-32 and length but other bytes, and row 20 holds four other names. K_old, the end of its record R1, the start of R2 and K_young (row 20) reach the dictionary in cycles *c* to *c* + 3, which happens after a drop (a ``RECORD`` token right after K_old's name). K_old's compare is pending from *c* + 2, and R1's end is decided at *c* + 3 with no batch end. K_young spills to row 21 at *c* + 5, because a spill, unlike an insert, did not wait behind a pending key. K_old's compare fails at *c* + 6, K_old is inserted at *c* + 8, and R1's end, decided again at *c* + 9, takes the batch end that a ``CTRL.FLUSH`` reaching the dictionary at *c* + 3 to *c* + 8 armed. K_young enters the new batch in row 21 with ID 0, and a later key of its name misses in row 20 and is inserted again with ID 1. The new batch's metadata frame lists the name twice and its name count is one too high. K_old as the sixth name with ``NAME_MARK`` at 6, no space and, in revision B, the fourth-probe end do the same without a flush.
+     - Reproduced. Name T is in row 10, key K_old has T's CRC-32 and length but other bytes, and row 20 holds four other names. K_old, the end of its record R1, the start of R2 and K_young (row 20) reach the dictionary in cycles *c* to *c* + 3, which happens after a drop (a ``RECORD`` token right after K_old's name). K_old's compare is pending from *c* + 2, and R1's end is decided at *c* + 3 with no batch end. K_young spills to row 21 at *c* + 5, because a spill, unlike an insert, did not wait behind a pending key. K_old's compare fails at *c* + 6, K_old is inserted at *c* + 8, and R1's end, decided again at *c* + 9, takes the batch end that a ``CTRL.FLUSH`` reaching the dictionary at *c* + 3 to *c* + 8 armed. K_young enters the new batch in row 21 with ID 0, and a later key of its name misses in row 20 and is inserted again with ID 1. The new batch's metadata frame lists the name twice and its name count is one too high. K_old as the sixth name with ``NAME_MARK`` at 6, K_old's bytes reaching ``BYTE_MARK``, no space and, in revision B, the fourth-probe end do the same without a flush. Well-formed records reach it too, one lap later, as given after this table.
      - Serious
      - A spill waits behind a pending older key as an insert does (``spill`` in ``vse_dict`` gains ``~older_pending``), so a key that spills right behind a hit waits one lap more, six cycles. Revisions A1 and B1 carry the fix as a metal-only ECO of spare gates on each released routed database. The physical ECO has not been made yet. Revisions A and B keep the fault, and the Interface page lists it as their erratum.
-     - ``make erratum``: A fails 8 of 12 cases (a flush at *c* + 3 to *c* + 8, ``NAME_MARK``, no space), B 9 of 13 (also the fourth-probe end), A1 and B1 pass every case. The same cases in the dictionary run and the fourth-probe runs of the A1 and B1 benches. The dictionary unit bench's back-to-back mode fails all 4 of its runs on the released RTL and passes all 9 runs of the unit bench on the fixed RTL. Unbiased random traffic never reached the case, and whether output backpressure can pack the requests the same way was not examined.
+     - ``make erratum``: A fails 11 of 15 cases (a flush at *c* + 3 to *c* + 8, ``NAME_MARK``, ``BYTE_MARK``, no space, column backpressure, paced records), B 12 of 16 (also the fourth-probe end), A1 and B1 pass every case. The cases from before the ``BYTE_MARK``, backpressure and paced cases also run in the dictionary run and the fourth-probe runs of the A1 and B1 benches. The dictionary unit bench's back-to-back mode fails all 4 of its runs on the released RTL and passes all 9 runs of the unit bench on the fixed RTL. The bench's random runs never reached the case. In one sweep of 1,000 random mixes of well-formed records outside the bench, whose scripts are not kept, 38 failed on revision A.
 
 The stalls of finding V3 have three causes, in the serializer and the
 variant output. Within a record, a 16-byte string adds 17 bytes to the
@@ -460,6 +460,38 @@ and variant output, half of the staging so that one record drains while the
 next is built) did not hold either. Values have only the 8 KB ring, so a
 record over about 4 KB does not drain while the next one is built, and the
 Specification page now says so.
+
+The four requests of V4 never reach the dictionary input on consecutive
+cycles from well-formed records. ``vse_name_hash`` sends every event through
+one output register for both the delay line and the dictionary
+(``out_hev_valid`` and ``out_dreq_valid``), and K_old's value holds it for at
+least one cycle with no request, so K_old's request and its record end are at
+least two cycles apart. Output backpressure only holds that register. The
+probe ring can still put them on consecutive decisions. When an older key of
+K_old's record spills (K_prev, found at its second probe), K_old is not the
+oldest undecided key at *c* + 2 (``turn`` low) and goes round the ring once.
+A new name held behind a hit's compare does the same. If the delay line
+stops in that lap (``mev_ready`` and so ``hev_ready`` low) with K_old or its
+value in the name hash register, the record end enters the ring at *c* + 7,
+right behind K_old's second lap. K_old is found at *c* + 8, the record end
+and the next record's start are decided at *c* + 9 and *c* + 10, and K_young
+spills at *c* + 11 while K_old's compare is pending. The rest follows one
+lap later than in the drop case.
+
+Column backpressure stops the delay line in this way. ``vse_col_out`` takes a
+record's verdict (``verdict_ready``) only when the record's marker leaves,
+so the serializer keeps ``verdict_valid``, cannot take the next root close,
+and its input queue fills (``queue_open`` low). After the column output is
+released, the serializer takes one one-field record every 9 cycles, because
+each root close waits for the previous header job (``close_free``), so the
+input moves for 4 cycles in every 9. The ``spill_backpressure`` case holds
+``col_tready`` low for 400 ns after R0 and puts 12 one-field records ahead
+of R1. It fails on revisions A and B, and the same records without the hold
+pass. With 7 to 18 such records and holds of 100 to 1,600 ns every variant
+tried failed on revision A, and holding ``var_tready`` instead failed with 6
+to 14 records. Revision A1 passed all of these variants. A run of one-field
+records paces the input in the same way with no backpressure at all, and the
+``spill_paced`` case (14 of them) fails on revisions A and B.
 
 Review of the plan for revisions A1 and B1
 ------------------------------------------

@@ -63,10 +63,12 @@ finding V4; Interface, Erratum of revisions A and B). It needs a failed
 name compare of a CRC-32 twin, the next record's first key spilling past
 that key while its compare is pending, and a batch end taken at the older
 record's end (a flush reaching the dictionary 3 to 8 cycles after the
-key, ``NAME_MARK``, no dictionary space or, in revision B, a fourth probe).
-The requests come that close only after a drop in the cases examined.
-``make erratum`` shows it: ``vse`` fails 8 of 12 cases and ``vse_b`` 9 of
-13. Revisions A1 and B1 fix it (``eco/v4_spill``), and pass every case.
+key, ``NAME_MARK``, ``BYTE_MARK``, no dictionary space or, in revision B,
+a fourth probe). A dropped record brings the requests that close, and so
+do well-formed records where the older key goes round the probe ring once
+while the input stalls, as a run of one-field records makes it do.
+``make erratum`` shows it: ``vse`` fails 11 of 15 cases and ``vse_b`` 12 of
+16. Revisions A1 and B1 fix it (``eco/v4_spill``), and pass every case.
 
 Reference databases
 -------------------

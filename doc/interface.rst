@@ -302,14 +302,15 @@ maps one field name to two final IDs.
 It takes all of the following:
 
 * a key K whose name has the CRC-32 and length of a name already in the batch but other bytes, so that its name compare fails,
-* the end of K's record, the start of the next record and that record's first key reaching the dictionary on the cycles right after K, with that key's first row full of other names, so that it moves on to the next row while K's compare is pending,
-* a batch end taken at the end of K's record, armed by a ``CTRL.FLUSH`` write that reaches the dictionary 3 to 8 cycles after K does, by K's insert reaching ``NAME_MARK``, by K finding no dictionary space or, in revision B, by K needing a fourth probe.
+* the end of K's record, the start of the next record and that record's first key reaching the probe decision on the cycles right after K, with that key's first row full of other names, so that it moves on to the next row while K's compare is pending,
+* a batch end taken at the end of K's record, armed by a ``CTRL.FLUSH`` write that reaches the dictionary 3 to 8 cycles after K does, by K's insert reaching ``NAME_MARK`` or ``BYTE_MARK``, by K finding no dictionary space or, in revision B, by K needing a fourth probe.
 
-A well-formed record leaves an idle cycle after its last value beat, so in the
-cases examined the requests come this close only where K's record is
-dropped, for example by a ``RECORD`` token right after K's name. Whether
-output backpressure can bring them together in the same way has not been
-examined. Revisions A1 and B1 fix the fault.
+A dropped record brings the requests this close, for example with a
+``RECORD`` token right after K's name. Well-formed records do so as well
+when K goes round the probe ring once behind an earlier key of its record
+and the input stalls during that lap. A run of records of one field each
+stalls the input in that way, with or without output backpressure, so you
+should expect the fault in normal traffic. Revisions A1 and B1 fix it.
 
 Variant encoding
 ----------------

@@ -437,7 +437,7 @@
      case.finish()
      return case
  
-@@ -1409,20 +1460,171 @@
+@@ -1409,20 +1460,232 @@
          case.drain()
          case.apb_check(vm.ADDR_DROPPED)
      case.apb_write(vm.ADDR_BYTE_MARK, vm.BYTE_MARK_RESET)
@@ -450,9 +450,9 @@
  
 +# Design review V4: a key that spills from a full row while an older key waits for its name compare. If that
 +# compare fails and the older key's insert arms a batch end, the end must still find the younger key in its
-+# first row. Each case ends a record at the older key with the RECORD token of the next, which drops the record
++# first row. Most cases end a record at the older key with the RECORD token of the next, which drops the record
 +# and brings the older key, its record's end, the next record's start and the younger key to the dictionary
-+# back to back.
++# back to back. The paced cases bring them to the probe decision back to back from well-formed records.
 +SPILL_NAME_MARK = 6
 +SPILL_OLDER_LENGTH = 10
 +
@@ -461,6 +461,14 @@
 +SPILL_WRITE_DELAY_NS = 30
 +SPILL_PAD_BASE = 34
 +SPILL_OFFSETS = range(1, 11)
++
++# Paced cases: one-field records ahead of R1, which the serializer takes one per 9 cycles. Twelve of them with
++# the column output held from the end of R0 and released after the wait, or fourteen with no backpressure,
++# stall the input while the older key waits a lap behind K_prev, so that its record end enters the probe ring
++# right behind it.
++SPILL_PACED_FILLERS = 12
++SPILL_PACED_HOLD_NS = 400
++SPILL_PACED_UNHELD_FILLERS = 14
 +
 +
 +class Spill:
@@ -538,6 +546,50 @@
 +    case.apb_write(vm.ADDR_NAME_MARK, vm.NAME_MARK_RESET)
 +
 +
++def spill_byte_mark(case, spill):
++    """BYTE_MARK at the name bytes of R0 and the older key, so that the older key's insert arms the end of R1"""
++    spill_start(case)
++    case.apb_write(vm.ADDR_BYTE_MARK, len(spill.twin) + sum(len(n) for n in spill.crowd) + SPILL_OLDER_LENGTH)
++    case.checked(lambda frames: spill_records(case, spill, frames), exact=True)
++    case.drain()
++    case.apb_write(vm.ADDR_BYTE_MARK, vm.BYTE_MARK_RESET)
++
++
++def spill_paced(case, spill, previous, fillers, hold):
++    """Well-formed records only. R0 puts T in the older key's row, fills the younger key's row and the row of
++    K_prev, which goes in at its second probe. Records of T alone follow. R1 holds K_prev, which spills once, and
++    then the older key, which goes round the probe ring once behind it. R2 and R3 hold the younger key's name.
++    The older key is the eleventh name with NAME_MARK at 11, so its insert arms the end of R1."""
++    spill_start(case)
++    keys = [spill.twin] + spill.others + spill.crowd + [previous]
++    case.apb_write(vm.ADDR_NAME_MARK, len(keys) + 1)
++    case.flush_token()
++    case.drain()
++
++    def body(frames):
++        case.record(Obj(*[(name, i) for i, name in enumerate(keys)]))
++        frames.append((vm.FRAME_RECORD, 0, keys))
++        if hold:
++            case.ready(100, 0)
++            case.sync()
++            case.wait_ns(SPILL_PACED_HOLD_NS, concurrent=True)
++            case.command(OP_READY, FLAG_CONCURRENT, 100, 100)
++        for i in range(fillers):
++            case.record(Obj((spill.twin, i)))
++            frames.append((vm.FRAME_RECORD, 0, [spill.twin]))
++        case.record(Obj((previous, 1), (spill.older, 3)))
++        frames.append((vm.FRAME_RECORD, 0, [previous, spill.older]))
++        case.record(Obj((spill.younger, 1)))
++        frames.append((vm.FRAME_RECORD, 0, [spill.younger]))
++        case.record(Obj((spill.younger, 2)))
++        frames.append((vm.FRAME_RECORD, 0, [spill.younger]))
++        case.flush_token()
++
++    case.checked(body, exact=True)
++    case.drain()
++    case.apb_write(vm.ADDR_NAME_MARK, vm.NAME_MARK_RESET)
++
++
 +def spill_no_space(case, spill, rng, used):
 +    """The name store is 3 bytes short of the older key, so its record is dropped for space, which arms the end"""
 +    spill_start(case)
@@ -565,13 +617,19 @@
 +    case.checked(lambda frames: spill_records(case, spill, frames), exact=True)
 +
 +
-+def spill_cases(case, offsets=(), name_mark=False, no_space=False, fourth_probe=False):
++def spill_cases(case, offsets=(), name_mark=False, no_space=False, fourth_probe=False, byte_mark=False,
++                paced=()):
 +    rng = case.rng
 +    used = set()
 +    for offset in offsets:
 +        spill_flush(case, Spill(rng, used, 0x10, 0x20), offset)
 +    if name_mark:
 +        spill_name_mark(case, Spill(rng, used, 0x30, 0x40))
++    if byte_mark:
++        spill_byte_mark(case, Spill(rng, used, 0xA0, 0xB0))
++    for fillers, hold in paced:
++        spill = Spill(rng, used, 0xC0, 0xD0, rows=((0xE0, 4),))
++        spill_paced(case, spill, name_at_row(rng, 0xE0, used), fillers, hold)
 +    if no_space:
 +        spill_no_space(case, Spill(rng, used, 0x50, 0x60), rng, used)
 +    if fourth_probe:
@@ -600,6 +658,9 @@
 +# Design review V4 one case at a time, for the erratum check of each level
 +CASES_SPILL = [spill_case("spill_flush_%d" % offset, offsets=[offset]) for offset in SPILL_OFFSETS]
 +CASES_SPILL += [spill_case("spill_name_mark", name_mark=True), spill_case("spill_no_space", no_space=True)]
++CASES_SPILL += [spill_case("spill_byte_mark", byte_mark=True),
++                spill_case("spill_backpressure", paced=[(SPILL_PACED_FILLERS, True)]),
++                spill_case("spill_paced", paced=[(SPILL_PACED_UNHELD_FILLERS, False)])]
 +CASES_SPILL_B = [spill_case("spill_fourth_probe", fourth_probe=True)]
 +
  
@@ -610,7 +671,7 @@
          case = make("A")
          other = make("B")
          same = case.stim[1:] == other.stim[1:] and case.model.var == other.model.var and \
-@@ -1431,16 +1633,21 @@
+@@ -1431,16 +1694,21 @@
              case.revisions |= REVISION_BITS["B"]
          fired = len(other.model.fourth_probes)
          print("gen_cases: %s, %d commands, %d frames; revision B: %d keys need a fourth probe, %s" % (

@@ -51,7 +51,7 @@ CASES=()
 for offset in 1 2 3 4 5 6 7 8 9 10; do
     CASES+=("spill_flush_$offset")
 done
-CASES+=(spill_name_mark spill_no_space)
+CASES+=(spill_name_mark spill_byte_mark spill_no_space spill_backpressure spill_paced)
 if [[ " ${DEFINES[*]} " == *" -DVSE_REVISION_B "* ]]; then
     CASES+=(spill_fourth_probe)
 fi
