@@ -117,7 +117,7 @@ that gave it (runs/).
 
 | Target | Required | Measured | Commit, run |
 | --- | --- | --- | --- |
-| Spill cases of design review V4 | every name once in each metadata frame, one field ID per name in a batch | `make erratum`: `vse_a1` 15 of 15, `vse_b1` 16 of 16 cases pass; `vse` fails 11 of 15, `vse_b` 12 of 16 (`BYTE_MARK`, column backpressure and paced one-field records added) | this commit |
+| Spill cases of design review V4 | every name once in each metadata frame, one field ID per name in a batch | `make erratum`: `vse_a1` 15 of 15, `vse_b1` 16 of 16 cases pass; `vse` fails 11 of 15, `vse_b` 12 of 16 (`BYTE_MARK`, column backpressure and paced one-field records added) | 34f0df1 |
 | Bench runs | all pass | 16 of 16 sign-off items for each | 965fe62, `signoff run --only lock,design,bench,coverage,mutants` |
 | Line and branch coverage | 90% | 97.96% of lines, 97.28% of branches, each | 965fe62, the same run |
 | Mutants caught | 85% of 30, 70% of 20 control | 28 of 30, 18 of 20, each | 965fe62, the same run |
