@@ -427,17 +427,18 @@
      slack = sum(1 for depth in depths if depth > 1)
      case.measure(True, MEASURE_WAITS)
      for i, name in enumerate(hits):
-@@ -632,6 +680,9 @@
+@@ -632,6 +680,10 @@
      case.record(Obj(*[(n, 1) for pair in zip(quiet[:20], fresh[:20]) for n in pair]))
      case.record(Obj(*[(n, 2) for i in range(10) for n in (quiet[2 * i], quiet[2 * i + 1], fresh[20 + i])]))
      case.measure(False, MEASURE_WAITS, 0, 30 * NEW_AFTER_HIT_WAIT_LIMIT, WAITS_NEW_AFTER_HIT)
 +
-+    # Design review V4: a flush swept over the spill, the name mark and no space
-+    spill_cases(case, SPILL_OFFSETS, name_mark=True, no_space=True)
++    # Design review V4: a flush swept over the spill, the marks, no space and paced records
++    spill_cases(case, SPILL_OFFSETS, name_mark=True, no_space=True, byte_mark=True,
++                paced=[(SPILL_PACED_FILLERS, True), (SPILL_PACED_UNHELD_FILLERS, False)])
      case.finish()
      return case
  
-@@ -1409,20 +1460,232 @@
+@@ -1409,20 +1461,232 @@
          case.drain()
          case.apb_check(vm.ADDR_DROPPED)
      case.apb_write(vm.ADDR_BYTE_MARK, vm.BYTE_MARK_RESET)
@@ -671,7 +672,7 @@
          case = make("A")
          other = make("B")
          same = case.stim[1:] == other.stim[1:] and case.model.var == other.model.var and \
-@@ -1431,16 +1694,21 @@
+@@ -1431,16 +1695,21 @@
              case.revisions |= REVISION_BITS["B"]
          fired = len(other.model.fourth_probes)
          print("gen_cases: %s, %d commands, %d frames; revision B: %d keys need a fourth probe, %s" % (
