@@ -283,7 +283,7 @@ Findings from the revision B verification
      - Reproduced. Name T is in row 10, key K_old has T's CRC-32 and length but other bytes, and row 20 holds four other names. K_old, the end of its record R1, the start of R2 and K_young (row 20) reach the dictionary in cycles *c* to *c* + 3, which happens after a drop (a ``RECORD`` token right after K_old's name). K_old's compare is pending from *c* + 2, and R1's end is decided at *c* + 3 with no batch end. K_young spills to row 21 at *c* + 5, because a spill, unlike an insert, did not wait behind a pending key. K_old's compare fails at *c* + 6, K_old is inserted at *c* + 8, and R1's end, decided again at *c* + 9, takes the batch end that a ``CTRL.FLUSH`` reaching the dictionary at *c* + 3 to *c* + 8 armed. K_young enters the new batch in row 21 with ID 0, and a later key of its name misses in row 20 and is inserted again with ID 1. The new batch's metadata frame lists the name twice and its name count is one too high. K_old as the sixth name with ``NAME_MARK`` at 6, K_old's bytes reaching ``BYTE_MARK``, no space and, in revision B, the fourth-probe end do the same without a flush. Well-formed records reach it too, one lap later, as given after this table.
      - Serious
      - A spill waits behind a pending older key as an insert does (``spill`` in ``vse_dict`` gains ``~older_pending``), so a key that spills right behind a hit waits one lap more, six cycles. Revisions A1 and B1 carry the fix as a metal-only ECO of spare gates on each released routed database. The physical ECO has not been made yet. Revisions A and B keep the fault, and the Interface page lists it as their erratum.
-     - ``make erratum``: A fails 11 of 15 cases (a flush at *c* + 3 to *c* + 8, ``NAME_MARK``, ``BYTE_MARK``, no space, column backpressure, paced records), B 12 of 16 (also the fourth-probe end), A1 and B1 pass every case. The cases from before the ``BYTE_MARK``, backpressure and paced cases also run in the dictionary run and the fourth-probe runs of the A1 and B1 benches. The dictionary unit bench's back-to-back mode fails all 4 of its runs on the released RTL and passes all 9 runs of the unit bench on the fixed RTL. The bench's random runs never reached the case. In one sweep of 1,000 random mixes of well-formed records outside the bench, whose scripts are not kept, 38 failed on revision A.
+     - ``make erratum``: A fails 11 of 15 cases (a flush at *c* + 3 to *c* + 8, ``NAME_MARK``, ``BYTE_MARK``, no space, column backpressure, paced records), B 12 of 16 (also the fourth-probe end), A1 and B1 pass every case. The same cases also run in the dictionary run and the fourth-probe runs of the A1 and B1 benches. The dictionary unit bench's back-to-back mode fails all 4 of its runs on the released RTL and passes all 9 runs of the unit bench on the fixed RTL. The bench's random runs never reached the case. In one sweep of 1,000 random mixes of well-formed records outside the bench, whose scripts are not kept, 38 failed on revision A.
 
 The stalls of finding V3 have three causes, in the serializer and the
 variant output. Within a record, a 16-byte string adds 17 bytes to the
