@@ -94,17 +94,14 @@ proc stays_low {net} {
     }
     return 1
 }
-foreach net [list $data_net $hold_net] {
-    if {![stays_low $net]} {
-        error "eco_v4: [$net getName] uses [wire_layers $net], above M3"
-    }
+if {![stays_low $hold_net]} {
+    error "eco_v4: [$hold_net getName] uses [wire_layers $hold_net], above M3"
 }
 
-# Free spares of a master, nearest the register first: every input still
+# Free spares of a master, nearest the AND3 first: every input still
 # on a spare tie net that stays on M1 to M3. ECO_SKIP_SPARES names spares
 # to pass over, such as one whose pin the held wiring leaves the router no
 # access to.
-lassign [$spill getLocation] spill_x spill_y
 set skip_spares [expr {[info exists ::env(ECO_SKIP_SPARES)] ? $::env(ECO_SKIP_SPARES) : ""}]
 proc free_spares {block master} {
     set found {}
@@ -130,13 +127,13 @@ proc free_spares {block master} {
             continue
         }
         lassign [$inst getLocation] x y
-        lappend found [list [expr {abs($x - $::spill_x) + abs($y - $::spill_y)}] $inst $tie]
+        lappend found [list [expr {abs($x - $::anchor_x) + abs($y - $::anchor_y)}] $inst $tie]
     }
     return [lsort -integer -index 0 $found]
 }
 proc describe_spare {entry} {
     lassign $entry distance inst tie
-    return [format "%s (%s), %.1f um from the register, tie net %s" [$inst getName] \
+    return [format "%s (%s), %.1f um from the AND3, tie net %s" [$inst getName] \
         [[$inst getMaster] getName] [expr {$distance / double($::dbu)}] [$tie getName]]
 }
 proc rewire {inst pin net} {
@@ -147,12 +144,42 @@ proc rewire {inst pin net} {
     $iterm connect $net
 }
 
-# The fix takes an AND2 spare, or else two AOI21 spares, the first as a
-# NAND2 and the second as an inverter, since the inputs that stay on the
-# tie net hold their AND terms low. The AND2 spares share one tie net,
-# which may run above M3.
-set fix_net [odb::dbNet_create $block eco_v4_spill_next]
-set changed [list $data_net $hold_net $fix_net]
+# The old next state comes from one AND3. The hold joins the input with
+# the most setup slack at SS, on the start database's own extraction, so
+# that the path that binds keeps its gates and wires. An input net that
+# runs above M3 cannot be rerouted without changing that layer's mask.
+set and3 [[$data_net getFirstOutput] getInst]
+if {[[$and3 getMaster] getName] ne "AND3x1_ASAP7_75t_L"} {
+    error "eco_v4: [$data_net getName] comes from [[$and3 getMaster] getName], not an AND3"
+}
+eco_constraints
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(ECO_SPEF)
+}
+set best_pin ""
+foreach pin {A B C} {
+    set net [[$and3 findITerm $pin] getNet]
+    set slack [get_property [get_pins [$and3 getName]/$pin] slack_max]
+    set layers [wire_layers $net]
+    puts [format "eco_v4: %s/%s on %s (%s), setup slack %.1f ps" [$and3 getName] $pin [$net getName] $layers $slack]
+    if {[stays_low $net] && ($best_pin eq "" || $slack > $best_slack)} {
+        set best_pin $pin
+        set best_slack $slack
+    }
+}
+if {$best_pin eq ""} {
+    error "eco_v4: every input of [$and3 getName] runs above M3"
+}
+set gated_net [[$and3 findITerm $best_pin] getNet]
+puts [format "eco_v4: the hold joins %s/%s (%s), %.1f ps of setup slack" [$and3 getName] $best_pin [$gated_net getName] $best_slack]
+lassign [$and3 getLocation] anchor_x anchor_y
+
+# Take an AND2 spare, or else two AOI21 spares, the first as a NAND2 and the
+# second as an inverter, since the inputs that stay on the tie net hold
+# their AND terms low. The AND2 spares share one tie net, which may run
+# above M3.
+set fix_net [odb::dbNet_create $block eco_v4_spill_gated]
+set changed [list $gated_net $hold_net $fix_net]
 set and_spares [free_spares $block AND2x2_ASAP7_75t_L]
 set aoi_spares [free_spares $block AOI21x1_ASAP7_75t_L]
 foreach entry [concat [lrange $and_spares 0 0] [lrange $aoi_spares 0 1]] {
@@ -162,7 +189,7 @@ if {[llength $and_spares] > 0} {
     set used [lrange $and_spares 0 0]
     lassign [lindex $used 0] distance gate tie
     $gate setDoNotTouch 0
-    rewire $gate A $data_net
+    rewire $gate A $gated_net
     rewire $gate B $hold_net
     rewire $gate Y $fix_net
 } else {
@@ -177,14 +204,14 @@ if {[llength $and_spares] > 0} {
     lappend changed $nand_net
     $nand setDoNotTouch 0
     $inverter setDoNotTouch 0
-    rewire $nand A1 $data_net
+    rewire $nand A1 $gated_net
     rewire $nand A2 $hold_net
     rewire $nand Y $nand_net
     rewire $inverter B $nand_net
     rewire $inverter Y $fix_net
 }
-[$spill findITerm D] disconnect
-[$spill findITerm D] connect $fix_net
+[$and3 findITerm $best_pin] disconnect
+[$and3 findITerm $best_pin] connect $fix_net
 foreach entry [concat [lrange $and_spares 0 0] [lrange $aoi_spares 0 1]] {
     [lindex $entry 2] setDoNotTouch 1
 }

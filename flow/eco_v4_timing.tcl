@@ -24,6 +24,7 @@ eco_slacks "spill fix"
 set handle [open $out_dir/eco_v4_nets.txt]
 set changed [split [string trim [read $handle]] \n]
 close $handle
+set missed 0
 foreach name $changed {
     set net [get_nets $name]
     if {[string match spare_tie_* $name]} {
@@ -33,12 +34,22 @@ foreach name $changed {
         set path [find_timing_paths -through $net -path_delay $kind -corner $corner]
         if {[llength $path] == 0} {
             puts "eco_v4_timing: no $label path through $name"
+            incr missed
             continue
         }
         set slack [get_property [lindex $path 0] slack]
+        if {$slack < 0} {
+            incr missed
+        }
         puts [format "eco_v4_timing: %s at %s through %s, slack %.1f ps, to %s" $label $corner $name $slack \
             [get_full_name [get_property [lindex $path 0] endpoint]]]
         report_checks -through $net -path_delay $kind -corner $corner -digits 1 > $report_dir/eco_v4_${label}_$name.txt
     }
 }
+
+# Stop on a miss, since no cell may be sized to mend it
 report_resources eco_v4_timing
+if {$missed > 0} {
+    error "eco_v4_timing: $missed setup or hold checks through the changed nets missed or found no path"
+}
+puts "eco_v4_timing: every path through the changed nets meets setup at SS and hold at FF"

@@ -33,9 +33,13 @@ build/flow_a1/start.ok build/flow_b1/start.ok: build/flow_%1/start.ok:
 		{ cat $(@D)/start.log; echo "eco_v4: the start database of vse_$*1 is not the released one"; exit 1; }
 	@touch $@
 
-# Rewire the spare and list the old layers of every changed net
-build/flow_a1/eco_v4_patched.def build/flow_b1/eco_v4_patched.def: build/flow_%1/eco_v4_patched.def: build/flow_%1/start.ok $(call src,flow/eco_v4.tcl) $(call src,flow/eco_common.tcl) $(call src,flow/settings.tcl) $(call src,scripts/net_layers.py)
-	REVISION=$(REVISION_vse_$*1) ECO_START=$(START_vse_$*1)/final.odb ECO_OUT=$(@D) $(OPENROAD) flow/eco_v4.tcl 2>&1 | tee $(@D)/eco_v4.log | $(PROGRESS)
+# Rewire the spares and list the old layers of every changed net. The
+# patch weighs the gate's inputs on the release's own extraction (its
+# hand-off parasitics).
+build/flow_a1/eco_v4_patched.def: build/flow/views/vse.spef
+build/flow_b1/eco_v4_patched.def: build/flow_b/views/vse.spef
+build/flow_a1/eco_v4_patched.def build/flow_b1/eco_v4_patched.def: build/flow_%1/eco_v4_patched.def: build/flow_%1/start.ok $(call src,flow/eco_v4.tcl) $(call src,flow/eco_common.tcl) $(call src,flow/hold_classes.tcl) $(call src,flow/settings.tcl) $(call src,constraints/func.sdc) $(call src,scripts/net_layers.py)
+	REVISION=$(REVISION_vse_$*1) ECO_START=$(START_vse_$*1)/final.odb ECO_SPEF=$(START_vse_$*1)/views/vse.spef ECO_OUT=$(@D) $(OPENROAD) flow/eco_v4.tcl 2>&1 | tee $(@D)/eco_v4.log | $(PROGRESS)
 	python3 scripts/net_layers.py $@ $(@D)/eco_v4_nets.txt | tee $(@D)/layers_before.txt
 
 # Route the changed nets alone, on M2 and M3
