@@ -174,7 +174,7 @@ Figures that rest on the memories' typical-only views are estimates.
      - 0 router violations (trials 1 and 3), 1 short (trial 2)
      - 0 cells added, removed, resized or moved
    * - :doc:`eco_v4_trial_2`
-     - this record's commit, by hand on the rebuild's post-tree database
+     - 72e2e92, by hand on the rebuild's post-tree database
      - spill fix on the AND3 input with the most slack, placement estimate
      - +279.8 (spill register, as before the fix); +371.0 (reset term through the spares)
      - not run
