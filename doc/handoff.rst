@@ -82,7 +82,9 @@ output of both revisions; once a rebuild matches the released figures at
 every stage and passes sign-off, its sums become the reference for the
 metal-only ECOs of revisions A1 and B1, whose stages stop on a start
 database with other sums. Placement is repeatable: ``place.def`` came out
-byte for byte the same in two sessions of the rebuild.
+byte for byte the same in two sessions of runs/rebuild_1 and on another
+machine in runs/rebuild_2, which lists the sums of every stage that it
+reached.
 
 How to rebuild
 --------------

@@ -182,3 +182,12 @@ Figures that rest on the memories' typical-only views are estimates.
      - not run
      - not run
      - 0 cells added, removed, resized or moved
+   * - :doc:`rebuild_2`
+     - 72e2e92 (flow as a7b7a4a), from a clean build folder on another machine
+     - revision A rebuilt as released, compared stage by stage (in progress)
+     - +3.8 (global route)
+     - 0
+     - +9.1 (FF)
+     - 0
+     - not reached
+     - as released
