@@ -118,15 +118,18 @@ that gave it (runs/).
 | Target | Required | Measured | Commit, run |
 | --- | --- | --- | --- |
 | Spill cases of design review V4 | every name once in each metadata frame, one field ID per name in a batch | `make erratum`: `vse_a1` 15 of 15, `vse_b1` 16 of 16 cases pass; `vse` fails 11 of 15, `vse_b` 12 of 16 (`BYTE_MARK`, column backpressure and paced one-field records added) | 34f0df1 |
-| Bench runs | all pass | 16 of 16 sign-off items for each | 965fe62, `signoff run --only lock,design,bench,coverage,mutants` |
-| Line and branch coverage | 90% | 97.96% of lines, 97.28% of branches, each | 965fe62, the same run |
-| Mutants caught | 85% of 30, 70% of 20 control | 28 of 30, 18 of 20, each | 965fe62, the same run |
+| Bench runs | all pass | 16 of 16 sign-off items for each, every spill case folded into the dictionary run | 46b1c9b, `signoff run --only lock,design,bench,coverage,mutants` |
+| Line and branch coverage | 90% | 97.95% of lines, 97.28% of branches, each | 46b1c9b, the same run |
+| Mutants caught | 85% of 30, 70% of 20 control | 28 of 30, 18 of 20, each | 46b1c9b, the same run |
 | Wide-schema input rate | stated beside A and B | A1 530 beats per 1,000 cycles (A 565), B1 113 (B 113) | 965fe62, the benches' figures |
-| Metal-only ECO, sign-off | SIGNOFF PASS, spares rewired, base layers frozen | not yet made: it starts from the released databases, which must first rebuild. Trials of its stages on the rebuild's detailed route held every other wire (frozen 19 of 19 with two AOI21 spares, 5 nets rerouted, 0 router violations), but that fix missed setup on the spill path by 56.5 to 58.3 ps at SS, and the AND2 spares' tie net runs on M4 | 74c382a, runs/eco_v4_trial_1 |
+| Metal-only ECO, sign-off | SIGNOFF PASS, spares rewired, base layers frozen | not yet made: it starts from the released databases, which must first rebuild. Trials of its stages on the rebuild's detailed route held every other wire (frozen 19 of 19 with two AOI21 spares, 5 nets rerouted, 0 router violations), but with the hold after the AND3 that fix missed setup on the spill path by 56.5 to 58.3 ps at SS (runs/eco_v4_trial_1). The patch now puts the hold on the AND3's input with the most slack, which on post-tree estimates leaves the spill register's slack as it was (279.8 of 279.9 ps) and costs the reset term 105 of its 476 ps; not yet routed | 74c382a, runs/eco_v4_trial_1; 72e2e92, runs/eco_v4_trial_2 |
 
 Open items: the spill erratum of both revisions (signoff/pending, project
-rows `erratum-vse` and `erratum-vse_b`), and the rebuild of the release
-(runs/rebuild_1). The
+rows `erratum-vse` and `erratum-vse_b`), the rebuild of the release
+(runs/rebuild_1 and rebuild_2, which match every released figure they
+reached; a whole `make signoff` of both levels takes about 18 hours on
+this machine kind, more than twice a working session, whose build folder
+starts empty), and the string-array rates of design review V3. The
 sign-off run in revision A's table is the whole run of the fourth pass's final
 design. A first whole run, on the swap session of 595cb5c, also passed,
 but its design missed the own clock skew limit by 0.2 ps (60.2 ps at SS),
@@ -137,9 +140,12 @@ again (133 min, 46.7 GB), since incremental routes stopped on DRT-1231;
 the twelve new registers of revision B all joined scan chain 0; the
 released databases were not kept, so a rebuild is judged by stage figures,
 not by sums; the spill fault of design review V4 (erratum above), found
-by reading the RTL and not by the bench, shows only with back-to-back
-requests after a drop, and whether output backpressure can bring it about
-was not examined.
+by reading the RTL and not by the bench, also shows with well-formed
+records (a run of one-field records, with or without column
+backpressure), so it must be expected in normal traffic; runs of records
+holding long arrays of strings of 16 bytes or more fall to about 400 beats
+per 1,000 cycles or less (design review V3), which the bench's workload
+run does not cover.
 
 The floorplan applies the outline frozen at RTL freeze and stops if a
 netlist would need a larger core at 52%.
