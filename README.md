@@ -36,7 +36,9 @@ gates' library alone. With a7b7a4a the sessions read them as released,
 and a clean rebuild matches every released stage figure through the
 detailed route (1,040,360 um, 1,313,673 vias, as released) and the ECO
 repair (772 cells, +11.0 ps at SS, 5,442 hold buffers, as released). Its
-new route, swaps and sign-off run have not yet run (runs/rebuild_1). Until one whole `make signoff` passes at every
+new route, swaps and sign-off run have not yet run (runs/rebuild_1). A
+second clean rebuild on another machine matched every figure again and
+wrote a byte-identical `place.def` (runs/rebuild_2). Until one whole `make signoff` passes at every
 level, the release is not shown to rebuild. The databases of release 1.0
 were not kept and no sums of them were recorded, so the stage figures are
 the only reference.
