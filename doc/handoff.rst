@@ -388,9 +388,12 @@ Revisions A1 and B1 ECO
 
 Revisions A1 and B1 hold a spill behind an older key that waits for its
 name compare (Microarchitecture, Spill hold in revisions A1 and B1). The
-fix puts an AND in front of the D pin of ``dict.s3_decision_spill``,
-whose other input is the output of the OA222 that reads the six pend and
-valid registers of stages s3 to s5 (low while an older key is pending).
+fix ANDs the hold term, the output of the OA222 that reads the six pend
+and valid registers of stages s3 to s5 (low while an older key is
+pending), into one input of the AND3 that forms the next state of
+``dict.s3_decision_spill``. It takes the input with the most setup slack
+on the parent's own extraction, so that the input that binds keeps its
+gates and wires.
 It is made of spare gates in metal, in these stages of ``make final_a1``
 (and ``final_b1`` on revision B):
 
@@ -404,8 +407,9 @@ It is made of spare gates in metal, in these stages of ``make final_a1``
        ``eco/v4_spill/start_vse_a1.sha256`` (``start_vse_b1``), and stops
        on a mismatch or a missing file
    * - ``flow/eco_v4.tcl``
-     - rewires the nearest free AND2 spare, or else two AOI21 spares,
-       checks the OA222's six inputs register by register, writes the
+     - reads the parent's hand-off parasitics, picks the AND3 input,
+       rewires the free AND2 spare nearest the AND3, or else two AOI21
+       spares, checks the OA222's six inputs register by register, writes the
        patched design and the list of changed nets, and lists the layers
        that those nets use before the change
    * - ``flow/eco_v4_route.tcl``
@@ -429,5 +433,11 @@ an AND2 trial held every other wire, with 4 nets rerouted and only the tie
 net's M4 shape changed, which the frozen check caught; an AOI21 trial
 left one short at a spare's pin against a held net, so the route stage now
 stops on any violation it leaves, and ``ECO_SKIP_SPARES`` passes over a
-spare. The sums file of each start database does not exist until a
-rebuild of release 1.0 matches it at every stage and passes sign-off.
+spare. With the hold after the AND3, as in those trials, the spill path
+missed setup by 58.3 ps at SS. On input ``A`` (the synchronous reset term)
+the post-tree estimate leaves the spill register's slack as it was and
+costs the reset term 105 of its 476 ps (runs/eco_v4_trial_2); that form
+has not been routed yet. ``make eco-timing-a1`` (``-b1``) fails on any
+setup miss at SS or hold miss at FF through a changed net. The sums file
+of each start database does not exist until a rebuild of release 1.0
+matches it at every stage and passes sign-off.
