@@ -298,11 +298,16 @@ ci-flow: test-check-floorplan check-floorplan
 # Constraints of every level by the sign-off tool's early run: revision A
 # on its placed design, with taps, and the other levels, which CI does not
 # place, on their synthesized netlists
-ci-early: $(BUILD)/gpl.odb $(BUILD_B)/synth.v build/flow_a1/synth.v build/flow_b1/synth.v
-	signoff run signoff/vse.toml --early $(BUILD)/gpl.odb -j $(THREADS) --out build/signoff/early
-	signoff run signoff/vse_b.toml --early $(BUILD_B)/synth.v -j $(THREADS) --out build/signoff/early_b
-	signoff run signoff/vse_a1.toml --early build/flow_a1/synth.v -j $(THREADS) --out build/signoff/early_a1
-	signoff run signoff/vse_b1.toml --early build/flow_b1/synth.v -j $(THREADS) --out build/signoff/early_b1
+EARLY_vse := $(BUILD)/gpl.odb
+EARLY_vse_b := $(BUILD_B)/synth.v
+EARLY_vse_a1 := build/flow_a1/synth.v
+EARLY_vse_b1 := build/flow_b1/synth.v
+EARLY_LEVELS := vse vse_b vse_a1 vse_b1
+.PHONY: ci-early $(addprefix ci-early-,$(EARLY_LEVELS))
+ci-early: $(addprefix ci-early-,$(EARLY_LEVELS))
+$(foreach level,$(EARLY_LEVELS),$(eval ci-early-$(level): $(EARLY_$(level))))
+$(addprefix ci-early-,$(EARLY_LEVELS)): ci-early-%:
+	signoff run signoff/$*.toml --early $(EARLY_$*) -j $(THREADS) --out build/signoff/early_$*
 
 # Sources, bench and mutants, by the sign-off tool, for revisions A and B
 # and for the patched copy of revisions A1 and B1; the spill cases on all
