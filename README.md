@@ -204,7 +204,7 @@ memories at 52% or less, so these figures can join the limits as a goal.
 
 | Command | What it does |
 | --- | --- |
-| `bash .ci/run` | The test command: `make -j 2 ci` |
+| `bash .ci/run` | The test command: `make -j 3 ci` |
 | `make ci-bench` | Case check, model tests, `signoff run --only lock,design,bench,coverage,mutants` of `vse`, `vse_b`, `vse_a1` and `vse_b1`, and the spill cases of every level (`test-erratum`) |
 | `make ci-flow ci-early` | Synthesis through global placement with scan flops, the floorplan check, and the sign-off tool's early run of every level: `vse` on its placed design, the other three on their synthesized netlists |
 | `make place`, `cts`, `restitch`, `postcts`, `grt`, `drt`, `eco` | One stage each, restarted from the stage whose inputs changed; reports in `build/flow/reports/`. `eco` repairs the routed database on extracted parasitics in one session and routes the changed nets in another, freeing any net whose pin the router finds without access (DRT-1231) and routing again |
