@@ -184,10 +184,10 @@ Figures that rest on the memories' typical-only views are estimates.
      - 0 cells added, removed, resized or moved
    * - :doc:`rebuild_2`
      - 72e2e92 (flow as a7b7a4a), from a clean build folder on another machine
-     - revision A rebuilt as released, compared stage by stage (in progress)
-     - +3.8 (global route)
+     - revision A rebuilt as released through the ECO repair, stopped before the new route
+     - +11.0 (ECO repair, flow's extraction)
      - 0
-     - +9.1 (FF)
+     - +5.0 (FF)
      - 0
-     - not reached
+     - 0 markers (first detailed route)
      - as released

@@ -12,8 +12,9 @@ could not end inside the session.
 Stages
 ------
 
-Every figure equals the released one (runs/closure_3) and that of
-runs/rebuild_1.
+Every figure equals the released one (runs/closure_3 and closure_4) and
+that of runs/rebuild_1. Detailed routing ran beside two CI runs and short
+simulations, which explains part of its 259.6 minutes.
 
 .. list-table::
    :header-rows: 1
@@ -41,6 +42,17 @@ runs/rebuild_1.
        driving another; registers 496.2 to 553.2 ps; probe decision
        116.4 ps
      - 35.0 min, 4.1 GB
+   * - Detailed routing
+     - 0 markers after 6 iterations (40,340, 5,588, 4,404, 169, 2, 0), no
+       antenna violation, 1,040,360 um, 1,313,673 vias
+     - 259.6 min, 44.0 GB
+   * - ECO repair, on the first route's extraction
+     - routed: setup -12.4 ps at SS, TNS -21.3, hold -2.3 (SS), -5.7
+       (FF), 3,321 slew violations; repaired: +11.0 ps at SS, hold +13.1
+       (SS), +5.0 (FF); 14 clock drivers, 325 data nets split, 276 nets
+       by ``repair_design``, 772 cells new or resized; 5,442 hold buffers
+       (2,594, 2,401, 388, 59), 326 driving another
+     - extraction 2.7 min, 1.2 GB; repair 7.7 min, 4.5 GB
 
 Sums
 ----
@@ -61,6 +73,9 @@ sessions has not been compared yet.
     49ef851265efe1847ad1e88c673be31023d900d10b1340836b3326c50bddbe70  build/flow/cts.odb
     42dbc820c1e88bba8c98c9dac254589d07abb3b3103d02fee35087afd8836e85  build/flow/postcts.odb
     976eec509df1fe2c7669e03f00e35aac0f7e7bb96eca05d23cd7bc732d17e9c0  build/flow/grt.odb
+    584af75a69df83952559a27e60dc4723238393b426ad4b4f9fa84e6fae2874f5  build/flow/drt.odb
+    d87b68e77ba5bdcec9353812ecfd17ff7957213e6f8241d1112d6272851d626d  build/flow/drt.spef
+    0c424455a946c9dbed4349cfc559da817ecf0c1fa68c786fa74596a47ea4d4c8  build/flow/eco_placed.odb
     98daf40c50530d04a432fb65cfbc699473b147d744a973244778b5c45bce60e2  build/flow_b/synth.v
 
 Time of a whole rebuild
