@@ -65,11 +65,70 @@ itself on the same database (``eco_v4: the hold joins _174778_/A
 every tie net counted as low, so it took the AND2 ``spare_120``, which a
 routed database rules out by its tie net's M4 shape.
 
+Routed trial on the first detailed route
+----------------------------------------
+
+The stages then ran by hand on this rebuild's ``drt.odb``, with its own
+extraction (``drt.spef``, the flow's, not the sign-off tool's) as
+``ECO_SPEF``, at eight threads for the route and four for the rest, alone
+on the machine. On the routed database the reset term and the compare
+result run above M3, so the patch took the binding input ``C``:
+
+::
+
+    eco_v4: _174778_/A on net10233 (M2 M3 M4 M5 M6), setup slack 468.3 ps
+    eco_v4: _174778_/B on _063211_ (M2 M3 M4 M5 M6), setup slack 309.3 ps
+    eco_v4: _174778_/C on _043304_ (M2 M3), setup slack 260.1 ps
+    eco_v4: the hold joins _174778_/C (_043304_), 260.1 ps of setup slack
+
+The first attempt took ``spare_070`` and ``spare_071``, and the route
+stage stopped on one M2 short between the new NAND net and ``_057790_``
+at ``spare_070``, the spare whose pin blocked the second trial of
+runs/eco_v4_trial_1 as well. With ``ECO_SKIP_SPARES=spare_070`` the patch
+took ``spare_071`` and ``spare_072`` (67.0 and 68.0 um from the AND3), and
+every stage passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result
+   * - Patch
+     - 5 nets changed, all on M1 to M3 before; 2.8 min, 3.1 GB
+   * - Route of the changed nets
+     - 112,078 nets held, 5 routed on M1 to M3, 0 violations; 5.1 min,
+       10.1 GB
+   * - Frozen check (``signoff run --only frozen``, start ``drt.odb``)
+     - 19 of 19, ``nets_rerouted`` 5, 0 cells added, removed, resized or
+       moved
+   * - Own ECO count
+     - metal only, 0 cells added, removed, resized or moved;
+       ``spare_071`` and ``spare_072`` rewired
+   * - Timing on the final database's extraction
+     - spill register setup +0.7 ps at SS, hold +159.7 ps at FF; the
+       rewired ``_043304_`` hold +66.9 ps at FF; the hold term setup
+       +466.1 ps, hold +92.6 ps
+
+::
+
+    1126.7 ^ _174162_/Y (AND3x1_ASAP7_75t_L)
+    1179.2 v spare_071/Y (AOI21x1_ASAP7_75t_L)
+    1254.5 ^ spare_072/Y (AOI21x1_ASAP7_75t_L)
+    1365.1 ^ _174778_/Y (AND3x1_ASAP7_75t_L)
+       0.7   slack (MET)
+
+The spares and their wires cost the binding input 259 ps, against about
+180 ps on the post-tree estimate, and the spill register met setup by
+0.7 ps, where the series form of runs/eco_v4_trial_1 missed by 58.3 ps on
+the same database. That margin is too thin to rely on for the released
+final database, whose second route differs. The slack-rich inputs can
+take the hold only if their nets are allowed off M1 to M3, or if the
+route session keeps such a net's wires and replaces only its branch to the
+AND3.
+
 Not run
 -------
 
-The route, splice, frozen check and timing of this form on a routed
-database. The reset term's net has 19 loads, and the whole net is routed
-again on M2 and M3 once a pin changes, so the patch uses it only where the
-start database has it on M1 to M3; otherwise it takes the input with the
-next most slack.
+The form on a released final database, since none exists here, and every
+sign-off group but the frozen check. Trimming a held net's branch is not
+written, and no trial widened the frozen layers.

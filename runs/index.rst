@@ -175,12 +175,12 @@ Figures that rest on the memories' typical-only views are estimates.
      - 0 cells added, removed, resized or moved
    * - :doc:`eco_v4_trial_2`
      - 72e2e92, by hand on the rebuild's post-tree database
-     - spill fix on the AND3 input with the most slack, placement estimate
-     - +279.8 (spill register, as before the fix); +371.0 (reset term through the spares)
+     - spill fix on the AND3 input with the most slack: placement estimate, then routed on the rebuild's first detailed route
+     - +0.7 (spill register, routed, binding input gated since the others run above M3); estimate +279.8
      - not run
-     - +19.4 (FF, spill register, as before)
-     - not run
-     - not run
+     - +159.7 (FF, spill register)
+     - 0
+     - 0 router violations (second attempt), 1 short at spare_070 (first); frozen 19 of 19, 5 nets rerouted
      - 0 cells added, removed, resized or moved
    * - :doc:`rebuild_2`
      - 72e2e92 (flow as a7b7a4a), from a clean build folder on another machine
