@@ -436,8 +436,11 @@ stops on any violation it leaves, and ``ECO_SKIP_SPARES`` passes over a
 spare. With the hold after the AND3, as in those trials, the spill path
 missed setup by 58.3 ps at SS. On input ``A`` (the synchronous reset term)
 the post-tree estimate leaves the spill register's slack as it was and
-costs the reset term 105 of its 476 ps (runs/eco_v4_trial_2); that form
-has not been routed yet. ``make eco-timing-a1`` (``-b1``) fails on any
+costs the reset term 105 of its 476 ps (runs/eco_v4_trial_2). On the
+rebuild's first detailed route the reset term and the compare result run
+up to M6, so the patch took the binding input; routed with ``spare_071``
+and ``spare_072``, it passed the frozen check (19 of 19, 5 nets rerouted)
+and met setup on the spill path by only 0.7 ps at SS. ``make eco-timing-a1`` (``-b1``) fails on any
 setup miss at SS or hold miss at FF through a changed net. The sums file
 of each start database does not exist until a rebuild of release 1.0
 matches it at every stage and passes sign-off.

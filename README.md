@@ -124,7 +124,7 @@ that gave it (runs/).
 | Line and branch coverage | 90% | 97.95% of lines, 97.28% of branches, each | 46b1c9b, the same run |
 | Mutants caught | 85% of 30, 70% of 20 control | 28 of 30, 18 of 20, each | 46b1c9b, the same run |
 | Wide-schema input rate | stated beside A and B | A1 530 beats per 1,000 cycles (A 565), B1 113 (B 113) | 965fe62, the benches' figures |
-| Metal-only ECO, sign-off | SIGNOFF PASS, spares rewired, base layers frozen | not yet made: it starts from the released databases, which must first rebuild. Trials of its stages on the rebuild's detailed route held every other wire (frozen 19 of 19 with two AOI21 spares, 5 nets rerouted, 0 router violations), but with the hold after the AND3 that fix missed setup on the spill path by 56.5 to 58.3 ps at SS (runs/eco_v4_trial_1). The patch now puts the hold on the AND3's input with the most slack, which on post-tree estimates leaves the spill register's slack as it was (279.8 of 279.9 ps) and costs the reset term 105 of its 476 ps; not yet routed | 74c382a, runs/eco_v4_trial_1; 72e2e92, runs/eco_v4_trial_2 |
+| Metal-only ECO, sign-off | SIGNOFF PASS, spares rewired, base layers frozen | not yet made: it starts from the released databases, which must first rebuild. Trials of its stages on the rebuild's detailed route held every other wire (frozen 19 of 19 with two AOI21 spares, 5 nets rerouted, 0 router violations), but with the hold after the AND3 that fix missed setup on the spill path by 56.5 to 58.3 ps at SS (runs/eco_v4_trial_1). The patch now puts the hold on the AND3's input with the most slack whose net stays on M1 to M3. On the rebuild's first route only the binding input does, and that form routed clean, passed the frozen check (19 of 19, 5 nets rerouted) and the metal-only count (spare_071, spare_072), and met setup on the spill path by only 0.7 ps at SS | 74c382a, runs/eco_v4_trial_1; 72279de, runs/eco_v4_trial_2 |
 
 Open items: the spill erratum of both revisions (signoff/pending, project
 rows `erratum-vse` and `erratum-vse_b`), the rebuild of the release
