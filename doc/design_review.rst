@@ -440,7 +440,7 @@ measured period was also under the bound, by 0.3% to 13%.
 
 The rates were measured on the testbench of the released RTL
 (``+period_ns=1.0``, both outputs always ready, no schema entries), with
-cases built from the case generator's record helpers and not kept among its
+cases built from the case generator's record functions and not kept among its
 runs. Each case first inserts the name ``s`` with one record and drains, so
 every measured key hits. A rate is the bench's own figure, from the first to
 the last measured beat. The measured period is the mean spacing of the record starts from the
