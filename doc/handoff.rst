@@ -440,7 +440,8 @@ costs the reset term 105 of its 476 ps (runs/eco_v4_trial_2). On the
 rebuild's first detailed route the reset term and the compare result run
 up to M6, so the patch took the binding input; routed with ``spare_071``
 and ``spare_072``, it passed the frozen check (19 of 19, 5 nets rerouted)
-and met setup on the spill path by only 0.7 ps at SS. ``make eco-timing-a1`` (``-b1``) fails on any
-setup miss at SS or hold miss at FF through a changed net. The sums file
+and met setup on the spill path by only 0.7 ps at SS. ``make
+eco-timing-a1`` (``-b1``) fails on any setup miss at SS or hold miss at FF
+through a changed net. The sums file
 of each start database does not exist until a rebuild of release 1.0
 matches it at every stage and passes sign-off.

@@ -117,10 +117,11 @@ every stage passed:
     1365.1 ^ _174778_/Y (AND3x1_ASAP7_75t_L)
        0.7   slack (MET)
 
-The spares and their wires cost the binding input 259 ps, against about
-180 ps on the post-tree estimate, and the spill register met setup by
-0.7 ps, where the series form of runs/eco_v4_trial_1 missed by 58.3 ps on
-the same database. That margin is too thin to rely on for the released
+The spares and their wires cost the binding input 259 ps, where the same
+two gates in series had cost about 180 ps on the post-tree estimate. The
+spill register met setup by 0.7 ps, and the series form of
+runs/eco_v4_trial_1 missed by 58.3 ps on the first route of
+runs/rebuild_1, whose figures equal this one's. That margin is too thin to rely on for the released
 final database, whose second route differs. The slack-rich inputs can
 take the hold only if their nets are allowed off M1 to M3, or if the
 route session keeps such a net's wires and replaces only its branch to the

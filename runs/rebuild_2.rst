@@ -14,7 +14,8 @@ Stages
 
 Every figure equals the released one (runs/closure_3 and closure_4) and
 that of runs/rebuild_1. Detailed routing ran beside two CI runs and short
-simulations, which explains part of its 259.6 minutes.
+simulations, which may account for part of its 259.6 minutes (243.7 in
+runs/rebuild_1).
 
 .. list-table::
    :header-rows: 1
