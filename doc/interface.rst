@@ -588,7 +588,7 @@ Throughput
 With both outputs ready, the input takes one beat a cycle between object
 closes, for records whose names are at most 16 bytes long and found at
 their first probe, whose strings are short, and whose events need no more
-than one null beat each. A hit on a longer name stalls about one cycle for each further 16 bytes in revisions A1 and B1 (2, 2, 5 and 17 cycles for names of 17, 32, 64 and 255 bytes), also right behind another long hit, an event
+than one null beat each. A hit on a longer name stalls about one cycle for each further 16 bytes in revisions A1 and B1 (2, 3, 5 and 17 cycles for names of 17, 32, 64 and 255 bytes, 2 at 32 bytes where the name's copy starts on a 16-byte line), also right behind another long hit, an event
 with many null entries stalls one cycle for each further null beat, and
 arrays of strings of 16 bytes or more run well below one beat a cycle (about
 400 beats per 1,000 cycles for records of 400 strings of 16 bytes, design

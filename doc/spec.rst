@@ -211,7 +211,8 @@ delay line about *n* - 1 cycles late, and the input stalls for that time. In
 revisions A1 and B1 the compare streams one line of the candidate and one
 of the name's copy at the store tail each cycle, from the two banks, and
 registers the byte results before combining them, so the stall is one or
-two cycles longer (2, 2, 5 and 17 cycles for 17, 32, 64 and 255 bytes). The
+two cycles longer (2, 3, 5 and 17 cycles for 17, 32, 64 and 255 bytes, 2 at
+32 bytes where the name's copy starts on a 16-byte line). The
 next long name's first beat goes over the copy of a hit that still waits for
 its result, and is undone if that compare fails, so long hits in a row each
 stall as a single one does (41 cycles for a record of eight 20-byte hits).
