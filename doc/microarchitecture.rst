@@ -408,28 +408,30 @@ late, so an access phase held through the reset is stale and ends with
 ``apb_pslverr``. Both registers sample the bus alone and have no reset,
 because they must follow it while the APB reset is asserted.
 
-Schema write at a token boundary. Matching reads the schema table directly,
-while the closure rows that drive the null rule are rebuilt after a write by
-a sweep that walks one chain link a cycle. From the cycle after any schema
-write until the sweep is done, the shredder holds every event
-(``settling``), and it matches the waiting event's name again against the
-written table (``event_crc32c`` and ``event_length`` hold it). Every event
-taken up to the cycle of the write sees the old table, and every later event
-the new one. A write of an entry's hash holds the events for one cycle, and a
-write of an entry's first word restarts the sweep, which takes one cycle for
-each entry plus one for each link of each leaf's parent chain (20 cycles for
-a table of 16 entries with two leaves under one object, at most
-*N* (*N* + 2)). A field keeps the entry that its key matched, with that
-entry's kind and type, even when a write falls before its value.
+Schema writes during a record. A write reaches the written table at once,
+and a read returns it, but matching and the null rule read an active copy
+of the table (``active_valid`` to ``active_hash`` in each entry). The
+shredder loads the copy only while no record is open (``in_record`` low),
+so a write that meets a record in flight takes effect after the record's
+last event (``format_pending`` and ``hash_pending`` keep it until then).
+This matters because an open container's state is fixed from the table
+when it opens, while the null rule reads the closure rows, and a table
+that changed inside the record would mix the two. After a load the
+shredder holds every event (``settling``) and matches the waiting event's
+name again against the loaded table (``event_crc32c`` and ``event_length``
+hold it). A load of hashes alone holds the events for one cycle. A load
+of first words restarts the sweep that rebuilds the closure rows, which
+takes one cycle for each entry plus one for each link of each leaf's
+parent chain (20 cycles for a table of 16 entries with two leaves under one
+object, at most *N* (*N* + 2)). The copy adds 51 *N* flops (816 for 16
+entries).
 
 Duplicate marks. Each open container keeps its own marks (``named``), one
 bit an entry, set for every entry that a key hits. Opening a container
 saves the enclosing container's marks in its level slot beside its other
 state, and starts the new container with none. Closing it restores them,
-and ``RECORD`` clears them. A mark therefore does not depend on the entry's
-parent at the time: an entry moved into another open object finds no mark
-there, and one moved back finds its old mark. The slots add 31 *N* flops
-(496 for 16 entries).
+and ``RECORD`` clears them. The slots add 31 *N* flops (496 for 16
+entries).
 
 Control registers without reset. ``acc_fill`` in ``vse_serializer`` and ten
 counters and flags of ``vse_dict_sort`` that decide its phase, its pending
