@@ -343,7 +343,7 @@ revisions A1 and B1 mend:
 
 * A hit on a name longer than 16 bytes holds every later key out of the dictionary until the name has been compared, at five cycles for each 16-byte window. The input then stalls about 30 cycles more than for a short name at 17 and 32 bytes, 40 at 64 bytes and 100 at 255 bytes, and records of eight fields whose 20-byte names are all in the dictionary run at about 141 beats per 1,000 cycles.
 * An APB access phase that a master which was not reset holds through the release of ``presetn`` completes as a normal access, where Clocks and resets asks for ``apb_pslverr`` and no effect.
-* A schema write that meets a record in flight can take effect for the record's matching before the null rule sees it, so that record can give a column entry mix that no token boundary gives (for example a null for one column of an object and none for its sibling).
+* A schema write that meets a record in flight can take effect for the record's matching before the null rule sees it, so that record can give a column entry mix that no token boundary gives (for example a null for one column of an object and none for its sibling, or the later values of an open leaf array going to its column after its entry has become an array of objects).
 * Some control registers of the serializer and the sort have no reset. Every output is correct after reset in a simulation of the RTL, but in a four-state simulation of the netlist ``tok_tready``, ``var_tvalid`` and ``col_tvalid`` and their sidebands are unknown from the first records on.
 * The paths from ``rst_n`` to ``tok_tready``, ``var_tvalid`` and ``col_tvalid``, through the reset synchronizer's asynchronous clear, are not timed, so the 650 ps and 450 ps port budgets after a reset that falls 200 ps after an edge are not shown to hold.
 
@@ -546,7 +546,10 @@ nothing are not shredded, nor is anything inside them. Only the first
 occurrence of a matched name in one object is shredded. A later duplicate
 and everything inside it are skipped here, while the variant value keeps
 them all. Leaf columns are
-the entries of kind 0 and 2, and the column ID is the entry index.
+the entries of kind 0 and 2, and the column ID is the entry index. Only
+objects and arrays of objects hold fields, so an entry whose parent chain
+meets a leaf entry or an entry that is not valid before it reaches the
+root never matches and takes no null entries.
 
 A value is emitted when it matches a leaf of kind 0 and its token type is
 the leaf type (``TRUE`` and ``FALSE`` for booleans), or when it is an
@@ -708,11 +711,13 @@ Counters are 32 bits and wrap. A ``NAME_MARK`` of 0 reads back as written
 and arms a batch end at the first insert. The high-water marks and the
 schema table should be written while no record is in flight. A write that
 meets a record in flight takes effect at a token boundary, and which
-tokens see the old value is free. In revisions A1 and B1 such a write
-stalls the input for one cycle where it writes an entry's CRC-32C, and for
-the rebuild of the null rule's rows where it writes an entry's first word
-(20 cycles for a table of 16 entries with two leaves under one object, at
-most *N* (*N* + 2) for *N* entries).
+tokens see the old value is free. In revisions A1 and B1 a schema write
+that meets a record in flight takes effect after the record's last token,
+so every record is shredded against one table. Where a schema write takes
+effect, the input stalls for one cycle if it wrote CRC-32C words alone,
+and for the rebuild of the null rule's rows if it wrote an entry's first
+word (20 cycles for a table of 16 entries with two leaves under one object,
+at most *N* (*N* + 2) for *N* entries).
 
 Scan
 ----

@@ -238,7 +238,7 @@ class Schema:
             chain = [index]
             node = entry.parent
             while node != ROOT and len(chain) <= count:
-                if node >= count or not self.entries[node].valid:
+                if node >= count or not self.entries[node].valid or self.entries[node].kind not in (NODE_OBJECT, OBJECT_ARRAY):
                     chain = None
                     break
                 chain.append(node)

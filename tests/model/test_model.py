@@ -122,6 +122,14 @@ def test_leaf_array_and_wrong_types():
     assert null_entries(packets[4]) == [(1, 0, 0)]
 
 
+def test_no_field_below_a_leaf():
+    schema = [("a", vm.LEAF, 0, vm.ROOT), ("b", vm.LEAF, 0, 0), ("v", vm.LEAF_ARRAY, 0, vm.ROOT), ("w", vm.LEAF, 0, 2)]
+    packets = shred(schema, gc.Obj(("a", gc.Obj(("b", 1))), ("v", [2])))
+    assert packets[0][0][:2] == (2, 2)
+    assert null_entries(packets[1]) == [(0, 0, 0)]
+    assert packets[2] == vm.marker_packet(vm.MARKER_COMMIT)
+
+
 def test_many_nulls_split():
     schema = [("c%d" % i, vm.LEAF, 0, vm.ROOT) for i in range(9)]
     packets = shred(schema, gc.Obj())
