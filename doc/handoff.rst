@@ -73,7 +73,7 @@ Revisions A and B also carry the long-name hit stall, the APB access held
 through ``presetn``, the schema write that meets a record off a token
 boundary, control registers without reset and untimed reset port paths
 (Interface, Erratum of revisions A and B). ``make erratum`` shows the first
-three and the spill: ``vse`` fails 14 of 18 cases and ``vse_b`` 15 of 19.
+three and the spill: ``vse`` fails 15 of 19 cases and ``vse_b`` 16 of 20.
 The four-state check of each netlist shows the registers without reset.
 Revisions A1 and B1 mend all of them and pass every case.
 

@@ -54,8 +54,8 @@ done
 CASES+=(spill_name_mark spill_byte_mark spill_no_space spill_backpressure spill_paced)
 
 # The long-name hit stall, the access held through presetn and the schema
-# write at a token boundary, which revisions A1 and B1 mend as well
-CASES+=(long_hit apb_reset_held schema_boundary)
+# writes that meet a record in flight, which revisions A1 and B1 mend as well
+CASES+=(long_hit apb_reset_held schema_boundary schema_kind)
 if [[ " ${DEFINES[*]} " == *" -DVSE_REVISION_B "* ]]; then
     CASES+=(spill_fourth_probe)
 fi
