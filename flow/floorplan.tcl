@@ -237,7 +237,17 @@ set_io_pin_constraint -pin_names [port_names {var_*}] \
     -region right:[span [expr {$core_margin + 0.55 * $core_height}] [expr {$core_margin + 0.95 * $core_height}]]
 set_io_pin_constraint -pin_names [port_names {col_*}] \
     -region right:[span [expr {$core_margin + 0.05 * $core_height}] [expr {$core_margin + 0.45 * $core_height}]]
-set_io_pin_constraint -pin_names [port_names {apb_* clk pclk rst_n presetn scan_* test_mode}] \
+set south_ports {apb_* clk pclk rst_n presetn scan_* test_mode}
+
+# Put rst_n at the west end of the south edge in revisions A1 and B1. It
+# gates tok_tready on the west edge, and that path has 120 ps from the
+# pin's 200 ps arrival to the port's 650 ps budget.
+if {$revision in {A1 B1}} {
+    set south_ports [lsearch -all -inline -not -exact $south_ports rst_n]
+    set_io_pin_constraint -pin_names rst_n \
+        -region bottom:[span [expr {$core_margin + 2.0}] [expr {$core_margin + 6.0}]]
+}
+set_io_pin_constraint -pin_names [port_names $south_ports] \
     -region bottom:[span [expr {$core_margin + 2.0}] [expr {$x_column3 - 4.0}]]
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.2
 
