@@ -240,7 +240,7 @@ set_io_pin_constraint -pin_names [port_names {col_*}] \
 set south_ports {apb_* clk pclk rst_n presetn scan_* test_mode}
 
 # Put rst_n at the west end of the south edge in revisions A1 and B1. It
-# gates tok_tready on the west edge, and that path has 120 ps from the
+# gates tok_tready on the west edge, and that path has 150 ps from the
 # pin's 200 ps arrival to the port's 650 ps budget.
 if {$revision in {A1 B1}} {
     set south_ports [lsearch -all -inline -not -exact $south_ports rst_n]
