@@ -272,7 +272,11 @@ matched. A field matches an entry by parent, name length and CRC-32C, as the
 Interface page gives. Matching by provisional ID is not possible, because
 those IDs change with every batch, and matching by name bytes would need the
 schema's names stored and compared. Two names that share length and CRC-32C
-are taken as one, which happens for about one pair in 2\ :sup:`32`.
+are taken as one, which happens for about one pair in 2\ :sup:`32`. In
+revisions A1 and B1 matching and the null rule read an active copy of the
+table, which the shredder loads only between records, so every record is
+shredded against one table (Interface, APB registers). The copy adds 51
+flops an entry.
 
 The schema table and the per-column state grow with the entry count, and the
 closure rows that drive the null rule grow with its square, so the table sets

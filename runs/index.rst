@@ -209,3 +209,12 @@ Figures that rest on the memories' typical-only views are estimates.
      - 0
      - not run
      - 52.4% at the floorplan
+   * - :doc:`a1_b1_layout_3`
+     - 78900f4 (RTL of c246505), from synthesis, A1 and B1 side by side
+     - global route and repair of both levels, no overflow; detailed routing not run
+     - +6.5 (A1), +5.9 (B1), both on a token input path
+     - 0
+     - +5.7 (A1), +9.7 (B1) at FF; shift mode met
+     - 0
+     - not run
+     - 53.0% at the floorplan

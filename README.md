@@ -58,7 +58,7 @@ pending rows `erratum-vse`, `erratum-vse_b`, `four-state-netlist-vse` and
 `eco/v4_spill` and `eco/a1_b1`, and their function checks pass. The mends
 add flops, so each is laid out again from synthesis in revision A's
 outline, with its pins (`make layout_a1`, `layout_b1`). That layout has
-reached the clock tree (runs/a1_b1_layout_1) and is not signed off. The
+reached global routing (runs/a1_b1_layout_3) and is not signed off. The
 scripts of the spill fix as a metal-only ECO stay in the tree outside the
 build (`eco/v4_spill/metal.mk`, `flow/eco_v4*.tcl`); they run at commit
 33535dc.
@@ -130,18 +130,19 @@ that gave it (runs/).
 
 | Target | Required | Measured | Commit, run |
 | --- | --- | --- | --- |
-| Erratum cases | every case passes | `make erratum`: `vse_a1` 18 of 18, `vse_b1` 19 of 19; `vse` fails 14 of 18, `vse_b` 15 of 19 (11 spill cases, `long_hit`, `apb_reset_held`, `schema_boundary`, and B's fourth-probe spill) | bb30dd6 |
+| Erratum cases | every case passes | `make erratum`: `vse_a1` 19 of 19, `vse_b1` 20 of 20; `vse` fails 15 of 19, `vse_b` 16 of 20 (11 spill cases, `long_hit`, `apb_reset_held`, `schema_boundary`, `schema_kind`, and B's fourth-probe spill) | c246505 |
 | Long-name hit, extra input waits over a short name | about one cycle for each further 16 bytes (Interface, Throughput) | 2, 2, 5 and 17 cycles for 17, 32, 64 and 255 bytes, each (A and B: 30, 30, 40 and 100) | 7643f5f, the bench's `long_hit` figures |
 | Long hits back to back | each stalls as a single one does: records of eight 20-byte hits at most 47 cycles, a 17- and a 32-byte hit in a row at most 6 cycles over two short hits | 41.3 cycles a record (628 beats per 1,000 cycles), 4 cycles for the pair, each (66.7 and 13 before the mend) | 7643f5f, the bench's `long_hit_run` figures |
 | Schema entry moved away and back inside an open object | its later duplicate is skipped (Interface, Shredding and APB registers) | the first value alone on its column, each (both values before the mend) | 7643f5f, the shredding run |
-| Four-state run of the synthesized netlist | no control output unknown after reset | passes on A1 and B1; fails on A and B (tok_tready, var_tvalid, col_tvalid unknown from about 870 ns) | bb30dd6, `tests/four_state/run.sh` |
-| Reset ports | `rst_n` to `tok_tready`, `var_tvalid`, `col_tvalid` met from a 200 ps arrival | A1 after global routing: +15.2 and +61.5 ps for `tok_tready` and `var_tvalid`, with layers assigned by resistance; B1: `tok_tready` missed by 8.7 ps. The pin enters on the south edge 230 um of wire from `tok_tready` on the west edge | 4550569, runs/a1_b1_layout_2 |
-| Bench runs | all pass | 16 of 16 sign-off items for each, the erratum cases and the cases above folded into the dictionary, apb_reset and shredding runs | 7643f5f, `signoff run --only lock,design,bench,coverage,mutants` |
-| Line and branch coverage | 90% | 98.07% of lines, 97.43% of branches, each | 7643f5f, the same run |
-| Mutants caught | 85% of 30, 70% of 20 control | 28 of 30, 18 of 20, each | 7643f5f, the same run |
+| Kind change of an entry whose array or object is open | the column entries of one token boundary (Interface, Shredding and APB registers) | the old table's entries in each of the four cases, each (before the mend three of them gave entries that no boundary gives) | c246505, `schema_kind` and the shredding run |
+| Four-state run of the synthesized netlist | no control output unknown after reset | passes on A1 and B1; fails on A and B (tok_tready, var_tvalid, col_tvalid unknown from about 870 ns) | c246505 (A and B: bb30dd6), `tests/four_state/run.sh` |
+| Reset ports | `rst_n` to `tok_tready`, `var_tvalid`, `col_tvalid` met from a 200 ps arrival | after global routing, with layers assigned by resistance: A1 +8.3 and +47.7 ps for `tok_tready` and `var_tvalid`, B1 +24.5 ps for `tok_tready`. The pin stands at the west end of the south edge, 156 um of wire from `tok_tready` on the west edge | 78900f4, runs/a1_b1_layout_3 |
+| Bench runs | all pass | 16 of 16 sign-off items for each, the erratum cases and the cases above folded into the dictionary, apb_reset and shredding runs | c246505, `signoff run --only lock,design,bench,coverage,mutants` |
+| Line and branch coverage | 90% | 98.08% of lines, 97.43% of branches, each | c246505, the same run |
+| Mutants caught | 85% of 30, 70% of 20 control | 28 of 30, 18 of 20, each | c246505, the same run |
 | Wide-schema input rate | stated beside A and B | A1 530 beats per 1,000 cycles (A 565), B1 113 (B 113) | bb30dd6, the benches' figures |
-| Cells | ceiling 206,000 | A1 110,053 after synthesis (A 101,823), B1 109,961 | 7643f5f, synthesis |
-| Layout and sign-off | SIGNOFF PASS | not reached. Both levels reached global routing without overflow (52.4% at the floorplan). A1: setup -2.1 ps at SS on one token input path, TNS -2.1 ps, hold +16.9 ps at SS and +7.4 ps at FF, shift hold met, probe decision 111.0 ps. B1: setup -8.7 ps (`tok_tready`) and -4.3 ps, TNS -12.9 ps, hold met, probe decision 71.5 ps. Detailed routing and sign-off were not run | 4550569, runs/a1_b1_layout_2 |
+| Cells | ceiling 206,000 | A1 111,706 after synthesis (A 101,823), B1 111,754 | 78900f4, synthesis |
+| Layout and sign-off | SIGNOFF PASS | not reached. Both levels reached global routing without overflow (53.0% at the floorplan) and meet timing there. A1: setup +6.5 ps at SS, TNS 0, hold +23.8 ps at SS and +5.7 ps at FF, shift hold met, probe decision 109.4 ps. B1: setup +5.9 ps, TNS 0, hold +19.0 and +9.7 ps, shift hold met, probe decision 41.8 ps. Detailed routing and sign-off were not run | 78900f4, runs/a1_b1_layout_3 |
 
 Open items:
 
@@ -149,12 +150,10 @@ Open items:
   `erratum-vse`, `erratum-vse_b`, `four-state-netlist-vse` and
   `four-state-netlist-vse_b`), which revisions A1 and B1 mend.
 - The layout and sign-off of revisions A1 and B1. Both reached global
-  routing with every mend in place (runs/a1_b1_layout_2). A whole layout
-  of one level takes about twelve hours on this machine kind (detailed
-  routing alone about four), more than a working session.
-- The reset port budget of revision B1: `rst_n` to `tok_tready` misses by
-  8.7 ps after global routing (A1 meets it by 15.2 ps), a cost of the
-  pin's place on the south edge.
+  routing with every mend in place and met timing there
+  (runs/a1_b1_layout_3). A whole layout of one level takes about twelve
+  hours on this machine kind (detailed routing alone about four), more
+  than a working session.
 - The rebuild of release 1.0 (runs/rebuild_1 and rebuild_2, which match
   every released figure they reached; a whole `make signoff` of both
   released levels takes about 18 hours here).
@@ -188,22 +187,22 @@ Known weaknesses:
   does.
 - In revisions A1 and B1 a long-name hit stalls one or two cycles more than
   one a further 16 bytes, because the byte results are registered.
-- In revisions A1 and B1 a schema write during a record stalls the input
-  for a cycle, or for the rebuild of the null rule's rows (20 cycles on the
-  bench's table, at most N (N + 2)).
-- In revisions A1 and B1 a write that turns the entry of an open leaf array
-  into a container's entry leaves that array's values going to its column
-  while the null rule already follows the new table, a mix that no single
-  token boundary gives. The reference model does the same. The array keeps
-  no name from which to match it again.
+- In revisions A1 and B1 a schema write takes effect in the shredder only
+  after the record in flight ends, and then stalls the input for a cycle, or
+  for the rebuild of the null rule's rows (20 cycles on the bench's table,
+  at most N (N + 2)).
+- On A1 and B1 every case of `schema_kind` gives the old table's outcome,
+  so its other allowed outcomes, and the bench's following of outcomes that
+  share their first packets, are exercised only by the unmended RTL.
 - The two A1/B1 registers that sample the APB setup phase have no reset by
   design. 165 other registers without reset that feed reset registers were
   not each proven; the four-state netlist run covers one scenario.
 - The A1/B1 mutation run leaves mutants 4 (column output skip), 18 (a
   remap bank address bit inverted at the macro pin), 93 (a term of the
   dictionary's short-pending hold of a first beat over a pending copy) and
-  106 (schema address compare) alive; each is argued equivalent in
-  runs/a1_b1_layout_1 or runs/a1_b1_layout_2, not proven by a tool.
+  107 (schema address compare, 106 before the last mend) alive; each is
+  argued equivalent in runs/a1_b1_layout_1 or runs/a1_b1_layout_2, not
+  proven by a tool.
 - The repair sessions of A1 and B1 set the command scene through
   `sta::set_cmd_scene` and set aside the sign-off SDC helper's record of
   referenced input delays while they read the shift constraints; a tool
@@ -214,12 +213,10 @@ Known weaknesses:
 - The reference model differs from the RTL in cases the bench does not
   drive: between records it takes a `FLUSH` without `tok_tlast`, and a
   `RECORD` beat with `tok_tlast` or `tok_tuser[4]`, otherwise than the RTL
-  (Interface, Token input, gives the RTL's behaviour), and it reads a
-  schema entry's kind and type at the value where A1 and B1 fix them at
-  the key.
+  (Interface, Token input, gives the RTL's behaviour).
 
 The floorplan applies the outline frozen at RTL freeze and stops if a
-netlist would need a larger core at 52%.
+netlist fills more of it than the 52% target plus its tolerance of 3%.
 
 The cell count after synthesis is about twice the first plan's, mostly
 registers in the serializer, dictionary and shredder, so the core grew
