@@ -1,9 +1,10 @@
 # Erratum of revisions A and B on every level
 
 # The directed cases of design review V4, the long-name hit, the access
-# held through presetn and the schema writes that meet a record in flight,
-# on the released revisions and on revisions A1 and B1. A and B fail them,
-# which is their erratum.
+# held through presetn, the schema writes that meet a record in flight and
+# the nested close that reaches the variant size limit, on the released
+# revisions and on revisions A1 and B1. A and B fail them, which is their
+# erratum.
 ERRATUM_LEVELS := vse vse_b vse_a1 vse_b1
 ERRATUM_TARGETS := $(addprefix erratum-,$(ERRATUM_LEVELS))
 

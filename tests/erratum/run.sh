@@ -53,9 +53,10 @@ for offset in 1 2 3 4 5 6 7 8 9 10; do
 done
 CASES+=(spill_name_mark spill_byte_mark spill_no_space spill_backpressure spill_paced)
 
-# The long-name hit stall, the access held through presetn and the schema
-# writes that meet a record in flight, which revisions A1 and B1 mend as well
-CASES+=(long_hit apb_reset_held schema_boundary schema_kind)
+# The long-name hit stall, the access held through presetn, the schema
+# writes that meet a record in flight and the nested close at the variant
+# size limit, which revisions A1 and B1 mend as well
+CASES+=(long_hit apb_reset_held schema_boundary schema_kind close_limit)
 if [[ " ${DEFINES[*]} " == *" -DVSE_REVISION_B "* ]]; then
     CASES+=(spill_fourth_probe)
 fi
