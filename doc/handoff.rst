@@ -71,9 +71,10 @@ do well-formed records where the older key goes round the probe ring once
 while the input stalls, as a run of one-field records makes it do.
 Revisions A and B also carry the long-name hit stall, the APB access held
 through ``presetn``, the schema write that meets a record off a token
-boundary, control registers without reset and untimed reset port paths
+boundary, the hang at a nested close that brings a record to exactly
+8,192 bytes, control registers without reset and untimed reset port paths
 (Interface, Erratum of revisions A and B). ``make erratum`` shows the first
-three and the spill: ``vse`` fails 15 of 19 cases and ``vse_b`` 16 of 20.
+four and the spill: ``vse`` fails 16 of 20 cases and ``vse_b`` 17 of 21.
 The four-state check of each netlist shows the registers without reset.
 Revisions A1 and B1 mend all of them and pass every case.
 

@@ -344,10 +344,11 @@ revisions A1 and B1 mend:
 * A hit on a name longer than 16 bytes holds every later key out of the dictionary until the name has been compared, at five cycles for each 16-byte window. The input then stalls about 30 cycles more than for a short name at 17 and 32 bytes, 40 at 64 bytes and 100 at 255 bytes, and records of eight fields whose 20-byte names are all in the dictionary run at about 141 beats per 1,000 cycles.
 * An APB access phase that a master which was not reset holds through the release of ``presetn`` completes as a normal access, where Clocks and resets asks for ``apb_pslverr`` and no effect.
 * A schema write that meets a record in flight can take effect for the record's matching before the null rule sees it, so that record can give a column entry mix that no token boundary gives (for example a null for one column of an object and none for its sibling, or the later values of an open leaf array going to its column after its entry has become an array of objects).
+* A nested close (an ``ARRAY_END``, or an ``OBJECT_END`` below the root) that brings its record's values to exactly 8,192 bytes never completes, where the root's close must drop the record with reason 4. The block hangs: neither output sends anything more, and ``tok_tready`` stays low once the input buffers fill. One such record is ``{"c":["<8,177 bytes>",1]}``. Other nested closes whose header ends on a 16-byte boundary of the record wait until the earlier records have left the block.
 * Some control registers of the serializer and the sort have no reset. Every output is correct after reset in a simulation of the RTL, but in a four-state simulation of the netlist ``tok_tready``, ``var_tvalid`` and ``col_tvalid`` and their sidebands are unknown from the first records on.
 * The paths from ``rst_n`` to ``tok_tready``, ``var_tvalid`` and ``col_tvalid``, through the reset synchronizer's asynchronous clear, are not timed, so the 650 ps and 450 ps port budgets after a reset that falls 200 ps after an edge are not shown to hold.
 
-``make erratum`` runs the cases of the first three items on all four levels.
+``make erratum`` runs the cases of the duplicate name and of the first four items on all four levels.
 
 Variant encoding
 ----------------

@@ -347,7 +347,7 @@ The change adds no flop, only gates in the fan-in of
 Other mends in revisions A1 and B1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Revisions A1 and B1 also mend five faults that revisions A and B keep as
+Revisions A1 and B1 also mend six faults that revisions A and B keep as
 their erratum (Interface, Erratum of revisions A and B). Each stands as a
 patch in ``eco/a1_b1``. ``make eco-src`` applies the patches of
 ``eco/v4_spill`` and then those of ``eco/a1_b1``, in name order, to a copy
@@ -432,6 +432,13 @@ saves the enclosing container's marks in its level slot beside its other
 state, and starts the new container with none. Closing it restores them,
 and ``RECORD`` clears them. The slots add 31 *N* flops (496 for 16
 entries).
+
+Close window. A close goes ahead only while staging has room for its
+header's last byte, as a value or a string hole does for its own. That byte
+lies on the line of the position after the header, or one line before
+where that position is aligned (``last_back``), for every close. A nested
+close that brings a record to exactly 8,192 bytes then fits, and the root's
+close drops the record.
 
 Control registers without reset. ``acc_fill`` in ``vse_serializer`` and ten
 counters and flags of ``vse_dict_sort`` that decide its phase, its pending

@@ -48,7 +48,8 @@ revisions A and B): the spill fault of design review V4, by which a batch
 can list one name twice with two field IDs; a hit on a name over 16 bytes
 that stalls the input about 30 times longer than specified; an APB access
 phase held through the release of `presetn` that completes normally; a
-schema write that meets a record in flight off a token boundary; control
+schema write that meets a record in flight off a token boundary; a nested
+close that brings a record to exactly 8,192 bytes, which hangs the block; control
 registers without reset that leave the outputs unknown in a four-state run
 of the netlist; and paths from `rst_n` to the gated ports that no
 constraint times (`make erratum`, the four-state netlist check, and the
@@ -130,11 +131,12 @@ that gave it (runs/).
 
 | Target | Required | Measured | Commit, run |
 | --- | --- | --- | --- |
-| Erratum cases | every case passes | `make erratum`: `vse_a1` 19 of 19, `vse_b1` 20 of 20; `vse` fails 15 of 19, `vse_b` 16 of 20 (11 spill cases, `long_hit`, `apb_reset_held`, `schema_boundary`, `schema_kind`, and B's fourth-probe spill) | c246505 |
+| Erratum cases | every case passes | `make erratum`: `vse_a1` 20 of 20, `vse_b1` 21 of 21; `vse` fails 16 of 20, `vse_b` 17 of 21 (11 spill cases, `long_hit`, `apb_reset_held`, `schema_boundary`, `schema_kind`, `close_limit`, and B's fourth-probe spill) | fc1b4f6, `make test-erratum` |
 | Long-name hit, extra input waits over a short name | about one cycle for each further 16 bytes (Interface, Throughput) | 2, 2, 5 and 17 cycles for 17, 32, 64 and 255 bytes, each (A and B: 30, 30, 40 and 100) | 7643f5f, the bench's `long_hit` figures |
 | Long hits back to back | each stalls as a single one does: records of eight 20-byte hits at most 47 cycles, a 17- and a 32-byte hit in a row at most 6 cycles over two short hits | 41.3 cycles a record (628 beats per 1,000 cycles), 4 cycles for the pair, each (66.7 and 13 before the mend) | 7643f5f, the bench's `long_hit_run` figures |
 | Schema entry moved away and back inside an open object | its later duplicate is skipped (Interface, Shredding and APB registers) | the first value alone on its column, each (both values before the mend) | 7643f5f, the shredding run |
 | Kind change of an entry whose array or object is open | the column entries of one token boundary (Interface, Shredding and APB registers) | the old table's entries in each of the four cases, each (before the mend three of them gave entries that no boundary gives) | c246505, `schema_kind` and the shredding run |
+| Nested close that brings a record to exactly 8,192 bytes | taken, and the root's close drops the record with reason 4 (Interface, Records, limits and drops) | each of the six such records of `close_limit` dropped with reason 4 and the records after it sent, each (before the mend the block hung at the first, with no output for 200,000 cycles) | fc1b4f6, `close_limit` and the limits run |
 | Four-state run of the synthesized netlist | no control output unknown after reset | passes on A1 and B1; fails on A and B (tok_tready, var_tvalid, col_tvalid unknown from about 870 ns) | c246505 (A and B: bb30dd6), `tests/four_state/run.sh` |
 | Reset ports | `rst_n` to `tok_tready`, `var_tvalid`, `col_tvalid` met from a 200 ps arrival | after global routing, with layers assigned by resistance: A1 +8.3 and +47.7 ps for `tok_tready` and `var_tvalid`, B1 +24.5 ps for `tok_tready`. The pin stands at the west end of the south edge, 156 um of wire from `tok_tready` on the west edge | 78900f4, runs/a1_b1_layout_3 |
 | Bench runs | all pass | 16 of 16 sign-off items for each, the erratum cases and the cases above folded into the dictionary, apb_reset and shredding runs | c246505, `signoff run --only lock,design,bench,coverage,mutants` |
@@ -283,7 +285,7 @@ memories at 52% or less, so these figures can join the limits as a goal.
 | `make layout` | Fill, GDS (`build/flow/final.gds`) and the hand-off views in `build/flow/views/`: LEF abstract, Liberty at SS, TT and FF (one session a corner), netlist, SPEF and SDC |
 | `make signoff` | Rebuilds every level in order (`vse`, `vse_b`, `vse_a1`, `vse_b1`) to GDS and views, and runs `signoff run` and the own checks of each; an own check that fails counts as open only where signoff/pending names it; takes hours, outside CI (`make signoff-vse` for one level) |
 | `make eco-src` | The copy of the sources with the patches of `eco/v4_spill` and then `eco/a1_b1` for revisions A1 and B1, in `build/eco_src/` |
-| `make erratum`, `erratum-LEVEL`, `test-erratum` | The erratum cases (the spill cases of design review V4, `long_hit`, `apb_reset_held`, `schema_boundary`) on `vse`, `vse_b`, `vse_a1` and `vse_b1`; the test requires the released levels to fail them and A1 and B1 to pass |
+| `make erratum`, `erratum-LEVEL`, `test-erratum` | The erratum cases (the spill cases of design review V4, `long_hit`, `apb_reset_held`, `schema_boundary`, `schema_kind`, `close_limit`) on `vse`, `vse_b`, `vse_a1` and `vse_b1`; the test requires the released levels to fail them and A1 and B1 to pass |
 | `make synth_a1`, `gpl_a1`, `grt_a1`, `final_a1`, `gds_a1`, `views_a1`, `layout_a1` (and `_b1`) | Revisions A1 and B1 laid out from the patched copy with revision A's stages, in `build/flow_a1/` and `build/flow_b1/`, with `constraints/func_a1.sdc` |
 | `make four-state-netlist-LEVEL`, `four-state-synth-vse_a1` (`_b1`) | The four-state run of a level's final netlist, or of A1's or B1's synthesized netlist |
 | `make layout-checks-a1`, `scan-shift-a1` (and `_b1`) | The layout checks and the scan shift simulation on A1's or B1's final design |
