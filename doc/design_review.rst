@@ -194,8 +194,8 @@ Review of the specification
    * - F3
      - Reset in mid-transfer: ``rst_n`` falls 600 ps after an edge, and ``tok_tready`` falls about 100 ps later. The tokenizer needs ready settled 650 ps before its next edge, so its registers can take the beat in part.
      - Serious
-     - ``rst_n`` must fall within 200 ps after a ``clk`` edge, or reset the tokenizer and the table writer's port logic with it. The paths from ``rst_n`` to the three gated ports need a bound in the constraints. In revisions A and B that bound never reached them, because the timer stops at the synchronizer's clear pin. Revisions A1 and B1 time through the clear arcs, with ``rst_n`` arriving 200 ps after the edge, and gate the ports with the pin. The wire's resistance decides the path, so the global route assigns its layers by resistance, and the pin stands at the west end of the south edge, 156 um from the port (230 um before). After global routing A1 meets it by 8.3 ps and B1 by 24.5 ps (runs/a1_b1_layout_3).
-     - core_reset run (logic); timing of A1 and B1 after global routing (met on both; sign-off not run)
+     - ``rst_n`` must fall within 200 ps after a ``clk`` edge, or reset the tokenizer and the table writer's port logic with it. The paths from ``rst_n`` to the three gated ports need a bound in the constraints. In revisions A and B that bound never reached them, because the timer stops at the synchronizer's clear pin. Revisions A1 and B1 time through the clear arcs, with ``rst_n`` arriving 200 ps after the edge, and gate the ports with the pin. The wire's resistance decides the path, so the global route assigns its layers by resistance, and the pin stands at the west end of the south edge, 156 um from the port (230 um before). After global routing A1 met it by 8.3 ps and B1 by 24.5 ps in runs/a1_b1_layout_3, and missed it by 4.5 ps and 28.7 ps in runs/a1_b1_layout_4, whose first repeater from the pin also drives the branch to the east edge.
+     - core_reset run (logic); timing of A1 and B1 after global routing (met on both in runs/a1_b1_layout_3, missed on both in runs/a1_b1_layout_4; sign-off not run)
    * - F4
      - Reset in mid-transfer: a reset at the third beat of a five-beat record frame leaves the packet open, and the restart marker follows with no ``var_tlast`` before it, so a packet receiver joins it to the cut frame.
      - Minor

@@ -45,9 +45,8 @@ logic together with the block. In revisions A1 and B1 the three ports are
 gated by the ``rst_n`` pin itself, and their constraints time each path from
 the pin, arriving 200 ps after the edge, against the port's budget. The
 ``rst_n`` pin of these revisions stands at the west end of the south edge,
-near ``tok_tready``. Their layout is not finished. After global routing the
-path to ``tok_tready`` meets its budget by 8.3 ps on A1 and 24.5 ps on B1
-(Design review, F3). In
+near ``tok_tready``. Their layout is not finished, and the path to
+``tok_tready`` is not yet shown to meet its budget (Design review, F3). In
 revisions A and B the ports are gated by the synchronized reset, and those
 paths are not timed (Interface, Erratum of revisions A and B).
 

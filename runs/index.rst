@@ -218,3 +218,12 @@ Figures that rest on the memories' typical-only views are estimates.
      - 0
      - not run
      - 53.0% at the floorplan
+   * - :doc:`a1_b1_layout_4`
+     - 97a2620 (RTL of fc1b4f6), from synthesis, A1 and B1 side by side
+     - global route and repair of both levels, no overflow; A1 detailed route (0 markers) and ECO repair (+10.2 ps at SS, hold met); ECO route not finished; B1 not routed in detail
+     - -4.5 (A1), -28.7 (B1), both ``rst_n`` to ``tok_tready``
+     - -4.5 (A1), -44.8 (B1)
+     - +10.0 (A1), +9.4 (B1) at FF; shift mode met
+     - 0
+     - not run (router: 0 markers on A1)
+     - 53.0% (A1), 53.1% (B1) at the floorplan
