@@ -62,9 +62,12 @@ outline, with its pins (`make layout_a1`, `layout_b1`). No layout of
 either level has finished or been signed off. With every mend, the close
 window's included, both levels reached global routing at 97a2620
 (runs/a1_b1_layout_4), where A1 misses the `rst_n` to `tok_tready` bound
-by 4.5 ps and B1 by 28.7 ps; A1 then routed in detail with no marker, and the ECO repair on its extraction met setup and hold in both modes (+10.2 ps at SS, hold +5.0 ps at FF); its new route and the later stages have not finished. The last layout that met
-timing at global routing on both levels is that of 78900f4
-(runs/a1_b1_layout_3), without the close window mend. The
+by 4.5 ps and B1 by 28.7 ps. A1 then routed in detail with no marker, and
+the ECO repair on its extraction met setup and hold in both modes (+10.2
+ps at SS, hold +5.0 ps at FF). Its new route and the later stages have not
+finished. The last layout that met timing at global routing on both
+levels is that of 78900f4 (runs/a1_b1_layout_3), without the close window
+mend. The
 scripts of the spill fix as a metal-only ECO stay in the tree outside the
 build (`eco/v4_spill/metal.mk`, `flow/eco_v4*.tcl`); they run at commit
 33535dc.
@@ -142,11 +145,11 @@ that gave it (runs/).
 | Schema entry moved away and back inside an open object | its later duplicate is skipped (Interface, Shredding and APB registers) | the first value alone on its column, each (both values before the mend) | 7643f5f, the shredding run |
 | Kind change of an entry whose array or object is open | the column entries of one token boundary (Interface, Shredding and APB registers) | the old table's entries in each of the four cases, each (before the mend three of them gave entries that no boundary gives) | c246505, `schema_kind` and the shredding run |
 | Nested close that brings a record to exactly 8,192 bytes | taken, and the root's close drops the record with reason 4 (Interface, Records, limits and drops) | each of the six such records of `close_limit` dropped with reason 4 and the records after it sent, each (before the mend the block hung at the first, with no output for 200,000 cycles) | fc1b4f6, `close_limit` and the limits run |
-| Four-state run of the synthesized netlist | no control output unknown after reset | passes on A1 and B1; fails on A and B (tok_tready, var_tvalid, col_tvalid unknown from about 870 ns) | c246505 (A and B: bb30dd6), `tests/four_state/run.sh` |
+| Four-state run of the synthesized netlist | no control output unknown after reset | passes on A1 and B1; fails on A and B (tok_tready, var_tvalid, col_tvalid unknown from about 870 ns) | 97a2620 (A and B: bb30dd6), `tests/four_state/run.sh` |
 | Reset ports | `rst_n` to `tok_tready`, `var_tvalid`, `col_tvalid` met from a 200 ps arrival | after global routing, with layers assigned by resistance: A1 -4.5 and +41.7 ps for `tok_tready` and `var_tvalid`, B1 -28.7 ps for `tok_tready` (runs/a1_b1_layout_3: A1 +8.3 and +47.7 ps, B1 +24.5 ps). The pin stands at the west end of the south edge, about 165 um of wire from `tok_tready` on the west edge | 97a2620, runs/a1_b1_layout_4 |
-| Bench runs | all pass | 16 of 16 sign-off items for each, the erratum cases and the cases above folded into the dictionary, apb_reset and shredding runs | c246505, `signoff run --only lock,design,bench,coverage,mutants` |
-| Line and branch coverage | 90% | 98.08% of lines, 97.43% of branches, each | c246505, the same run |
-| Mutants caught | 85% of 30, 70% of 20 control | 28 of 30, 18 of 20, each | c246505, the same run |
+| Bench runs | all pass | 16 of 16 sign-off items for each, the erratum cases and the cases above folded into the dictionary, apb_reset, shredding and limits runs | fc1b4f6, `signoff run --only lock,design,bench,coverage,mutants` |
+| Line and branch coverage | 90% | 98.08% of lines, 97.43% of branches, each | fc1b4f6, the same run |
+| Mutants caught | 85% of 30, 70% of 20 control | 28 of 30, 18 of 20, each | fc1b4f6, the same run |
 | Wide-schema input rate | stated beside A and B | A1 530 beats per 1,000 cycles (A 565), B1 113 (B 113) | bb30dd6, the benches' figures |
 | Cells | ceiling 206,000 | A1 111,581 after synthesis (A 101,823), B1 111,924 | 97a2620, synthesis |
 | Layout and sign-off | SIGNOFF PASS | not reached. Both levels reached global routing without overflow (53.0% and 53.1% at the floorplan). A1: setup -4.5 ps at SS (`rst_n` to `tok_tready`, the only miss), hold +17.6 ps at SS and +10.0 ps at FF, shift hold met, probe decision 112.0 ps. B1: setup -28.7 ps (`rst_n` to `tok_tready`) and -16.1 ps (`tok_tvalid` to `tok_in.ready_reg`), TNS -44.8 ps, hold +22.1 and +9.4 ps, shift hold met, probe decision 111.8 ps. A1 detailed route: 0 markers, no antenna violation, 1,073,086 um; on its extraction setup -31.5 ps, TNS -337.5 ps, hold -1.5 ps at FF, and after the ECO repair setup +10.2 ps at SS, TNS 0, hold +12.6 ps at SS and +5.0 ps at FF, shift hold met, no slew violation. The ECO route, swaps, GDS and views have not finished, and B1 was not routed in detail. Sign-off was not run. The previous layout, without the close window mend, met timing at global routing on both levels (78900f4, runs/a1_b1_layout_3) | 97a2620, runs/a1_b1_layout_4 |
@@ -159,7 +162,10 @@ Open items:
 - The layout and sign-off of revisions A1 and B1. Both reached global
   routing with every mend in place (runs/a1_b1_layout_4), each with a
   setup miss on the `rst_n` to `tok_tready` path, and B1 also on
-  `tok_tvalid` to `tok_in.ready_reg`. A1 is routed in detail and repaired on the extraction (+10.2 ps at SS, TNS 0, hold met), and its ECO route, swaps, GDS, views and sign-off are still to run; B1 has not been routed in detail. A whole layout of one
+  `tok_tvalid` to `tok_in.ready_reg`. A1 is routed in detail and repaired
+  on the extraction (+10.2 ps at SS, TNS 0, hold met), and its ECO route,
+  swaps, GDS, views and sign-off are still to run. B1 has not been routed
+  in detail. A whole layout of one
   level takes about ten to twelve hours on this machine kind (global
   routing about an hour, detailed routing three to four, the ECO route
   about two), more than a working session.
@@ -303,7 +309,7 @@ memories at 52% or less, so these figures can join the limits as a goal.
 | `make signoff` | Rebuilds every level in order (`vse`, `vse_b`, `vse_a1`, `vse_b1`) to GDS and views, and runs `signoff run` and the own checks of each; an own check that fails counts as open only where signoff/pending names it; takes hours, outside CI (`make signoff-vse` for one level) |
 | `make eco-src` | The copy of the sources with the patches of `eco/v4_spill` and then `eco/a1_b1` for revisions A1 and B1, in `build/eco_src/` |
 | `make erratum`, `erratum-LEVEL`, `test-erratum` | The erratum cases (the spill cases of design review V4, `long_hit`, `apb_reset_held`, `schema_boundary`, `schema_kind`, `close_limit`) on `vse`, `vse_b`, `vse_a1` and `vse_b1`; the test requires the released levels to fail them and A1 and B1 to pass |
-| `make synth_a1`, `gpl_a1`, `grt_a1`, `final_a1`, `gds_a1`, `views_a1`, `layout_a1` (and `_b1`) | Revisions A1 and B1 laid out from the patched copy with revision A's stages, in `build/flow_a1/` and `build/flow_b1/`, with `constraints/func_a1.sdc` |
+| `make synth_a1`, `gpl_a1`, `grt_a1`, `final_a1`, `gds_a1`, `views_a1`, `layout_a1` (and `_b1`) | Revisions A1 and B1 laid out from the patched copy with revision A's stages, in `build/flow_a1/` and `build/flow_b1/`, with `constraints/func_a1.sdc`; `layout_a1` and `layout_b1` also build revision A's floorplan, the start of their frozen checks |
 | `make four-state-netlist-LEVEL`, `four-state-synth-vse_a1` (`_b1`) | The four-state run of a level's final netlist, or of A1's or B1's synthesized netlist |
 | `make layout-checks-a1`, `scan-shift-a1` (and `_b1`) | The layout checks and the scan shift simulation on A1's or B1's final design |
 | `make sums` | The sha256 sums of each stage's output of both revisions, to compare a rebuild |
