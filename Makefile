@@ -223,9 +223,8 @@ gds_a1: $(BUILD_A1)/final.gds
 gds_b1: $(BUILD_B1)/final.gds
 views_a1: $(BUILD_A1)/views/vse.spef $(foreach corner,slow typical fast,$(BUILD_A1)/views/vse_$(corner).lib)
 views_b1: $(BUILD_B1)/views/vse.spef $(foreach corner,slow typical fast,$(BUILD_B1)/views/vse_$(corner).lib)
-# Revision A's floorplan is the start database of their frozen checks
-layout_a1: gds_a1 views_a1 $(BUILD)/floorplan.odb
-layout_b1: gds_b1 views_b1 $(BUILD)/floorplan.odb
+layout_a1: gds_a1 views_a1
+layout_b1: gds_b1 views_b1
 
 # The copy's RTL by content, as for revision A
 $(BUILD_A1)/stamps/rtl.md5 $(BUILD_B1)/stamps/rtl.md5: $(ECO_SRC)/applied FORCE

@@ -406,11 +406,12 @@ read revision A's and then time the reset ports through the synchronizers'
 asynchronous clear, with ``rst_n`` and ``presetn`` arriving 200 ps after
 their clock's edge (Integration, Clocks and resets). Each level's
 ``[frozen]`` table holds the parent's outline, ports, pin shapes and pin
-order, so that it drops into the parent's place. Its start database is
-revision A's floorplan, which sets the outline, ports and pins that revision
-A's later stages and revision B keep. The floorplan of A1 and
-B1 has moved ``rst_n`` to the west end of the south edge, so that check
-will fail on ``rst_n`` until the table names it as an exception.
+order, so that it drops into the parent's place. The layouts of A1 and B1
+do not yet keep them: global placement places the pins again against each
+revision's own cells (407 of revision A's 589 pins stand elsewhere in
+A1), and the floorplan moves ``rst_n`` to the west end of the
+south edge on purpose, so that check will fail until the stages take
+revision A's pins and the table names ``rst_n`` as an exception.
 
 The spill fix alone was first planned as a metal-only ECO of spare gates
 on each released database. Its scripts stay in the tree, outside the

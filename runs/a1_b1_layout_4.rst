@@ -160,13 +160,17 @@ about as much again. The ECO stages' reading of the shift mode ran here on
 a real extraction for the first time. The crossing check of the pin-gated
 reset ports runs only on a final netlist and has not run.
 
-The ``[frozen]`` tables of ``vse_a1`` and ``vse_b1`` now start from revision
-A's floorplan, which sets the outline, ports and pins that its later stages
-and revision B keep, in place of revision A's and B's final designs, which
-would need whole layouts of those revisions on a new machine. The floorplan
-of A1 and B1 has moved ``rst_n`` (runs/a1_b1_layout_3), so the frozen check
-will report that pin until the table names it as an exception; the name is
-to be taken from the check's own report once a final design exists.
+The pins of A1 do not keep revision A's. Global placement places them
+again against each revision's own cells (``place_pins`` in
+``flow/gpl.tcl``, after the floorplan's own placement). Compared by shape in
+the databases: 437 of revision A's 587 pins move between its floorplan and
+its global placement, and 407 of the 589 pins of revision A's global
+placement stand elsewhere in A1's detailed route (built by a CI run of
+86ccd4a). The ``[frozen]`` tables of ``vse_a1`` and ``vse_b1`` keep revision
+A's and B's pin shapes and pin order, so their frozen checks will fail
+until the A1/B1 stages take revision A's pins, beside ``rst_n``, which the
+floorplan moves on purpose (runs/a1_b1_layout_3). This needs another
+layout from the floorplan on.
 
 .. figure:: ../doc/images/units_a1_drt.png
 

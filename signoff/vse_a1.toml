@@ -8,12 +8,9 @@ synth = "build/flow_a1/synth.v"
 odb = "build/flow_a1/final.odb"
 gds = "build/flow_a1/final.gds"
 
-# A whole layout of the mended RTL in revision A's outline, with its ports and pins.
-# Revision A's floorplan sets the outline, ports and pins that its later
-# stages and revision B keep, so it stands in for the final design, which
-# takes a whole layout of revision A to build.
+# A whole layout of the mended RTL in revision A's outline, with its ports and pins
 [frozen]
-start = "build/flow/floorplan.odb"
+start = "build/flow/final.odb"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "Revision A1 and B1 mend RTL faults (design review V4 and the long-name, APB release, schema write, serializer reset and reset port faults) that spare gates cannot, so each is laid out again from synthesis. It must still drop into revision A's place in the parent: the same die and core, ports, pin shapes and pin order."
 

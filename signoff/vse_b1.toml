@@ -8,12 +8,9 @@ synth = "build/flow_b1/synth.v"
 odb = "build/flow_b1/final.odb"
 gds = "build/flow_b1/final.gds"
 
-# A whole layout of the mended RTL in revision B's outline, with its ports and pins.
-# Revision B keeps revision A's outline, ports and pins, which revision A's
-# floorplan sets, so that floorplan stands in for revision B's final design,
-# which takes whole layouts of both revisions to build.
+# A whole layout of the mended RTL in revision B's outline, with its ports and pins
 [frozen]
-start = "build/flow/floorplan.odb"
+start = "build/flow_b/final.odb"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "Revision A1 and B1 mend RTL faults (design review V4 and the long-name, APB release, schema write, serializer reset and reset port faults) that spare gates cannot, so each is laid out again from synthesis. It must still drop into revision B's place in the parent: the same die and core, ports, pin shapes and pin order."
 

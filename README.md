@@ -170,10 +170,15 @@ Open items:
   routing about an hour, detailed routing three to four, the ECO route
   about two), more than a working session.
 - The `[frozen]` tables of `vse_a1` and `vse_b1` keep every pin shape and
-  the pin order of revision A, but the floorplan of A1 and B1 has moved
-  `rst_n` to the west end of the south edge (Integration, Clocks and
-  resets), so the frozen check will fail on that pin until the table lists
-  it as an exception with its reason.
+  the pin order of revision A's and B's final designs, but A1 and B1 do
+  not keep them. Global placement places the pins again against each
+  revision's own cells (`flow/gpl.tcl`), so 407 of the 589 pins of revision
+  A's global placement stand elsewhere in A1's detailed route,
+  beside the `rst_n` pin that the A1/B1 floorplan moves on purpose. The
+  frozen check will fail on those pins until the A1/B1 stages take
+  revision A's pins, which needs another layout. The frozen checks also
+  start from revision A's and B's final designs, which a new machine must
+  first build.
 - The rebuild of release 1.0 (runs/rebuild_1 and rebuild_2, which match
   every released figure they reached; a whole `make signoff` of both
   released levels takes about 18 hours here).
@@ -309,7 +314,7 @@ memories at 52% or less, so these figures can join the limits as a goal.
 | `make signoff` | Rebuilds every level in order (`vse`, `vse_b`, `vse_a1`, `vse_b1`) to GDS and views, and runs `signoff run` and the own checks of each; an own check that fails counts as open only where signoff/pending names it; takes hours, outside CI (`make signoff-vse` for one level) |
 | `make eco-src` | The copy of the sources with the patches of `eco/v4_spill` and then `eco/a1_b1` for revisions A1 and B1, in `build/eco_src/` |
 | `make erratum`, `erratum-LEVEL`, `test-erratum` | The erratum cases (the spill cases of design review V4, `long_hit`, `apb_reset_held`, `schema_boundary`, `schema_kind`, `close_limit`) on `vse`, `vse_b`, `vse_a1` and `vse_b1`; the test requires the released levels to fail them and A1 and B1 to pass |
-| `make synth_a1`, `gpl_a1`, `grt_a1`, `final_a1`, `gds_a1`, `views_a1`, `layout_a1` (and `_b1`) | Revisions A1 and B1 laid out from the patched copy with revision A's stages, in `build/flow_a1/` and `build/flow_b1/`, with `constraints/func_a1.sdc`; `layout_a1` and `layout_b1` also build revision A's floorplan, the start of their frozen checks |
+| `make synth_a1`, `gpl_a1`, `grt_a1`, `final_a1`, `gds_a1`, `views_a1`, `layout_a1` (and `_b1`) | Revisions A1 and B1 laid out from the patched copy with revision A's stages, in `build/flow_a1/` and `build/flow_b1/`, with `constraints/func_a1.sdc` |
 | `make four-state-netlist-LEVEL`, `four-state-synth-vse_a1` (`_b1`) | The four-state run of a level's final netlist, or of A1's or B1's synthesized netlist |
 | `make layout-checks-a1`, `scan-shift-a1` (and `_b1`) | The layout checks and the scan shift simulation on A1's or B1's final design |
 | `make sums` | The sha256 sums of each stage's output of both revisions, to compare a rebuild |
