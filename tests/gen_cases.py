@@ -590,6 +590,19 @@ def case_dictionary(revision="A"):
     case.record(Obj((long_first, 1), ("pad", 2), (long_twin, 3)))
     case.record(Obj((long_twin, 4), (long_first, 5), (long_twin, 6)))
 
+    # Names equal over their first 16 bytes, and three over their first 32, so that the batch end's sort
+    # finds a first window equal, reads the next window of both heads and then reads the first window of
+    # the loser again before it meets the next head. The 16- and 32-byte names are prefixes of the others.
+    # A generator of their own keeps the names that follow as they were.
+    stems = random.Random(2041)
+    stem = letters(stems, 32)
+    shared = [stem + letters(stems, 3), stem[:16] + letters(stems, 4), stem + letters(stems, 17), stem[:16],
+              stem, stem[:16] + letters(stems, 20)]
+    assert len(set(shared)) == len(shared)
+    assert all(n[16:32] != stem[16:32] for n in (shared[1], shared[5]))
+    case.record(Obj(*[(n, i) for i, n in enumerate(shared)]))
+    case.record(Obj(*[(n, -i) for i, n in enumerate(reversed(shared))]))
+
     # Send a name of the last batch as the first key of the next while the batch end still runs. The name
     # must take its new ID, not the one that it had before.
     case.flush_token()
