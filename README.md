@@ -147,9 +147,9 @@ that gave it (runs/).
 | Nested close that brings a record to exactly 8,192 bytes | taken, and the root's close drops the record with reason 4 (Interface, Records, limits and drops) | each of the six such records of `close_limit` dropped with reason 4 and the records after it sent, each (before the mend the block hung at the first, with no output for 200,000 cycles) | fc1b4f6, `close_limit` and the limits run |
 | Four-state run of the synthesized netlist | no control output unknown after reset | passes on A1 and B1; fails on A and B (tok_tready, var_tvalid, col_tvalid unknown from about 870 ns) | 97a2620 (A and B: bb30dd6), `tests/four_state/run.sh` |
 | Reset ports | `rst_n` to `tok_tready`, `var_tvalid`, `col_tvalid` met from a 200 ps arrival | after global routing, with layers assigned by resistance: A1 -4.5 and +41.7 ps for `tok_tready` and `var_tvalid`, B1 -28.7 ps for `tok_tready` (runs/a1_b1_layout_3: A1 +8.3 and +47.7 ps, B1 +24.5 ps). The pin stands at the west end of the south edge, about 165 um of wire from `tok_tready` on the west edge | 97a2620, runs/a1_b1_layout_4 |
-| Bench runs | all pass | 16 of 16 sign-off items for each, the erratum cases and the cases above folded into the dictionary, apb_reset, shredding and limits runs | fc1b4f6, `signoff run --only lock,design,bench,coverage,mutants` |
-| Line and branch coverage | 90% | 98.08% of lines, 97.43% of branches, each | fc1b4f6, the same run |
-| Mutants caught | 85% of 30, 70% of 20 control | 28 of 30, 18 of 20, each | fc1b4f6, the same run |
+| Bench runs | all pass | 16 of 16 sign-off items for each, the erratum cases and the cases above folded into the dictionary, apb_reset, shredding and limits runs | 5dde072, `signoff run --only lock,design,bench,coverage,mutants` |
+| Line and branch coverage | 90% | 98.82% of lines, 98.01% of branches, each | 5dde072, the same run |
+| Mutants caught | 85% of 30, 70% of 20 control | 28 of 30, 18 of 20, each | 5dde072, the same run |
 | Wide-schema input rate | stated beside A and B | A1 530 beats per 1,000 cycles (A 565), B1 113 (B 113) | bb30dd6, the benches' figures |
 | Cells | ceiling 206,000 | A1 111,581 after synthesis (A 101,823), B1 111,924 | 97a2620, synthesis |
 | Layout and sign-off | SIGNOFF PASS | not reached. Both levels reached global routing without overflow (53.0% and 53.1% at the floorplan). A1: setup -4.5 ps at SS (`rst_n` to `tok_tready`, the only miss), hold +17.6 ps at SS and +10.0 ps at FF, shift hold met, probe decision 112.0 ps. B1: setup -28.7 ps (`rst_n` to `tok_tready`) and -16.1 ps (`tok_tvalid` to `tok_in.ready_reg`), TNS -44.8 ps, hold +22.1 and +9.4 ps, shift hold met, probe decision 111.8 ps. A1 detailed route: 0 markers, no antenna violation, 1,073,086 um; on its extraction setup -31.5 ps, TNS -337.5 ps, hold -1.5 ps at FF, and after the ECO repair setup +10.2 ps at SS, TNS 0, hold +12.6 ps at SS and +5.0 ps at FF, shift hold met, no slew violation. The ECO route, swaps, GDS and views have not finished, and B1 was not routed in detail. Sign-off was not run. The previous layout, without the close window mend, met timing at global routing on both levels (78900f4, runs/a1_b1_layout_3) | 97a2620, runs/a1_b1_layout_4 |
@@ -189,6 +189,13 @@ pass's final design. A first whole run, on the swap session of 595cb5c,
 also passed, but its design missed the own clock skew limit by 0.2 ps
 (60.2 ps at SS), which the swap session of eb9bf32 closed; runs/closure_4
 gives both.
+
+The bench figures in the tables of revisions A and B are those of their
+sign-off runs. The dictionary run now also holds names of one batch that
+are equal over their first 16 and 32 bytes, which the sort compares over
+more than one window. On that bench (5dde072), `signoff run --only
+lock,design,bench,coverage,mutants` passes on `vse` and `vse_b`: bench 16
+of 16, 98.60% of lines, 97.82% of branches, mutants 28 of 30 and 18 of 20.
 
 Known weaknesses:
 
@@ -240,6 +247,9 @@ Known weaknesses:
 - The four-state bench of a netlist (`tests/four_state/tb_four_state_netlist.v`)
   repeats about a hundred lines of the RTL one (ports, instance, checks);
   the RTL bench was kept as it is because it is a released own check.
+- The unit benches in `tests/unit/` are run by hand: neither a make
+  target nor CI runs them, so a fault that only a unit bench reaches
+  passes CI.
 - The reference model differs from the RTL in cases the bench does not
   drive: between records it takes a `FLUSH` without `tok_tlast`, and a
   `RECORD` beat with `tok_tlast` or `tok_tuser[4]`, otherwise than the RTL
