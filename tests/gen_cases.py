@@ -592,8 +592,9 @@ def case_dictionary(revision="A"):
 
     # Names equal over their first 16 bytes, and three over their first 32, so that the batch end's sort
     # finds a first window equal, reads the next window of both heads and then reads the first window of
-    # the loser again before it meets the next head. The 16- and 32-byte names are prefixes of the others.
-    # A generator of their own keeps the names that follow as they were.
+    # the head that stays again before it meets the next head. The 16-byte name is a prefix of all the
+    # others, the 32-byte name of the two longer names on its stem. The names draw from a generator of
+    # their own, apart from the case's.
     stems = random.Random(2041)
     stem = letters(stems, 32)
     shared = [stem + letters(stems, 3), stem[:16] + letters(stems, 4), stem + letters(stems, 17), stem[:16],
