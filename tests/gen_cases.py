@@ -600,7 +600,7 @@ def case_dictionary(revision="A"):
     shared = [stem + letters(stems, 3), stem[:16] + letters(stems, 4), stem + letters(stems, 17), stem[:16],
               stem, stem[:16] + letters(stems, 20)]
     assert len(set(shared)) == len(shared)
-    assert all(n[16:32] != stem[16:32] for n in (shared[1], shared[5]))
+    assert sum(n[:32] == stem for n in shared) == 3
     case.record(Obj(*[(n, i) for i, n in enumerate(shared)]))
     case.record(Obj(*[(n, -i) for i, n in enumerate(reversed(shared))]))
 
